@@ -1,0 +1,618 @@
+.. ============================================================================
+.. specification.rst    Alsephina-MOS block specification
+.. ============================================================================
+
+=================================
+Alsephina-MOS block specification
+=================================
+
+1. Design
+=========
+
+Alsephina-MOS segments moving obstacles from scene flow in an automotive stereo
+camera SoC. For each pixel of the current frame it takes the disparity and the
+backward optical flow, fetches the prior frame's disparity at the flowed
+position, predicts from the frame's ego-motion where a static point would have
+been, and tests the residuals. Moving pixels are joined into 8-connected blobs
+in one raster pass. The block emits one class beat for every pixel and one
+three-beat descriptor for every closed blob.
+
+The block is one flat hard macro, ``alsephina_mos``, on IHP SG13G2. The core
+clock ``core_clk`` runs at 120 MHz (8.333 ns) at the slow corner (1.08 V,
+125 C). The register ring runs on its own clock ``ring_clk`` at 25 MHz,
+asynchronous to the core. The block serves one 1280 x 720 stereo pair at
+60 frames per second, and any cropped frame within those sizes.
+
+The ports, registers and ring packets are given in the Alsephina-MOS interface
+specification. This document defines the function, the arithmetic and the
+implementation plan.
+
+1.1 Parameters
+--------------
+
+The block has two parameters. Both keep their default in the delivered macro.
+
+.. table:: Parameters
+
+   =========  =======  =====================================================
+   Name       Default  Meaning
+   =========  =======  =====================================================
+   LABELS     128      Label-table entries (96 to 192), section 8.6
+   NODE_ID    1        Ring node address (6 bits)
+   =========  =======  =====================================================
+
+2. Data formats
+===============
+
+All arithmetic is in fixed point. A value written Um.n is unsigned with m
+integer and n fraction bits, and Sm.n is two's complement with m integer bits
+including the sign. The current pixel beat carries three fields.
+
+.. table:: Current pixel beat (``cur_tdata``)
+
+   =========  ======  ======  ==================================================
+   Bits       Name    Format  Meaning
+   =========  ======  ======  ==================================================
+   7:0        DISP    U7.1    Current disparity. 0 marks an invalid pixel
+   18:8       FLOWX   S9.2    Backward flow, x
+   29:19      FLOWY   S9.2    Backward flow, y
+   31:30      --      --      Ignored
+   =========  ======  ======  ==================================================
+
+The raw integers are written D, u and v below, so the disparity is D/2 pixels
+and the flow is (u/4, v/4) pixels. Byte k of a prior beat (``pri_tdata``
+bits 8k+7 to 8k) is the prior disparity of pixel 8b + k of its row, where b is
+the beat's index within the row, in U7.1 with 0 marking an invalid pixel.
+
+Rounding half up of an integer value v by n bits is written
+rhu(v, n) = floor((v + 2^(n-1)) / 2^n). It applies to signed and unsigned
+values alike and rounds ties toward plus infinity.
+
+3. Frames and streams
+=====================
+
+3.1 Frame size
+--------------
+
+The frame is W pixels wide and H rows high, taken from the FRAME_SIZE
+register. W is a multiple of 8 from 16 to 1280, and H is from 12 to 720. The
+register must be written only while both streams are between frames, because
+the prior band counts rows across frames (section 4.1).
+
+3.2 Current stream
+------------------
+
+Pixels arrive in raster order, one per beat. The block keeps its own column
+and row counters and takes the frame geometry from FRAME_SIZE, not from the
+side-band bits.
+
+* While the block waits for a frame, a beat with ``cur_tuser`` low is accepted
+  and dropped, and counts in DROP_COUNT. The first beat with ``cur_tuser`` high
+  is pixel (0, 0).
+* Within a frame, ``cur_tuser`` on any pixel but (0, 0) sets STATUS.CUR_SOF_ERR
+  and the beat is processed as an ordinary pixel.
+* ``cur_tlast`` must be high exactly on the pixels of column W-1. A mismatch
+  sets STATUS.CUR_LINE_ERR and has no other effect, so a short or long line
+  shifts the rest of the frame.
+* After pixel (W-1, H-1) the block flushes the frame (section 3.4) and then
+  waits for the next frame.
+
+3.3 Prior stream
+----------------
+
+The DMA sends one prior frame for every current frame, in order, including the
+first frame after reset. Prior frame k is used by current frame k. A prior row
+is W/8 beats, with ``pri_tlast`` on its last beat, and a prior frame is H rows,
+with ``pri_tuser`` on its first beat. The same rules as for the current stream
+apply: beats are dropped while no prior frame has started (they count in the
+upper half of DROP_COUNT), ``pri_tuser`` within a frame sets STATUS.PRI_SOF_ERR,
+and a ``pri_tlast`` mismatch sets STATUS.PRI_LINE_ERR. A prior frame that lags
+the current frame stalls the pipeline until the rows that the next pixel can
+read have arrived.
+
+3.4 Flush
+---------
+
+After the last pixel of a frame enters the pipeline, the block accepts no pixel
+of the next frame until the frame is flushed. The pipeline advances with empty
+steps (flush steps) until the class beat of the last pixel has been issued and
+every blob of the frame has been closed and read (section 8.5). The flush takes
+at most 3 x LABELS + 24 cycles when no output stalls. FRAME_COUNT increments
+when it ends. Between frames the pipeline is empty, so every frame starts with
+all labels free.
+
+3.5 Class stream
+----------------
+
+Every pixel of a frame produces one class beat, in raster order.
+
+.. table:: Class beat (``cls_tdata``)
+
+   =========  ======  ========================================================
+   Bits       Name    Meaning
+   =========  ======  ========================================================
+   7:0        LABEL   Provisional label, 0 for none (section 8)
+   9:8        CLASS   0 static, 1 moving, 2 unknown
+   15:10      --      0
+   =========  ======  ========================================================
+
+``cls_tuser`` is high on the beat of pixel (0, 0) and ``cls_tlast`` on the
+beats of column W-1.
+
+4. Fetch
+========
+
+4.1 Prior band
+--------------
+
+The prior band holds twelve prior rows in four single-port 512 x 64 macros.
+Prior rows are numbered absolutely from reset across frames, so row y of
+prior frame k is absolute row kH + y, and the current pixel's row is numbered
+alike. Absolute row R is kept in slot R mod 12, and slot s lies in macro
+s mod 4 at words (s div 4) x 160 + b, where b is the beat index in the row.
+While current row y is processed the band holds rows y-5 to y+5 and row y+6
+is refilled. A prior row R may be written once the last pixel of current row
+R-7 has passed the band read, which releases the slot of row R-12. The
+current pixel at row y waits until prior rows up to min(y+5, H-1) of its frame
+are complete.
+
+4.2 Prior position
+------------------
+
+The flow is rounded to whole pixels and added to the position:
+xp = x + rhu(u, 2) and yp = y + rhu(v, 2). The fetch is outside the band when
+the vertical offset rhu(v, 2) is below -5 or above 5, and outside the image
+when xp < 0, xp >= W, yp < 0 or yp >= H. Otherwise the prior disparity Dp is
+byte xp mod 8 of beat xp div 8 of prior row yp.
+
+5. Projection
+=============
+
+The frame's ego-motion is a 3 x 4 matrix of coefficients p(j,k), j = 0 to 2,
+k = 0 to 3, each S4.16 (20 bits, raw value P(j,k) = p(j,k) x 2^16), in
+registers COEF_0 to COEF_11 in row-major order. Positions and disparity enter
+in units of 1024 pixels, so the identity motion has p(0,0) = p(1,1) =
+p(2,3) = 1 and all others 0, and p(0,3) and p(1,3) are translations in units
+of 1024 pixels. For pixel (x, y) with disparity D the three dot products are
+formed exactly, in units of 2^-17 pixel:
+
+  S_j = 2 P(j,0) x + 2 P(j,1) y + P(j,2) D + 2048 P(j,3),   j = 0, 1, 2
+
+S_2 / 2^27 is the depth ratio c. The denominator is valid when
+2^26 <= S_2 < 2^28 (0.5 <= c < 2). An invalid denominator, zero and negative
+values included, makes the pixel unknown.
+
+The reciprocal is shared by the three outputs and formed as follows.
+
+.. table:: Reciprocal steps
+
+   =====================================  ======  ==================================
+   Step                                   Format  Note
+   =====================================  ======  ==================================
+   e = 1 if S_2 < 2^27, else 0            --      Normalize shift
+   m = floor(S_2 x 2^e / 2^11)            U1.16   2^16 <= m < 2^17, truncated
+   i = floor(m / 2^9) mod 128             --      Seed index, top 7 fraction bits
+   r0 = floor((2^20 + q) / (2 q)),        U1.11   Seed, q = 257 + 2i
+   t = rhu(m r0, 7)                       U2.20   m r0 is exact in U2.27
+   k = 2^21 - t                           U2.20   2 - m r0
+   r1 = rhu(r0 k, 14)                     U1.17   One Newton step
+   =====================================  ======  ==================================
+
+The seed is 1 / (1 + (i + 0.5)/128) rounded half up to 11 fraction bits, so
+r0 runs from 2040 (i = 0) to 1026 (i = 127). The predicted prior position and
+disparity are then
+
+  A_j = rhu(S_j, 13)                 (j = 0, 1; S22.4 after rounding, units 2^-4)
+
+  x_hat = rhu(A_0 r1, 19 - e)        (quarter pixels, signed)
+
+  y_hat = rhu(A_1 r1, 19 - e)        (quarter pixels, signed)
+
+  d_hat = rhu(D r1, 16 - e)          (quarter pixels, unsigned)
+
+Every product above is formed exactly and rounded only where written.
+x_hat and y_hat fit in 24 bits and d_hat in 11 bits for every input.
+
+6. Test
+=======
+
+The residuals compare the flowed position with the predicted one, and the
+fetched prior disparity with the predicted disparity, in quarter pixels. Each
+is saturated to 10 bits signed (S8.2, -512 to 511), written sat10.
+
+  rx = sat10(4x + u - x_hat),   ry = sat10(4y + v - y_hat),   rd = sat10(2 Dp - d_hat)
+
+  F = rx^2 + ry^2   (U16.4, exact),   G = rd^2   (U16.4, exact)
+
+The weights come from WEIGHT_n with n = floor(D / 8): WF in bits 15:0 and WD in
+bits 31:16, both U8.8. The products round half up to four fraction bits and
+the sum saturates at 24 bits:
+
+  T = min(rhu(WF F, 8) + rhu(WD G, 8), 2^24 - 1)     (U20.4)
+
+The pixel is moving when T > THRESHOLD (U20.4, 24 bits) and static otherwise.
+
+6.1 Unknown pixels
+------------------
+
+A pixel is unknown, with label 0, when any of the following holds: D = 0, the
+fetch is outside the band or the image, Dp = 0, or the projection denominator
+is invalid. The test statistic of an unknown pixel is not used.
+
+7. Configuration and shadow swap
+================================
+
+The coefficients, the weight table and the threshold each have a shadow copy,
+which the ring writes and reads, and an active copy, which the pipeline uses.
+Writing 1 to CONTROL.COMMIT requests a swap, and STATUS.SWAP_PENDING reads 1
+from then until the swap is complete. The request is sampled once, when pixel
+(0, 0) of a frame enters the pipeline. If it is set, a swap tag travels with
+that pixel and every unit loads its active copy from the shadow copy as the
+tagged pixel reaches it, so every pixel of the frame uses the new set. From
+the sample until the last unit has loaded, register writes wait in the ring's
+write FIFO, so a write to a shadow register while a swap is in progress
+affects the next commit only. A commit written during a frame takes effect at
+the next frame. After reset every active and shadow value is 0, so every
+pixel is unknown until the first swap.
+
+8. Labeling
+===========
+
+Labeling is single-pass 8-connected union-find over a flat parent table: every
+label points at its root. The labeling processes one step per pipeline
+advance, a pixel of the frame in raster order or a flush step. A pixel is
+*labeled* when it is moving and carries a label other than 0.
+
+8.1 Neighbors and roots
+-----------------------
+
+For the pixel (x, y) the neighbors are W (x-1, y), NW (x-1, y-1), N (x, y-1)
+and NE (x+1, y-1). Neighbors outside the frame are unlabeled. root(n) is the
+parent of the neighbor's label. For a moving pixel:
+
+1. If N is labeled, the pixel takes root(N).
+2. Otherwise let a be root(W) if W is labeled, else root(NW) if NW is labeled,
+   else none, and let b be root(NE) if NE is labeled, else none.
+3. If a and b both exist and differ, the two blobs merge (a union). The
+   survivor is a and the absorbed root is b: every table entry equal to b
+   becomes a. The pixel takes a.
+4. If only one of a and b exists, or both and they are equal, the pixel takes
+   it.
+5. If neither exists, the pixel allocates the lowest-numbered free label. If no
+   label is free, the pixel is moving with label 0 and REFUSED_COUNT counts it.
+
+With 8-connectivity at most two distinct roots meet at a pixel, because N, NW
+and W are always joined already when they are labeled. A static or unknown
+pixel has label 0. The changes of one step are seen by the next.
+
+8.2 Blob records
+----------------
+
+Each label has a 96-bit record, which is also the descriptor of its blob.
+
+.. table:: Blob record and descriptor
+
+   ======  =======  ========  =================================================
+   Beat    Bits     Name      Content
+   ======  =======  ========  =================================================
+   0       10:0     XMIN      Smallest x
+   0       21:11    XMAX      Largest x
+   0       31:22    YMIN      Smallest y
+   1       9:0      YMAX      Largest y
+   1       29:10    COUNT     Pixel count
+   1       31:30    --        0
+   2       7:0      DMAX      Largest current disparity D (nearest point)
+   2       31:8     TSUM      Sum of floor(T / 16), saturated at 2^24 - 1
+   ======  =======  ========  =================================================
+
+A labeled pixel adds itself to the record of the root that it takes, and a
+union adds the absorbed blob's record to the survivor's. Minimum, maximum and
+saturated sums are associative, so a record does not depend on the order of
+updates.
+
+8.3 Record transactions
+-----------------------
+
+The record memory is updated by transactions, which fix the slots that are
+left for descriptor reads. A step has a transaction when one of the following
+holds:
+
+* its pixel is labeled and performs a union,
+* its pixel (x, y) with x > 0 is unlabeled and pixel (x-1, y) is labeled (a run
+  end),
+* it is the step of pixel (0, y) with y > 0, or the first flush step, and pixel
+  (W-1, y-1) of the row before is labeled (the run that reached the row's end).
+
+At most one transaction falls on a step.
+
+8.4 Row end
+-----------
+
+A label is *carried* by a row when some pixel of the row takes it. At the end
+of row y (y < H-1):
+
+* a root that row y does not carry is closed: it joins the set of blobs
+  waiting for their descriptor read,
+* an absorbed label that row y does not carry is freed.
+
+The end of row y takes effect together with the step of pixel (0, y+1): the
+labels it frees can be allocated, and the blobs it closes can be read, from the
+step of pixel (1, y+1) on. At the end of the frame every root closes and every
+absorbed label is freed, with the first flush step.
+
+8.5 Descriptor reads
+--------------------
+
+A closed blob's record is read into the descriptor queue at a *read step*,
+which is a step that
+
+* has no transaction,
+* finds at least one closed blob waiting, and
+* follows the previous read step by at least three steps (reads at steps k and
+  k+3 are allowed, not k and k+2).
+
+At the end of a frame the first flush step counts as step F1, and no read step
+falls before step F5. Each read step reads the lowest-numbered waiting blob,
+and its label is free from the next step. Descriptors leave in the order of
+their read steps, three beats each, with ``dsc_tlast`` on the third. The read
+steps follow from the pixel stream alone, so the descriptor order and every
+label do not depend on stalls. If the descriptor queue is full at a read step,
+the pipeline stalls.
+
+The spacing of read steps keeps the queue from filling while ``dsc_tready`` is
+high. A row of width W can therefore close at most floor(W/3) blobs at full
+pixel rate. When more blobs wait, the reads spill into later rows, so their
+labels stay in use for longer, and no stall results while ``dsc_tready`` is
+high.
+
+8.6 Capacity
+------------
+
+Open blobs, absorbed labels still carried by the row above, and closed blobs
+waiting for their read together use at most LABELS labels. A new blob that
+finds no label is refused as in section 8.1. LABELS is 128 in the first
+synthesis and is set within 96 to 192 from its cell count (section 12).
+
+9. Ring slave
+=============
+
+The ring slave forwards every ring word one ring cycle later and serves the
+packets addressed to NODE_ID. A packet is two words on consecutive ring cycles
+with ``ring_in_valid`` high: a header, then a data word. The header format is
+given in the Alsephina-MOS interface specification.
+
+* A write or read packet addressed to this node is taken off the ring: it
+  leaves as an empty packet (both words 0, valid high).
+* A write goes through a write FIFO of 8 entries into the core domain. A read
+  goes through the same FIFO, so it returns the register's value after every
+  earlier write.
+* A read is answered by a response packet. The slave puts the response in place
+  of the first empty packet that arrives at ``ring_in`` after the response is
+  ready. The ring master collects responses by sending empty packets. One read
+  can be outstanding. A second read before the first is answered is dropped and
+  sets RING_STATUS.READ_OVERRUN.
+* A write or read that finds the FIFO full is dropped and sets
+  RING_STATUS.FIFO_OVERRUN.
+* A header followed by an idle cycle is discarded. Packets for other nodes,
+  responses and empty packets pass unchanged.
+
+The ring-domain register RING_STATUS (index 0x3FF) is answered by the ring
+domain without a crossing, and is the only register that a read answers while
+the core domain is in reset.
+
+10. Resets
+==========
+
+``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
+through a two-stage synchronizer in their own domain. Each domain sees the
+other's reset through a synchronizer.
+
+10.1 Core reset alone
+---------------------
+
+The whole core domain returns to its reset state: the pipeline, the streams'
+buffers and counters, the band's row count, every shadow and active register,
+the labels and the status registers. ``cur_tready`` and ``pri_tready`` are low
+and ``cls_tvalid`` and ``dsc_tvalid`` are low from the assertion until the
+third ``core_clk`` edge after the release. Beats in flight are lost, and the
+first beat with ``cur_tuser`` after that starts frame 0 of the new absolute row
+count, as does the first prior beat with ``pri_tuser``. The ring goes on
+forwarding. Writes and reads in the FIFO are lost. While the ring domain sees
+the core in reset, a write addressed to this node is dropped and a read is
+answered with an error response (ERROR set, data 0), and both set
+RING_STATUS.CORE_RESET_DROP. A read already in the FIFO when the core reset is
+seen is answered the same way.
+
+10.2 Ring reset alone
+---------------------
+
+The ring domain returns to its reset state. ``ring_out_valid`` is low while the
+ring domain is in reset, so no word is forwarded, and words that arrive are
+lost. Writes and reads in the FIFO and an outstanding read are lost. The core
+domain goes on processing pixels with the registers it has, and register
+values are kept.
+
+10.3 After a reset
+------------------
+
+No port accepts a transfer while the logic behind it is in reset. A beat
+offered in the first cycle after the release is taken once ready rises, and a
+ring word in the first ring cycle after the ring domain's release is forwarded
+and served as usual.
+
+11. Pipeline, latency and throughput
+====================================
+
+The pipeline advances as a whole on one enable, ``advance``. In a cycle with
+``advance`` low no pipeline register loads and no SRAM access that belongs to a
+pixel is enabled. Refill writes and descriptor reads do not belong to a pixel
+and go on. ``advance`` is the AND of registered status only:
+
+* the current skid buffer holds a beat, or the frame is being flushed,
+* the band holds every row that the next pixel can read,
+* the class FIFO and the descriptor queue have room,
+* the refill buffer is not full.
+
+No input port reaches ``advance`` combinationally. The outputs do not depend
+on the stall pattern.
+
+The latency from the clock edge that accepts a current beat to the first edge
+at which its class beat is valid on ``cls`` is 16 cycles when nothing stalls,
+against the specification's limit of 18. With no input gap, no output
+back-pressure and the prior stream ahead, the block accepts one pixel in every
+cycle of a frame.
+
+11.1 Stages
+-----------
+
+Stage Sk holds the pixel k cycles after it left the skid buffer. S0 is the skid
+buffer's output register.
+
+.. table:: Pipeline stages
+
+   =======  ============================  ==============================  ====================================
+   Stage    Fetch                         Projection and test             Labeling
+   =======  ============================  ==============================  ====================================
+   S1       Flow rounding, prior row      Dot products, partial products
+            and column, range checks
+   S2       Macro and word address at     Dot products, sums
+            the SRAM pins
+   S3       Band read, word captured      Range check, normalize
+   S4       Byte select per macro         Seed lookup, m r0
+   S5       Macro select, fetch flag      Newton step
+   S6-S8    Delay                         A_j r1, D r1, rounding
+   S9-S12                                 Residuals, squares, weights,
+                                          sum, compare
+   S13                                                                    Neighbors, roots, union, allocation
+   S14                                                                    Label out, record transaction
+   S15                                                                    ``cls`` output register
+   =======  ============================  ==============================  ====================================
+
+12. Size
+========
+
+The planned size is 32,000 cells. The label table sets most of the difference:
+LABELS is set within 96 to 192 after the first synthesis so that the block
+comes nearest the planned size. The cell counts at LABELS = 128 and at the
+chosen value are recorded here and in the run records.
+
+13. Units
+=========
+
+Each unit is one or more modules, one module per file in rtl/. SRAMs, clock
+gates, synchronizers and reset synchronizers sit behind wrappers. Every
+pipeline register of stage Sk loads only in a cycle with ``advance`` high,
+through a ``clock_gate`` whose enable is ``advance`` (ANDed with the group's own
+load condition where there is one) and whose test enable is ``scan_en``.
+
+.. table:: Modules
+
+   ==================  ===============  =============================================================
+   Module              Instance         Function
+   ==================  ===============  =============================================================
+   alsephina_mos       --               Top level, wiring only
+   reset_sync          u_core_reset,    Reset synchronizers, bypassed when ``scan_mode`` is high
+                       u_ring_reset
+   stream_skid         u_cur_skid,      Two-entry skid buffers with registered ready
+                       u_pri_skid
+   pipe_control        u_control        Frame state, positions, flush, swap sampling, ``advance``
+   pixel_delay         u_pixel_delay    Pixel fields from S0 to S8
+   prior_band          u_band           Band refill, slot map, fetch, the four band macros
+   projection          u_projection     Dot products, reciprocal, predicted position and disparity
+   residual_test       u_test           Residuals, weights, statistic, class
+   labeling            u_labeling       Union-find, line buffer, records, descriptor queue
+   stream_fifo         u_cls_fifo       Class output FIFO
+   ring_slave          u_ring           Ring protocol, write FIFO, read response crossing
+   config_regs         u_config         Core registers, shadow copies, status and counters
+   sram_band           u_band_0 to 3    Wrapper of RM_IHPSG13_1P_512x64_c2_bm_bist, inside u_band
+   sram_line           u_line           Wrapper of RM_IHPSG13_2P_512x32_c2_bm_bist, inside u_labeling
+   sram_record         u_record_0 to 2  Wrapper of RM_IHPSG13_2P_256x32_c2_bm_bist, inside u_labeling
+   clock_gate          --               Wrapper of sg13g2_slgcp_1
+   sync_2ff            --               Two-stage synchronizer
+   ==================  ===============  =============================================================
+
+Each SRAM wrapper instantiates its macro as ``u_sram``, ties the BIST inputs
+inactive and the ``*_DLY`` pins to 1, and asserts that a two-port macro never
+reads and writes one address in the same cycle.
+
+13.1 Pixel bundle
+-----------------
+
+``u_control`` drives the S0 pixel bundle below. ``u_pixel_delay`` repeats the
+fields marked D at S8 (prefix ``s8_``), and ``u_test`` passes the fields marked
+T on to S12 (prefix ``s12_``).
+
+.. table:: S0 pixel bundle
+
+   ===============  =====  ====  ===========================================================
+   Signal           Width  Use   Meaning
+   ===============  =====  ====  ===========================================================
+   s0_valid         1      D T   A pixel, not an empty step
+   s0_flush         1      D T   An empty step of a flush
+   s0_x             11     D T   Column
+   s0_y             10     D T   Row
+   s0_first         1      D T   Pixel (0, 0)
+   s0_row_end       1      D T   Column W-1
+   s0_frame_end     1      D T   Pixel (W-1, H-1)
+   s0_disp          8      D T   D
+   s0_flow_x        11     D     u
+   s0_flow_y        11     D     v
+   s0_swap          1      D     Swap tag
+   s0_abs_row       16     --    Absolute row, wrapping
+   ===============  =====  ====  ===========================================================
+
+13.2 Unit signals
+-----------------
+
+The signals between units are listed below. A status flag that reaches
+``advance`` leaves a register in the unit that drives it.
+
+.. table:: Signals between units
+
+   ======================  =====  ==============  ==============  ====================================================
+   Signal                  Width  From            To              Meaning
+   ======================  =====  ==============  ==============  ====================================================
+   advance                 1      u_control       all             The pipeline advances this cycle
+   core_reset_n            1      u_core_reset    core units      Synchronized core reset
+   cur_valid, cur_data,    --     u_cur_skid      u_control       Head beat of the current skid buffer (1, 32, 1, 1)
+   cur_user, cur_last
+   cur_pop                 1      u_control       u_cur_skid      Head beat taken
+   pri_valid, pri_data,    --     u_pri_skid      u_band          Head beat of the prior skid buffer (1, 64, 1, 1)
+   pri_user, pri_last
+   pri_pop                 1      u_band          u_pri_skid      Head beat taken
+   rows_done               16     u_band          u_control       Complete prior rows, absolute, wrapping
+   refill_room             1      u_band          u_control       The refill buffer can take a beat
+   cls_room                1      u_cls_fifo      u_control       Room for two beats
+   dsc_room                1      u_labeling      u_control       Room for two descriptors in the queue
+   flush_done              1      u_labeling      u_control       The flush is complete (one-cycle pulse)
+   s8_prior_disp           8      u_band          u_test          Dp at S8
+   s8_fetch_ok             1      u_band          u_test          Inside band and image at S8
+   s8_x_hat, s8_y_hat      24     u_projection    u_test          Predicted position, quarter pixels, signed
+   s8_d_hat                11     u_projection    u_test          Predicted disparity, quarter pixels
+   s8_denom_ok             1      u_projection    u_test          Valid denominator
+   s12_class               2      u_test          u_labeling      Class before labeling
+   s12_stat                24     u_test          u_labeling      T
+   cls_push, cls_beat      1, 18  u_labeling      u_cls_fifo      Class beat {tuser, tlast, tdata} at S15
+   dsc_* ports             --     u_labeling      ports           The descriptor queue drives the ``dsc`` stream
+   width, height           11,10  u_config        u_control,      FRAME_SIZE
+                                                  u_band
+   commit_pending          1      u_config        u_control       A swap is requested
+   swap_sampled            1      u_control       u_config        The request was sampled at pixel (0, 0)
+   swap_loaded             1      u_test          u_config        The last unit has loaded its active copy
+   coef_shadow             240    u_config        u_projection    COEF_0 to COEF_11, 20 bits each, COEF_0 lowest
+   weight_shadow           1024   u_config        u_test          WEIGHT_0 to WEIGHT_31, WEIGHT_0 lowest
+   threshold_shadow        24     u_config        u_test          THRESHOLD
+   cmd_valid, cmd_read,    --     u_ring          u_config        Head entry of the write FIFO, core side
+   cmd_index, cmd_data                                            (1, 1, 10, 32)
+   cmd_pop                 1      u_config        u_ring          Entry taken, read data on rsp_data this cycle
+   rsp_data                32     u_config        u_ring          Register value for a read entry
+   status events           --     u_control,      u_config        One-cycle pulses: cur_line_err, cur_sof_err, cur_drop,
+                                  u_band,                         pri_line_err, pri_sof_err, pri_drop, refused,
+                                  u_labeling                      frame_done; level: busy
+   ======================  =====  ==============  ==============  ====================================================
+
+The swap tag is sampled into ``s0_swap`` when pixel (0, 0) loads into S0.
+``u_projection`` loads its active coefficients when the tagged pixel moves
+from S0 to S1, and ``u_test`` loads its active weights and threshold when the
+tagged pixel moves from S8 to S9 and raises ``swap_loaded`` in that cycle.
+``u_config`` pops no FIFO entry from ``swap_sampled`` until ``swap_loaded``.
