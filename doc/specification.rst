@@ -616,3 +616,180 @@ The swap tag is sampled into ``s0_swap`` when pixel (0, 0) loads into S0.
 from S0 to S1, and ``u_test`` loads its active weights and threshold when the
 tagged pixel moves from S8 to S9 and raises ``swap_loaded`` in that cycle.
 ``u_config`` pops no FIFO entry from ``swap_sampled`` until ``swap_loaded``.
+
+14. Memories
+============
+
+The block holds eight SRAM macros of the kit, each behind a wrapper.
+
+.. table:: Memories
+
+   ==================================  =====  ==========================================  ==============================
+   Macro                               Count  Use                                         Access in a cycle
+   ==================================  =====  ==========================================  ==============================
+   RM_IHPSG13_1P_512x64_c2_bm_bist     4      Prior band, three rows a macro (4.1)       One read or one refill write
+   RM_IHPSG13_2P_512x32_c2_bm_bist     1      Labels of the row above, four a word        Port A reads, port B writes
+   RM_IHPSG13_2P_256x32_c2_bm_bist     3      One 96-bit record per label, beat k in      Port A reads, port B writes
+                                              macro k
+   ==================================  =====  ==========================================  ==============================
+
+Every read word is captured in the cycle after the read, whatever ``advance``
+is, into a hold register beside the macro, and no other read uses the port
+until the pipeline has taken the word. The BIST inputs are tied inactive and
+the ``A_DLY`` and ``B_DLY`` pins are tied to 1, as the kit's datasheet
+requires. The macros are not covered by scan.
+
+15. Clocks and resets
+=====================
+
+15.1 Clock domains
+------------------
+
+The block has two clock domains. The core domain holds the pipeline, the
+memories, the configuration registers and the core side of the ring FIFO. The
+ring domain holds the ring protocol and the FIFO's write side, about 200 flops.
+
+.. table:: Clocks
+
+   ==========  ==========================  ==========================  ===============
+   Clock       Period in ``func``          Period in ``shift``         Source
+   ==========  ==========================  ==========================  ===============
+   core_clk    8.333 ns                    40 ns                       West edge pin
+   ring_clk    40 ns                       40 ns                       North edge pin
+   ==========  ==========================  ==========================  ===============
+
+The clocks are asynchronous. The only signals that cross are the FIFO's Gray
+pointers and entries, the read handshake and its held data, and each domain's
+view of the other's reset, all through two-stage synchronizers or qualified by
+one. The crossings are bounded by a maximum delay of one core period, so that
+the Gray code holds at the synchronizer.
+
+15.2 Clock tree and gating
+--------------------------
+
+The core clock tree is balanced at the registers. The SRAM clock pins are
+taken about 0.8 ns earlier at the slow corner, because the macros' inputs need
+up to 1.0 ns of hold there and their read paths are the tightest in the block.
+Their input paths keep about 5 ns of setup slack after that. Clock gates
+(``sg13g2_slgcp_1``) are placed beside their register groups, with the enable
+``advance`` and a load condition where there is one, and the test enable
+``scan_en``. The stall enable, the swap enable and every path from the
+coefficient and weight registers are timed as single-cycle paths in every mode,
+with no exception.
+
+15.3 Modes
+----------
+
+The block is timed in two modes. ``func`` holds ``scan_en`` and ``scan_mode``
+at 0 and ``shift`` holds both at 1. In ``shift`` both clocks run at 40 ns and
+the reset synchronizers are bypassed, so the reset pins control every flop
+directly.
+
+16. Scan
+========
+
+Every flop is a scan flop. There are nine chains: chains 0 to 7 in the core
+domain and chain 8 in the ring domain, so no chain crosses a clock domain and
+no lockup latch is needed. Chains are stitched by placement, and the eight core
+chains are balanced to within 10% of each other. No chain starts or ends on the
+first stage of a synchronizer. A scan shift simulation passes a pattern through
+every chain of the final netlist.
+
+17. Floorplan
+=============
+
+17.1 Outline
+------------
+
+The outline is a rectangle of 1.6:1, width to height. The core is sized for
+56% utilization at the first floorplan, counting standard cells and macros
+over the core. The macros cover 1,039,861 um2. With A_cells the standard-cell
+area of the first synthesis with scan flops, the core area is
+(A_cells + 1,039,861 um2) / 0.56, and its width and height follow from the
+ratio. The figures are recorded in section 12 and fixed at RTL freeze.
+
+17.2 Macro rows
+---------------
+
+The macros form a block flush with the east edge of the core, and the logic
+that is not tied to a macro fills the west strip. Orientation R0 has the macro
+pins on the bottom edge, and MX on the top edge. The rows from south to north
+are listed below.
+
+.. table:: Macro rows
+
+   ===========================  =====================================  ====================
+   Row                          Macros and orientation                 Pins face
+   ===========================  =====================================  ====================
+   South edge                   band 0 and band 1, MX, 60 um apart     Fetch region
+   Fetch region, about 250 um   Band capture, byte select, refill
+   Middle, lower                band 2 and band 3, R0                  Fetch region
+   Middle, upper, 10 um above   line over band 2, record 0 over        Labeling region
+                                band 3, MX
+   Labeling region, 330 um      Parent table, records, ``cls`` port
+   North edge                   record 1 and record 2, R0              Labeling region
+   ===========================  =====================================  ====================
+
+The lower and upper middle rows are 10 um apart with a hard placement keep-out
+between them, because every macro's Metal4 supply pins reach both its top and
+bottom edges and abutting rows would short VDD to VSS. The macros block Metal1
+to Metal4, so only Metal5 crosses them. Vertical routes between the fetch and
+labeling regions use the west strip and the channel between band 2 and band 3.
+
+17.3 Pins
+---------
+
+The input streams, ``core_clk`` and ``core_rst_n`` are on the west edge. The
+class stream is on the east edge beside the labeling region. The descriptor
+stream, the ring, ``ring_clk`` and ``ring_rst_n`` are on the north edge over
+the west strip, and the scan ports on the south edge over the west strip.
+Every port goes straight to or comes from a register beside its pin.
+
+17.4 Layers and power
+---------------------
+
+Signals use Metal1 to Metal5. The power grid uses Metal1 rails, Metal5 straps
+over the whole core that cross the macros' Metal4 supply pins, and TopMetal1
+straps that carry the block's VDD and VSS pins. TopMetal2 belongs to the top
+level. The static IR drop on each rail is at most 3% of the supply, and it is
+shared with the top level's own drop.
+
+18. Budgets
+===========
+
+18.1 Ports
+----------
+
+The port budgets leave the time below inside the block at the slow corner,
+after the outside delay and 0.25 ns of setup uncertainty, so every port goes
+straight to or comes straight from a register beside its pin.
+
+.. table:: Port budgets in ``func``
+
+   ==============  ============  ==============
+   Interface       Outside       Inside
+   ==============  ============  ==============
+   cur             3.3 ns        4.78 ns
+   pri             4.2 ns        3.88 ns
+   cls             3.3 ns        4.78 ns
+   dsc             4.5 ns        3.58 ns
+   ring            16 ns         23.75 ns
+   ==============  ============  ==============
+
+18.2 Memories
+-------------
+
+The SRAM read paths bind. At the slow corner the clock to output delay is
+6.42 ns for the band, 6.56 ns for the line buffer and 5.25 ns for the records.
+With the 5% derate and 0.25 ns of setup uncertainty this leaves 1.0 to 2.4 ns,
+so each read word is captured by flops beside the macro's pins and nothing else
+is done in that cycle. The address, enable and data inputs need up to 1.05 ns
+of setup and up to 1.0 ns of hold at the slow corner, which the early SRAM
+clock of section 15.2 covers.
+
+18.3 Stall enable
+-----------------
+
+``advance`` reaches every pipeline clock gate and the enables of the eight
+macros across up to 2.3 mm. It leaves a flop-level AND of registered terms
+early in the cycle and has about 4 ns for its buffer tree.
