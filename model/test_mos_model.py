@@ -409,6 +409,54 @@ class LabelingTest(unittest.TestCase):
         self.assertEqual([label for label, _ in frame.descriptors], [1, 2, 3, 4, 1, 2, 3])
         self.assertEqual(frame.peak_in_use, 4)
 
+    def test_random_masks_match_flood_fill(self):
+        generator = random.Random(11)
+        for trial in range(60):
+            width, height = 16 * generator.randint(1, 3), generator.randint(12, 20)
+            density = generator.uniform(0.2, 0.6)
+            moving = [generator.random() < density for _ in range(width * height)]
+            disparity = [generator.randint(1, 255) for _ in moving]
+            statistic = [generator.randint(0, (1 << 24) - 1) for _ in moving]
+            frame = label_frame(width, height, 192, moving, disparity, statistic)
+            self.assertEqual(frame.refused, 0)
+
+            # components by flood fill
+            seen = set()
+            expected = []
+            for start in range(width * height):
+                if not moving[start] or start in seen:
+                    continue
+                stack, members = [start], []
+                seen.add(start)
+                while stack:
+                    index = stack.pop()
+                    members.append(index)
+                    x, y = index % width, index // width
+                    for dx in (-1, 0, 1):
+                        for dy in (-1, 0, 1):
+                            nx, ny = x + dx, y + dy
+                            other = ny * width + nx
+                            if 0 <= nx < width and 0 <= ny < height and moving[other] \
+                                    and other not in seen:
+                                seen.add(other)
+                                stack.append(other)
+                xs = [index % width for index in members]
+                ys = [index // width for index in members]
+                tsum = min(sum(statistic[index] >> 4 for index in members), (1 << 24) - 1)
+                expected.append((min(xs), max(xs), min(ys), max(ys), len(members),
+                                 max(disparity[index] for index in members), tsum))
+            found = [(r.xmin, r.xmax, r.ymin, r.ymax, r.count, r.dmax, r.tsum)
+                     for _, r in frame.descriptors]
+            self.assertEqual(sorted(found), sorted(expected), f"trial {trial}")
+
+            # read steps
+            reads = [step for step in frame.steps if step.read]
+            for step in reads:
+                self.assertIsNone(step.transaction)
+                self.assertTrue(step.flush == 0 or step.flush >= 5)
+            for first, second in zip(reads, reads[1:]):
+                self.assertGreaterEqual(second.index - first.index, 3)
+
     def test_record_merge_saturates(self):
         record = Record(1, 2, 3, 4, 5, 6, (1 << 24) - 10)
         record.merge(Record(0, 9, 3, 3, 1, 7, 20))
