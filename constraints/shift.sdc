@@ -1,0 +1,46 @@
+# ============================================================================
+# shift.sdc    Scan shift mode constraints
+# ============================================================================
+
+# ============================================================================
+# Clocks
+# ============================================================================
+
+create_clock -name core_clk -period 40.0 [get_ports core_clk]
+create_clock -name ring_clk -period 40.0 [get_ports ring_clk]
+
+set_clock_uncertainty -setup 0.25 [get_clocks {core_clk ring_clk}]
+set_clock_uncertainty -hold  0.05 [get_clocks {core_clk ring_clk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [get_clocks {core_clk ring_clk}]
+}
+
+# ============================================================================
+# Mode
+# ============================================================================
+
+# Shift mode selects the scan inputs of every flop, opens every clock gate
+# and hands the flop resets to the reset pins.
+set_case_analysis 1 [get_ports {scan_en scan_mode}]
+
+source [file join [file dirname [info script]] interfaces.sdc]
+
+# ============================================================================
+# Scan ports
+# ============================================================================
+
+# The tester sits as far away as the ring master, so the scan ports take
+# the ring's share of the 40 ns shift period (40%, 16 ns) on each side.
+set_input_delay  {*}$core_outside -max 16.0 $scan_core_inputs
+set_input_delay  {*}$core_outside -min 0.0  $scan_core_inputs
+set_output_delay {*}$core_outside -max 16.0 $scan_core_outputs
+set_output_delay {*}$core_outside -min 0.0  $scan_core_outputs
+
+set_input_delay  {*}$ring_outside -max 16.0 $scan_ring_inputs
+set_input_delay  {*}$ring_outside -min 0.0  $scan_ring_inputs
+set_output_delay {*}$ring_outside -max 16.0 $scan_ring_outputs
+set_output_delay {*}$ring_outside -min 0.0  $scan_ring_outputs
+
+set_input_delay  {*}$core_outside -max 16.0 $scan_controls
+set_input_delay  {*}$core_outside -min 0.0  $scan_controls
