@@ -1,0 +1,40 @@
+// ============================================================================
+// sram_band.sv    Prior band macro, 512 x 64 single port
+// ============================================================================
+
+module sram_band (
+    input  logic        clk,
+    input  logic        read,
+    input  logic        write,
+    input  logic [8:0]  address,
+    input  logic [63:0] write_data,
+    output logic [63:0] read_data
+);
+
+    RM_IHPSG13_1P_512x64_c2_bm_bist u_sram (
+        .A_CLK       (clk),
+        .A_MEN       (read || write),
+        .A_WEN       (write),
+        .A_REN       (read),
+        .A_ADDR      (address),
+        .A_DIN       (write_data),
+        .A_DLY       (1'b1),
+        .A_DOUT      (read_data),
+        .A_BM        ({64{1'b1}}),
+        .A_BIST_CLK  (1'b0),
+        .A_BIST_EN   (1'b0),
+        .A_BIST_MEN  (1'b0),
+        .A_BIST_WEN  (1'b0),
+        .A_BIST_REN  (1'b0),
+        .A_BIST_ADDR (9'd0),
+        .A_BIST_DIN  (64'd0),
+        .A_BIST_BM   (64'd0)
+    );
+
+    // The port is shared by pixel reads and refill writes, and write-through
+    // is never used, so one access is either a read or a write.
+    always_ff @(posedge clk) begin
+        assert (!(read && write));
+    end
+
+endmodule
