@@ -6,8 +6,7 @@ SHELL       := bash
 .SHELLFLAGS := -o pipefail -c
 
 THREADS ?= 4
-LABELS  ?= 128
-export THREADS LABELS
+export THREADS
 
 FLOW     := build/flow
 OPENROAD := openroad -no_init -exit
@@ -19,7 +18,7 @@ STAGE_DEPS := flow/load.tcl flow/settings.tcl $(SDC)
 
 .PHONY: ci synth floorplan place
 .PHONY: macro_place pin_place scan_replace power_grid global_place scan_stitch detail_place
-.PHONY: check-floorplan check-floorplan-bad early
+.PHONY: check-floorplan check-floorplan-bad early image
 
 # ============================================================================
 # Continuous integration
@@ -95,4 +94,13 @@ check-floorplan-bad: $(FLOW)/placed.odb
 	grep -q "cls_tvalid is on the west edge" $(FLOW)/check_floorplan_bad.log
 
 early: $(FLOW)/placed.odb
-	signoff run $(SIGNOFF) --early $(FLOW)/placed.odb --out build/signoff-early
+	signoff run $(SIGNOFF) -j $(THREADS) --early $(FLOW)/placed.odb --out build/signoff-early
+
+# ============================================================================
+# Layout picture
+# ============================================================================
+
+image: runs/placed.png
+
+runs/placed.png: $(FLOW)/placed.odb flow/layout_image.py
+	klayout -b -r flow/layout_image.py -rd def_file=$(FLOW)/placed.def -rd image_file=$@ -rd width=1600

@@ -20,3 +20,4 @@ check_placement -verbose
 
 report_stage_timing placed
 write_db $build_dir/placed.odb
+write_def $build_dir/placed.def

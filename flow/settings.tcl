@@ -42,7 +42,8 @@ foreach master $sram_masters {
 # Synthesis
 # ============================================================================
 
-set labels         [expr {[info exists ::env(LABELS)] ? $::env(LABELS) : 128}]
+# LABELS overrides the RTL default only when it is given.
+set labels         [expr {[info exists ::env(LABELS)] ? $::env(LABELS) : ""}]
 set abc_period_ps  8333
 
 # Pads, clock gates, bus keepers, the antenna diode and the double-drive
@@ -70,8 +71,8 @@ set tie_low        {sg13g2_tielo L_LO}
 
 # Die 1.6:1. The core is inset by the margin on every side and holds
 # 56% at the first floorplan, counting standard cells and macros.
-set die_width      2280.0
-set die_height     1425.0
+set die_width      2416.0
+set die_height     1510.0
 set core_margin    12.48
 set target_utilization 56.0
 

@@ -33,7 +33,8 @@ if {[dict exists $design inc]} {
         lappend include_args -I $dir
     }
 }
-read_slang --top $top -G LABELS=$labels {*}$include_args {*}[dict get $design files]
+set parameter_args [expr {$labels eq "" ? {} : [list -G LABELS=$labels]}]
+read_slang --top $top {*}$parameter_args {*}$include_args {*}[dict get $design files]
 hierarchy -check -top $top
 
 # ============================================================================
@@ -108,7 +109,7 @@ dict for {cell count} $counts {
 }
 set report [open $build_dir/synth_cells.txt w]
 foreach {label value} [list \
-        "LABELS"                  $labels \
+        "LABELS"                  [expr {$labels eq "" ? "RTL default" : $labels}] \
         "cells"                   $total \
         "buffers"                 $buffers \
         "ties"                    $ties \
