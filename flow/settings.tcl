@@ -2,24 +2,26 @@
 # settings.tcl    Flow settings by stage
 # ============================================================================
 
-set top            alsephina_mos
-set build_dir      build/flow
-set thread_count   [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
+set top                    alsephina_mos
+set build_dir              build/flow
+set thread_count           [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # ============================================================================
 # Platform
 # ============================================================================
 
-set kit_dir        $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set tech_lef       $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
-set cell_lef       $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-set sram_masters   {
+set kit_dir                $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set tech_lef               $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef               $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set sram_masters           {
     RM_IHPSG13_1P_512x64_c2_bm_bist
     RM_IHPSG13_2P_512x32_c2_bm_bist
     RM_IHPSG13_2P_256x32_c2_bm_bist
 }
 
-set corner_suffix  {
+# The SRAMs have no -40 C view, so their -55 C view stands in at the fast
+# corner.
+set corner_suffix          {
     slow  {slow_1p08V_125C slow_1p08V_125C}
     fast  {fast_1p32V_m40C fast_1p32V_m55C}
 }
@@ -33,7 +35,7 @@ proc corner_libs {corner} {
     return $libs
 }
 
-set sram_lefs {}
+set sram_lefs              {}
 foreach master $sram_masters {
     lappend sram_lefs $kit_dir/sg13g2_sram/lef/$master.lef
 }
@@ -43,12 +45,13 @@ foreach master $sram_masters {
 # ============================================================================
 
 # LABELS overrides the RTL default only when it is given.
-set labels         [expr {[info exists ::env(LABELS)] ? $::env(LABELS) : ""}]
-set abc_period_ps  8333
+set labels                 [expr {[info exists ::env(LABELS)] ? $::env(LABELS) : ""}]
+set abc_period_ps          8333
 
-# Pads, clock gates, bus keepers, the antenna diode and the double-drive
-# reset flop are kept out of mapping. The RTL instantiates its own gates.
-set dont_use_cells {
+# Pads, clock gates, bus keepers, the antenna diode, latches and delay
+# cells, tri-state drivers and fill stay out of mapping. Scan flops come in
+# by scan_replace, and the RTL instantiates its own clock gates.
+set dont_use_cells         {
     sg13g2_IOPad*
     sg13g2_lgcp_1
     sg13g2_slgcp_1
@@ -62,8 +65,8 @@ set dont_use_cells {
     sg13g2_decap_*
     sg13g2_fill_*
 }
-set tie_high       {sg13g2_tiehi L_HI}
-set tie_low        {sg13g2_tielo L_LO}
+set tie_high               {sg13g2_tiehi L_HI}
+set tie_low                {sg13g2_tielo L_LO}
 
 # ============================================================================
 # Floorplan
@@ -71,56 +74,56 @@ set tie_low        {sg13g2_tielo L_LO}
 
 # Die 1.6:1. The core is inset by the margin on every side and holds
 # 56% at the first floorplan, counting standard cells and macros.
-set die_width      2416.0
-set die_height     1510.0
-set core_margin    12.48
-set target_utilization 56.0
+set die_width              2416.0
+set die_height             1510.0
+set core_margin            12.48
+set target_utilization     56.0
 
-set site_name      CoreSite
-set row_height     3.78
-set site_width     0.48
+set site_name              CoreSite
+set row_height             3.78
+set site_width             0.48
 
 # ============================================================================
 # Macro placement
 # ============================================================================
 
 # Rows from the south edge. Heights in um.
-set band_channel   60.0
-set fetch_height   250.0
-set middle_gap     10.0
-set macro_halo     10.0
+set band_channel           60.0
+set fetch_height           250.0
+set middle_gap             10.0
+set macro_halo             10.0
 
 # ============================================================================
 # Pin placement
 # ============================================================================
 
-set pin_layer_horizontal Metal3
-set pin_layer_vertical   Metal4
+set pin_layer_horizontal   Metal3
+set pin_layer_vertical     Metal4
 
 # ============================================================================
 # Power grid
 # ============================================================================
 
-set rail_width        0.44
-set metal5_width      1.2
-set metal5_rows       14
-set top1_width        2.2
-set top1_spacing      4.0
-set top1_pitch        75.6
-set sram_metal5_width 2.0
-set sram_metal5_pitch 15.0
+set rail_width             0.44
+set metal5_width           1.2
+set metal5_rows            14
+set top1_width             2.2
+set top1_spacing           4.0
+set top1_pitch             75.6
+set sram_metal5_width      2.0
+set sram_metal5_pitch      15.0
 
 # ============================================================================
 # Scan
 # ============================================================================
 
-set core_chains    8
-set ring_chain     8
+set core_chains            8
+set ring_chain             8
 
 # ============================================================================
 # Placement
 # ============================================================================
 
-set place_density  0.65
-set min_signal_layer Metal2
-set max_signal_layer Metal5
+set place_density          0.65
+set min_signal_layer       Metal2
+set max_signal_layer       Metal5
