@@ -21,10 +21,13 @@ options = pya.LoadLayoutOptions()
 options.lefdef_config.lef_files = lefs
 options.lefdef_config.map_file = os.path.join(tech, "sg13g2.map")
 options.lefdef_config.read_lef_with_def = False
+options.lefdef_config.produce_labels = False
+options.lefdef_config.produce_lef_labels = False
 
 view = pya.LayoutView()
 view.load_layout(def_file, options, "", True)
 view.load_layer_props(os.path.join(tech, "sg13g2.lyp"))
+view.set_config("cell-box-visible", "false")
 view.set_config("text-visible", "false")
 view.max_hier()
 view.zoom_fit()
