@@ -1,0 +1,210 @@
+// ============================================================================
+// label_table.sv    Parent table, label states and label candidates
+// ============================================================================
+
+module label_table #(
+    parameter int LABELS = 128
+) (
+    input  logic       core_clk,
+    input  logic       core_reset_n,
+    input  logic       scan_en,
+    input  logic       advance,
+
+    input  logic [7:0] lookup_label,
+    output logic [7:0] lookup_root,
+
+    input  logic       merge,
+    input  logic [7:0] survivor,
+    input  logic [7:0] absorbed,
+    input  logic       allocate,
+    input  logic       read_step,
+    input  logic       row_start,
+    input  logic       row_end,
+    input  logic       frame_end,
+    input  logic       previous_labeled,
+    input  logic [7:0] previous_label,
+
+    output logic [7:0] free_label,
+    output logic       free_found,
+    output logic [7:0] waiting_label,
+    output logic       waiting_found,
+    output logic       empty
+);
+
+    // Bit l of every vector below belongs to label l
+    logic [LABELS:1] linked;
+    logic [LABELS:1] waiting;
+    logic [LABELS:1] carried;
+    logic [LABELS:1] is_root;
+
+    logic [LABELS:1] taken_mark;
+    logic [LABELS:1] read_mark;
+    logic [LABELS:1] previous_mark;
+    logic [LABELS:1] candidate_mark;
+
+    logic [LABELS:1] carried_now;
+    logic [LABELS:1] leaving;
+    logic [LABELS:1] closing;
+    logic [LABELS:1] releasing;
+    logic [LABELS:1] available;
+    logic [LABELS:1] pending;
+
+    logic [7:0]      parent_view [256];
+
+    // ========================================================================
+    // Label decoders
+    // ========================================================================
+
+    function automatic logic [LABELS:1] decode(input logic [7:0] label);
+        logic [LABELS:1] mark;
+        for (int index = 1; index <= LABELS; index++) begin
+            mark[index] = (label == 8'(index));
+        end
+        return mark;
+    endfunction
+
+    assign candidate_mark = decode(free_label);
+    assign taken_mark     = allocate ? candidate_mark : '0;
+    assign read_mark      = read_step ? decode(waiting_label) : '0;
+    assign previous_mark  = previous_labeled ? decode(previous_label) : '0;
+
+    // ========================================================================
+    // Parent table
+    // ========================================================================
+
+    // Each entry has its own clock gate: it loads its own label when it is
+    // allocated and the survivor when it points at the absorbed root. A step
+    // never has both, so one shared value feeds every entry.
+    logic [7:0] entry_value;
+
+    assign entry_value = allocate ? free_label : survivor;
+
+    for (genvar label = 1; label <= LABELS; label++) begin : g_entry
+        logic [7:0] parent;
+        logic       rewrite;
+        logic       entry_clock;
+
+        assign rewrite = merge & (parent == absorbed);
+        assign is_root[label] = (parent == 8'(label));
+
+        clock_gate u_gate (
+            .clk         (core_clk),
+            .enable      (advance & (taken_mark[label] | rewrite)),
+            .test_enable (scan_en),
+            .gated_clk   (entry_clock)
+        );
+
+        always_ff @(posedge entry_clock or negedge core_reset_n) begin
+            if (!core_reset_n) begin
+                parent <= '0;
+            end else begin
+                parent <= entry_value;
+            end
+        end
+
+        assign parent_view[label] = parent;
+    end
+
+    for (genvar index = 0; index < 256; index++) begin : g_view
+        if (index == 0 || index > LABELS) begin : g_none
+            assign parent_view[index] = '0;
+        end
+    end
+
+    assign lookup_root = parent_view[lookup_label];
+
+    // ========================================================================
+    // Label states
+    // ========================================================================
+
+    // The row end and the frame end take every label that leaves the table
+    // out at once: roots close and wait for their read, absorbed labels free.
+    assign carried_now = carried | previous_mark;
+    assign leaving     = linked & (({LABELS{row_end}} & ~carried_now) | {LABELS{frame_end}});
+    assign closing     = leaving & is_root;
+    assign releasing   = leaving & ~is_root;
+
+    logic state_clock;
+
+    clock_gate u_state_gate (
+        .clk         (core_clk),
+        .enable      (advance),
+        .test_enable (scan_en),
+        .gated_clk   (state_clock)
+    );
+
+    always_ff @(posedge state_clock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            linked  <= '0;
+            waiting <= '0;
+            carried <= '0;
+        end else begin
+            linked  <= (linked & ~leaving) | taken_mark;
+            waiting <= (waiting & ~read_mark) | closing;
+            carried <= row_start ? '0 : carried_now;
+        end
+    end
+
+    assign empty = !(|linked) && !(|waiting);
+
+    // ========================================================================
+    // Allocation candidate
+    // ========================================================================
+
+    // Labels released at this step are free from the next one, and the label
+    // allocated at this step is masked out. Allocation depends on neighbor
+    // flags only, not on the root compare, so the mask is early. A label read
+    // at this step joins through the final compare.
+    logic       lowest_found;
+    logic [7:0] lowest_label;
+    logic       read_first;
+
+    assign available = ((~linked & ~waiting) | releasing) & ~taken_mark;
+
+    priority_encoder #(
+        .WIDTH      (LABELS + 1),
+        .INDEX_BITS (8)
+    ) u_free (
+        .request ({available, 1'b0}),
+        .found   (lowest_found),
+        .index   (lowest_label)
+    );
+
+    assign read_first = read_step & (!lowest_found || (waiting_label < lowest_label));
+
+    // ========================================================================
+    // Read candidate
+    // ========================================================================
+
+    // The read of this step is not masked out: read steps are three steps
+    // apart, and the candidate is exact again from the second step after a
+    // read on.
+    logic       next_waiting_found;
+    logic [7:0] next_waiting_label;
+
+    assign pending = waiting | closing;
+
+    priority_encoder #(
+        .WIDTH      (LABELS + 1),
+        .INDEX_BITS (8)
+    ) u_waiting (
+        .request ({pending, 1'b0}),
+        .found   (next_waiting_found),
+        .index   (next_waiting_label)
+    );
+
+    always_ff @(posedge state_clock or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            free_label    <= 8'd1;
+            free_found    <= 1'b1;
+            waiting_label <= '0;
+            waiting_found <= 1'b0;
+        end else begin
+            free_label    <= read_first ? waiting_label : lowest_label;
+            free_found    <= lowest_found | read_step;
+            waiting_label <= next_waiting_label;
+            waiting_found <= next_waiting_found;
+        end
+    end
+
+endmodule
