@@ -45,44 +45,4 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.64 -x_pitch 3.28 -y_offset 1.64 -y_pitch 3.28
 make_tracks TopMetal2 -x_offset 2.0  -x_pitch 4.0  -y_offset 2.0  -y_pitch 4.0
 
-# ============================================================================
-# Utilization
-# ============================================================================
-
-set block [ord::get_db_block]
-set units [$block getDbUnitsPerMicron]
-set cell_area 0.0
-set macro_area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight] / $units / $units}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } else {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $units / $units}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-
-# Outline that would give the target at 1.6:1 with this netlist
-set needed_core [expr {($cell_area + $macro_area) / ($target_utilization / 100.0)}]
-set needed_height [expr {sqrt($needed_core / 1.6)}]
-
-set report [open $build_dir/1_floorplan.txt w]
-foreach {label value} [list \
-        "die (um)"                 [format "%.2f x %.2f" $die_width $die_height] \
-        "core (um)"                [format "%.2f x %.2f" [expr {[$core dx] / double($units)}] [expr {[$core dy] / double($units)}]] \
-        "standard cell area (um2)" [format "%.0f" $cell_area] \
-        "macro area (um2)"         [format "%.0f" $macro_area] \
-        "core area (um2)"          [format "%.0f" $core_area] \
-        "utilization (%)"          [format "%.2f" $utilization] \
-        "core for target (um)"     [format "%.0f x %.0f" [expr {1.6 * $needed_height}] $needed_height]] {
-    set line [format "%-26s %s" $label $value]
-    puts $report $line
-    puts $line
-}
-close $report
-
 write_db $build_dir/1_floorplan.odb

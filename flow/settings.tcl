@@ -73,7 +73,9 @@ set tie_low                {sg13g2_tielo L_LO}
 # ============================================================================
 
 # Die 1.6:1. The core is inset by the margin on every side and holds
-# 56% at the first floorplan, counting standard cells and macros.
+# 56% at the first floorplan, counting standard cells with scan flops and
+# the macros. The first synthesis at LABELS = 128 gave 947,218 um2 of
+# cells and 1,039,860 um2 of macros, which needs 2415.2 x 1509.5 um.
 set die_width              2416.0
 set die_height             1510.0
 set core_margin            12.48
