@@ -1,0 +1,1479 @@
+// ============================================================================
+// alsephina_mos_tb.sv    Self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module alsephina_mos_tb;
+
+    // ========================================================================
+    // Limits, register map and ring codes
+    // ========================================================================
+
+    localparam int MAX_CUR    = 65536;
+    localparam int MAX_PRI    = 16384;
+    localparam int MAX_CLS    = 65536;
+    localparam int MAX_DSC    = 16384;
+    localparam int MAX_CONFIG = 1024;
+    localparam int MAX_FRAMES = 16;
+
+    localparam int  IDLE_LIMIT_CYCLES  = 60000;
+    localparam int  RUN_LIMIT_CYCLES   = 4000000;
+    localparam int  READ_LIMIT_CYCLES  = 4000;
+    localparam int  PRINT_LIMIT        = 12;
+    localparam int  LATENCY_LIMIT      = 18;
+    localparam real RING_PERIOD_NS     = 40.0;
+    localparam real RING_PHASE_NS      = 13.7;
+
+    localparam logic [5:0] NODE_ID    = 6'd1;
+    localparam logic [5:0] OTHER_NODE = 6'd5;
+    localparam logic [5:0] FAR_NODE   = 6'd42;
+
+    localparam logic [9:0] REG_CONTROL       = 10'h000;
+    localparam logic [9:0] REG_STATUS        = 10'h001;
+    localparam logic [9:0] REG_FRAME_SIZE    = 10'h002;
+    localparam logic [9:0] REG_THRESHOLD     = 10'h003;
+    localparam logic [9:0] REG_REFUSED_COUNT = 10'h004;
+    localparam logic [9:0] REG_DROP_COUNT    = 10'h005;
+    localparam logic [9:0] REG_FRAME_COUNT   = 10'h006;
+    localparam logic [9:0] REG_ID            = 10'h007;
+    localparam logic [9:0] REG_COEF_0        = 10'h010;
+    localparam logic [9:0] REG_WEIGHT_0      = 10'h020;
+    localparam logic [9:0] REG_RING_STATUS   = 10'h3FF;
+
+    localparam logic [31:0] ID_VALUE          = 32'h4D4F_5301;
+    localparam logic [31:0] FRAME_SIZE_RESET  = 32'h02D0_0500;
+    localparam logic [31:0] STATUS_ERROR_BITS = 32'h0000_001E;
+
+    localparam logic [1:0] CMD_EMPTY    = 2'd0;
+    localparam logic [1:0] CMD_WRITE    = 2'd1;
+    localparam logic [1:0] CMD_READ     = 2'd2;
+    localparam logic [1:0] CMD_RESPONSE = 2'd3;
+
+    // what the node must do with each word it is sent
+    localparam logic [2:0] WORD_IDLE         = 3'd0;
+    localparam logic [2:0] WORD_PASS         = 3'd1;
+    localparam logic [2:0] WORD_TAKEN        = 3'd2;
+    localparam logic [2:0] WORD_EMPTY_HEADER = 3'd3;
+    localparam logic [2:0] WORD_EMPTY_DATA   = 3'd4;
+    localparam logic [2:0] WORD_FREE         = 3'd5;
+
+    typedef struct packed {
+        logic [2:0]  kind;
+        logic        valid;
+        logic [31:0] data;
+    } ring_word_t;
+
+    // ========================================================================
+    // Clocks, resets and ports
+    // ========================================================================
+
+    real  core_period_ns = 8.333;
+    logic clocks_on      = 1'b0;
+
+    logic core_clk   = 1'b0;
+    logic ring_clk   = 1'b0;
+    logic core_rst_n = 1'b1;
+    logic ring_rst_n = 1'b1;
+
+    logic        cur_tvalid = 1'b0;
+    logic        cur_tready;
+    logic [31:0] cur_tdata  = '0;
+    logic        cur_tuser  = 1'b0;
+    logic        cur_tlast  = 1'b0;
+    logic        pri_tvalid = 1'b0;
+    logic        pri_tready;
+    logic [63:0] pri_tdata  = '0;
+    logic        pri_tuser  = 1'b0;
+    logic        pri_tlast  = 1'b0;
+    logic        cls_tvalid;
+    logic        cls_tready = 1'b0;
+    logic [15:0] cls_tdata;
+    logic        cls_tuser;
+    logic        cls_tlast;
+    logic        dsc_tvalid;
+    logic        dsc_tready = 1'b0;
+    logic [31:0] dsc_tdata;
+    logic        dsc_tlast;
+    logic        ring_in_valid = 1'b0;
+    logic [31:0] ring_in_data  = '0;
+    logic        ring_out_valid;
+    logic [31:0] ring_out_data;
+    logic        scan_en   = 1'b0;
+    logic        scan_mode = 1'b0;
+    logic [8:0]  scan_in   = '0;
+    logic [8:0]  scan_out;
+
+    alsephina_mos dut (
+        .core_clk       (core_clk),
+        .core_rst_n     (core_rst_n),
+        .ring_clk       (ring_clk),
+        .ring_rst_n     (ring_rst_n),
+        .cur_tvalid     (cur_tvalid),
+        .cur_tready     (cur_tready),
+        .cur_tdata      (cur_tdata),
+        .cur_tuser      (cur_tuser),
+        .cur_tlast      (cur_tlast),
+        .pri_tvalid     (pri_tvalid),
+        .pri_tready     (pri_tready),
+        .pri_tdata      (pri_tdata),
+        .pri_tuser      (pri_tuser),
+        .pri_tlast      (pri_tlast),
+        .cls_tvalid     (cls_tvalid),
+        .cls_tready     (cls_tready),
+        .cls_tdata      (cls_tdata),
+        .cls_tuser      (cls_tuser),
+        .cls_tlast      (cls_tlast),
+        .dsc_tvalid     (dsc_tvalid),
+        .dsc_tready     (dsc_tready),
+        .dsc_tdata      (dsc_tdata),
+        .dsc_tlast      (dsc_tlast),
+        .ring_in_valid  (ring_in_valid),
+        .ring_in_data   (ring_in_data),
+        .ring_out_valid (ring_out_valid),
+        .ring_out_data  (ring_out_data),
+        .scan_en        (scan_en),
+        .scan_mode      (scan_mode),
+        .scan_in        (scan_in),
+        .scan_out       (scan_out)
+    );
+
+    // The ring clock starts at an odd offset and runs 4.8 core periods, so
+    // the phase between the clocks keeps moving.
+    initial begin
+        wait (clocks_on);
+        forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+    end
+
+    initial begin
+        wait (clocks_on);
+        #(RING_PHASE_NS);
+        forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    end
+
+    // ========================================================================
+    // Run settings
+    // ========================================================================
+
+    string test_name     = "workload";
+    string case_name     = "";
+    int    seed          = 1;
+    int    cur_gap_pct   = 0;
+    int    pri_gap_pct   = 0;
+    int    cls_stall_pct = 0;
+    int    dsc_stall_pct = 0;
+    int    noise_window  = 0;
+    int    error_count   = 0;
+    bit    verbose       = 1'b0;
+    int    idle_printed  = 0;
+    bit    run_over      = 1'b0;
+
+    task automatic fail(input string message);
+        error_count++;
+        if (error_count <= 4 * PRINT_LIMIT)
+            $display("ERROR %0.1f ns: %s", $realtime, message);
+    endtask
+
+    // the caller stops here, so no line follows the verdict
+    task automatic finish_run();
+        if (run_over) wait (!run_over);
+        run_over = 1'b1;
+        $display("SUMMARY test %s case %s: %0d cur, %0d pri, %0d cls, %0d dsc beats, %0d errors",
+                 test_name, case_name, cur_taken, pri_taken, cls_seen, dsc_seen, error_count);
+        $display("FIGURE cycles %0d", core_cycle);
+        if (error_count == 0)
+            $display("BENCH PASS");
+        else
+            $display("BENCH FAIL");
+        $finish;
+        wait (!run_over);
+    endtask
+
+    function automatic logic [31:0] next_random(input logic [31:0] state);
+        logic [31:0] value;
+        value = state;
+        value = value ^ (value << 13);
+        value = value ^ (value >> 17);
+        value = value ^ (value << 5);
+        return value;
+    endfunction
+
+    // random percentages apply only in the noisy windows of a run
+    function automatic bit chance(input logic [31:0] random, input int pct);
+        if (noise_window > 0 && ((core_cycle / noise_window) % 2) == 0)
+            return 1'b0;
+        return (random % 100) < pct;
+    endfunction
+
+    // ========================================================================
+    // Case data
+    // ========================================================================
+
+    logic [35:0] cur_mem    [MAX_CUR];
+    logic [67:0] pri_mem    [MAX_PRI];
+    logic [19:0] cls_mem    [MAX_CLS];
+    logic [35:0] dsc_mem    [MAX_DSC];
+    logic [63:0] config_mem [MAX_CONFIG];
+    logic [31:0] expect_mem [16];
+
+    int cur_count;
+    int pri_count;
+    int cls_count;
+    int dsc_count;
+    int config_count;
+    int frame_width;
+    int frame_height;
+    int frame_pixels;
+    int frame_total;
+    int labels;
+
+    int cur_pixel       [MAX_CUR];
+    int cur_frame_start [MAX_FRAMES + 1];
+    int pri_frame_start [MAX_FRAMES + 1];
+    bit config_done     [MAX_CONFIG];
+
+    task automatic load_case();
+        string folder;
+        int    pixel;
+        int    frames;
+        int    row_beats;
+        bit    waiting;
+
+        folder = {"tests/cases/", case_name, "/"};
+
+        // unread entries keep a pattern that no generated line can hold
+        foreach (expect_mem[i]) expect_mem[i] = '1;
+        $readmemh({folder, "expect.hex"}, expect_mem, 0, 12);
+        if (expect_mem[12] == '1 || expect_mem[12] == 0 || expect_mem[12] > MAX_FRAMES) begin
+            $display("ERROR case %s: expect.hex is missing or unreadable", case_name);
+            error_count++;
+            finish_run();
+        end
+
+        cur_count    = expect_mem[0];
+        pri_count    = expect_mem[1];
+        cls_count    = expect_mem[2];
+        dsc_count    = expect_mem[3];
+        config_count = expect_mem[4];
+        labels       = expect_mem[9];
+        frame_width  = expect_mem[10];
+        frame_height = expect_mem[11];
+        frame_total  = expect_mem[12];
+        frame_pixels = frame_width * frame_height;
+
+        if (cur_count > MAX_CUR || pri_count > MAX_PRI || cls_count > MAX_CLS ||
+            dsc_count > MAX_DSC || config_count > MAX_CONFIG) begin
+            $display("ERROR case %s is larger than the bench's memories", case_name);
+            error_count++;
+            finish_run();
+        end
+
+        foreach (cur_mem[i]) cur_mem[i] = '1;
+        foreach (pri_mem[i]) pri_mem[i] = '1;
+        foreach (cls_mem[i]) cls_mem[i] = '1;
+        foreach (dsc_mem[i]) dsc_mem[i] = '1;
+        foreach (config_mem[i]) config_mem[i] = '1;
+        if (cur_count > 0)    $readmemh({folder, "cur.hex"}, cur_mem, 0, cur_count - 1);
+        if (pri_count > 0)    $readmemh({folder, "pri.hex"}, pri_mem, 0, pri_count - 1);
+        if (cls_count > 0)    $readmemh({folder, "cls.hex"}, cls_mem, 0, cls_count - 1);
+        if (dsc_count > 0)    $readmemh({folder, "dsc.hex"}, dsc_mem, 0, dsc_count - 1);
+        if (config_count > 0) $readmemh({folder, "config.hex"}, config_mem, 0, config_count - 1);
+
+        // file checks
+        for (int i = 0; i < cur_count; i++)
+            if (cur_mem[i][35:34] != 0) fail($sformatf("cur.hex line %0d missing or malformed", i));
+        for (int i = 0; i < pri_count; i++)
+            if (pri_mem[i][67:66] != 0) fail($sformatf("pri.hex line %0d missing or malformed", i));
+        for (int i = 0; i < cls_count; i++)
+            if (cls_mem[i][19:18] != 0) fail($sformatf("cls.hex line %0d missing or malformed", i));
+        for (int i = 0; i < dsc_count; i++)
+            if (dsc_mem[i][35:33] != 0) fail($sformatf("dsc.hex line %0d missing or malformed", i));
+        for (int i = 0; i < config_count; i++)
+            if (config_mem[i][63:48] >= frame_total)
+                fail($sformatf("config.hex line %0d missing or for no frame", i));
+        if (frame_width % 8 != 0 || frame_width < 16 || frame_height < 12)
+            fail($sformatf("case frame size %0d x %0d is outside the specification", frame_width, frame_height));
+        if (cls_count != frame_total * frame_pixels)
+            fail($sformatf("case has %0d class beats for %0d frames of %0d pixels", cls_count, frame_total, frame_pixels));
+        if (dsc_count % 3 != 0)
+            fail($sformatf("case has %0d descriptor beats, not whole descriptors", dsc_count));
+
+        // frame starts of the current stream, by the specification's drop rule
+        pixel   = 0;
+        frames  = 0;
+        waiting = 1'b1;
+        foreach (cur_frame_start[i]) cur_frame_start[i] = cur_count;
+        for (int i = 0; i < cur_count; i++) begin
+            cur_pixel[i] = -1;
+            if (waiting && cur_mem[i][33]) begin
+                waiting = 1'b0;
+                if (frames < MAX_FRAMES) cur_frame_start[frames] = i;
+                frames++;
+            end
+            if (!waiting) begin
+                cur_pixel[i] = pixel;
+                pixel++;
+                if (pixel % frame_pixels == 0) waiting = 1'b1;
+            end
+        end
+        if (pixel != cls_count || frames != frame_total)
+            fail($sformatf("cur.hex holds %0d pixels in %0d frames, the case %0d in %0d",
+                           pixel, frames, cls_count, frame_total));
+
+        // frame starts of the prior stream
+        row_beats = frame_width / 8;
+        pixel     = 0;
+        frames    = 0;
+        waiting   = 1'b1;
+        foreach (pri_frame_start[i]) pri_frame_start[i] = pri_count;
+        for (int i = 0; i < pri_count; i++) begin
+            if (waiting && pri_mem[i][65]) begin
+                waiting = 1'b0;
+                if (frames < MAX_FRAMES) pri_frame_start[frames] = i;
+                frames++;
+            end
+            if (!waiting) begin
+                pixel++;
+                if (pixel % (row_beats * frame_height) == 0) waiting = 1'b1;
+            end
+        end
+        if (frames != frame_total)
+            fail($sformatf("pri.hex holds %0d prior frames, the case %0d", frames, frame_total));
+
+        foreach (config_done[i]) config_done[i] = 1'b0;
+
+        $display("CASE %s: %0d x %0d, %0d frames, %0d cur, %0d pri, %0d cls, %0d dsc beats, %0d writes, LABELS %0d",
+                 case_name, frame_width, frame_height, frame_total, cur_count, pri_count,
+                 cls_count, dsc_count, config_count, labels);
+    endtask
+
+    // ========================================================================
+    // Reset tracking
+    // ========================================================================
+
+    longint core_cycle      = 0;
+    int     core_high_edges = 0;
+    longint last_progress   = 0;
+
+    // pre-edge counts: outputs sampled at the first three edges after a
+    // release still come from the reset state
+    always @(posedge core_clk) begin
+        core_cycle <= core_cycle + 1;
+        if (!core_rst_n)
+            core_high_edges <= 0;
+        else if (core_high_edges < 1000)
+            core_high_edges <= core_high_edges + 1;
+    end
+
+    function automatic bit core_held();
+        return !core_rst_n || core_high_edges < 3;
+    endfunction
+
+    always @(negedge core_rst_n) begin
+        #0.1;
+        if (cur_tready || pri_tready || cls_tvalid || dsc_tvalid)
+            fail("stream handshake outputs not low at once on core reset");
+    end
+
+    always @(negedge ring_rst_n) begin
+        #0.1;
+        if (ring_out_valid)
+            fail("ring_out_valid not low at once on ring reset");
+    end
+
+    // ========================================================================
+    // Current stream driver
+    // ========================================================================
+
+    int          cur_next        = 0;
+    int          cur_limit       = 0;
+    int          cur_taken       = 0;
+    bit          cur_holding     = 1'b0;
+    bit          cur_restart     = 1'b0;
+    bit          cur_extra_taken = 1'b0;
+    logic        cur_extra       = 1'b0;
+    logic        cur_starved     = 1'b0;
+    logic [31:0] cur_random      = 32'h0000_0001;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            // a dropped beat offered from reset on, taken when ready rises
+            if (cur_restart) begin
+                cur_restart = 1'b0;
+                cur_next    = 0;
+                cur_holding = 1'b1;
+                cur_tvalid <= 1'b1;
+                cur_tuser  <= 1'b0;
+                cur_tlast  <= 1'b0;
+                cur_tdata  <= 32'h5A5A_0F0F;
+                cur_extra  <= 1'b1;
+            end
+        end else begin
+            if (cur_tvalid && cur_tready) begin
+                if (cur_extra)
+                    cur_extra_taken = 1'b1;
+                else begin
+                    cur_next++;
+                    cur_taken++;
+                end
+                cur_holding = 1'b0;
+                last_progress = core_cycle;
+            end
+            if (!cur_holding) begin
+                cur_random = next_random(cur_random);
+                if (cur_next < cur_limit && cur_next < cur_count && !chance(cur_random, cur_gap_pct)) begin
+                    cur_holding = 1'b1;
+                    cur_tvalid  <= 1'b1;
+                    cur_tuser   <= cur_mem[cur_next][33];
+                    cur_tlast   <= cur_mem[cur_next][32];
+                    cur_tdata   <= cur_mem[cur_next][31:0];
+                    cur_extra   <= 1'b0;
+                    cur_starved <= 1'b0;
+                end else begin
+                    cur_tvalid  <= 1'b0;
+                    cur_extra   <= 1'b0;
+                    cur_starved <= cur_next < cur_count;
+                end
+            end else
+                cur_starved <= 1'b0;
+        end
+    end
+
+    // ========================================================================
+    // Prior stream driver
+    // ========================================================================
+
+    int          pri_next        = 0;
+    int          pri_limit       = 0;
+    int          pri_taken       = 0;
+    bit          pri_holding     = 1'b0;
+    bit          pri_restart     = 1'b0;
+    bit          pri_extra_taken = 1'b0;
+    logic        pri_extra       = 1'b0;
+    logic        pri_behind      = 1'b0;
+    logic [31:0] pri_random      = 32'h0000_0002;
+
+    always @(posedge core_clk) begin
+        if (!core_rst_n) begin
+            if (pri_restart) begin
+                pri_restart = 1'b0;
+                pri_next    = 0;
+                pri_holding = 1'b1;
+                pri_tvalid <= 1'b1;
+                pri_tuser  <= 1'b0;
+                pri_tlast  <= 1'b0;
+                pri_tdata  <= 64'h0F0F_5A5A_C3C3_3C3C;
+                pri_extra  <= 1'b1;
+            end
+        end else begin
+            if (pri_tvalid && pri_tready) begin
+                if (pri_extra)
+                    pri_extra_taken = 1'b1;
+                else begin
+                    pri_next++;
+                    pri_taken++;
+                end
+                pri_holding = 1'b0;
+                last_progress = core_cycle;
+            end
+            if (!pri_holding) begin
+                pri_random = next_random(pri_random);
+                if (pri_next < pri_limit && pri_next < pri_count && !chance(pri_random, pri_gap_pct)) begin
+                    pri_holding = 1'b1;
+                    pri_tvalid  <= 1'b1;
+                    pri_tuser   <= pri_mem[pri_next][65];
+                    pri_tlast   <= pri_mem[pri_next][64];
+                    pri_tdata   <= pri_mem[pri_next][63:0];
+                    pri_extra   <= 1'b0;
+                    pri_behind  <= 1'b0;
+                end else begin
+                    pri_tvalid  <= 1'b0;
+                    pri_extra   <= 1'b0;
+                    pri_behind  <= pri_next < pri_count;
+                end
+            end else
+                pri_behind <= 1'b0;
+        end
+    end
+
+    // ========================================================================
+    // Class stream monitor
+    // ========================================================================
+
+    int          cls_seen       = 0;
+    int          cls_mismatches = 0;
+    bit          cls_waiting    = 1'b0;
+    logic [17:0] cls_held       = '0;
+    logic [31:0] cls_random     = 32'h0000_0003;
+
+    always @(posedge core_clk) begin
+        if (core_held()) begin
+            if (cls_tvalid) fail("cls_tvalid high while the core is held in reset");
+            cls_waiting = 1'b0;
+        end else begin
+            if ($isunknown({cls_tvalid, cls_tready}) || (cls_tvalid && $isunknown({cls_tuser, cls_tlast, cls_tdata})))
+                fail("unknown value on the class stream");
+
+            // a master holds valid and data until the transfer
+            if (cls_waiting && (!cls_tvalid || {cls_tuser, cls_tlast, cls_tdata} != cls_held))
+                fail($sformatf("cls beat %0d changed before its transfer", cls_seen));
+
+            if (cls_tvalid && cls_tready) begin
+                if (cls_seen >= cls_count)
+                    fail($sformatf("cls beat %0d beyond the %0d expected", cls_seen, cls_count));
+                else if ({cls_tuser, cls_tlast, cls_tdata} != cls_mem[cls_seen][17:0]) begin
+                    cls_mismatches++;
+                    if (cls_mismatches <= PRINT_LIMIT)
+                        fail($sformatf("cls beat %0d (frame %0d x %0d y %0d): expected user %b last %b data %04h, got user %b last %b data %04h",
+                                       cls_seen, cls_seen / frame_pixels, cls_seen % frame_width,
+                                       (cls_seen % frame_pixels) / frame_width,
+                                       cls_mem[cls_seen][17], cls_mem[cls_seen][16], cls_mem[cls_seen][15:0],
+                                       cls_tuser, cls_tlast, cls_tdata));
+                    else
+                        error_count++;
+                end
+                cls_seen++;
+                last_progress = core_cycle;
+            end
+
+            cls_waiting = cls_tvalid && !cls_tready;
+            cls_held    = {cls_tuser, cls_tlast, cls_tdata};
+        end
+
+        cls_random = next_random(cls_random);
+        cls_tready <= !chance(cls_random, cls_stall_pct);
+    end
+
+    // ========================================================================
+    // Descriptor stream monitor
+    // ========================================================================
+
+    int          dsc_seen       = 0;
+    int          dsc_mismatches = 0;
+    bit          dsc_waiting    = 1'b0;
+    logic [32:0] dsc_held       = '0;
+    logic [31:0] dsc_random     = 32'h0000_0004;
+
+    always @(posedge core_clk) begin
+        if (core_held()) begin
+            if (dsc_tvalid) fail("dsc_tvalid high while the core is held in reset");
+            dsc_waiting = 1'b0;
+        end else begin
+            if ($isunknown({dsc_tvalid, dsc_tready}) || (dsc_tvalid && $isunknown({dsc_tlast, dsc_tdata})))
+                fail("unknown value on the descriptor stream");
+
+            if (dsc_waiting && (!dsc_tvalid || {dsc_tlast, dsc_tdata} != dsc_held))
+                fail($sformatf("dsc beat %0d changed before its transfer", dsc_seen));
+
+            if (dsc_tvalid && dsc_tready) begin
+                if (dsc_seen >= dsc_count)
+                    fail($sformatf("dsc beat %0d beyond the %0d expected", dsc_seen, dsc_count));
+                else if ({dsc_tlast, dsc_tdata} != dsc_mem[dsc_seen][32:0]) begin
+                    dsc_mismatches++;
+                    if (dsc_mismatches <= PRINT_LIMIT)
+                        fail($sformatf("dsc beat %0d (descriptor %0d beat %0d): expected last %b data %08h, got last %b data %08h",
+                                       dsc_seen, dsc_seen / 3, dsc_seen % 3,
+                                       dsc_mem[dsc_seen][32], dsc_mem[dsc_seen][31:0], dsc_tlast, dsc_tdata));
+                    else
+                        error_count++;
+                end
+                dsc_seen++;
+                last_progress = core_cycle;
+            end
+
+            dsc_waiting = dsc_tvalid && !dsc_tready;
+            dsc_held    = {dsc_tlast, dsc_tdata};
+        end
+
+        dsc_random = next_random(dsc_random);
+        dsc_tready <= !chance(dsc_random, dsc_stall_pct);
+    end
+
+    // ========================================================================
+    // Input side checks
+    // ========================================================================
+
+    always @(posedge core_clk) begin
+        if (core_held()) begin
+            if (cur_tready || pri_tready)
+                fail("input ready high before the third core_clk edge after reset");
+        end else if ($isunknown({cur_tready, pri_tready}))
+            fail("unknown value on cur_tready or pri_tready");
+    end
+
+    // ========================================================================
+    // Latency and throughput
+    // ========================================================================
+
+    // A cycle stalls from outside when the bench withholds a beat it has, a
+    // consumer holds ready low, or the prior stream is behind. The status
+    // behind advance and the block's ready both leave registers, so a stall
+    // reaches cur_tready two cycles late. Latency therefore counts only beats
+    // with no outside stall from two cycles before their acceptance to their
+    // class beat. A cycle is open when it and the two cycles before it have
+    // cur_tvalid, cls_tready and dsc_tready high and the prior stream not
+    // behind. Throughput is the share of open cycles that take a pixel, so
+    // beats taken while an output stalls cannot make up for open cycles lost
+    // elsewhere.
+    longint accept_cycle [MAX_CLS];
+    longint accept_stall [MAX_CLS];
+
+    longint stall_total       = 0;
+    int     measure_cur       = 0;
+    int     measure_cls       = 0;
+    bit     measure_head_seen = 1'b0;
+    bit     in_frame          = 1'b0;
+    logic [2:0] open_history  = 3'b000;
+    longint stall_history [2] = '{0, 0};
+    longint open_cycles       = 0;
+    longint open_accepts      = 0;
+    longint frame_accepts     = 0;
+    longint open_idle         = 0;
+    int     latency_max       = -1;
+    int     latency_min       = 1 << 30;
+    int     latency_beats     = 0;
+    realtime frame_first_ns   = 0;
+    realtime frame_last_ns    = 0;
+
+    task automatic measure_restart();
+        measure_cur       = 0;
+        measure_cls       = 0;
+        measure_head_seen = 1'b0;
+        in_frame          = 1'b0;
+        open_history      = 3'b000;
+        stall_history[0]  = stall_total;
+        stall_history[1]  = stall_total;
+    endtask
+
+    always @(posedge core_clk) begin
+        bit stall_now;
+        bit open_now;
+        bit pixel_taken;
+        int pixel;
+        int latency;
+
+        if (!core_held()) begin
+            stall_now   = cur_starved || !cls_tready || !dsc_tready || pri_behind;
+            open_now    = cur_tvalid && cls_tready && dsc_tready && !pri_behind;
+            open_history = {open_history[1:0], open_now};
+            open_now    = &open_history;
+            pixel_taken = 1'b0;
+            pixel       = -1;
+
+            if (cur_tvalid && cur_tready && !cur_extra) begin
+                pixel = measure_cur < cur_count ? cur_pixel[measure_cur] : -1;
+                measure_cur++;
+                if (pixel >= 0) begin
+                    pixel_taken          = 1'b1;
+                    accept_cycle[pixel]  = core_cycle;
+                    accept_stall[pixel]  = stall_history[1];
+                    if (pixel % frame_pixels == 0) begin
+                        in_frame = 1'b1;
+                        if (pixel == 0) frame_first_ns = $realtime;
+                    end
+                end
+            end
+
+            if (in_frame) begin
+                if (open_now) open_cycles++;
+                if (open_now && pixel_taken) open_accepts++;
+                if (open_now && !pixel_taken) begin
+                    open_idle++;
+                    if (verbose && idle_printed < 40) begin
+                        idle_printed++;
+                        $display("IDLE cycle %0d: open but no pixel taken after beat %0d (cur_tready %b)",
+                                 core_cycle, measure_cur, cur_tready);
+                    end
+                end
+                if (pixel_taken) frame_accepts++;
+                if (pixel_taken && pixel % frame_pixels == frame_pixels - 1) begin
+                    in_frame      = 1'b0;
+                    frame_last_ns = $realtime;
+                end
+            end
+
+            if (cls_tvalid && !measure_head_seen && measure_cls < cls_count) begin
+                measure_head_seen = 1'b1;
+                if (accept_stall[measure_cls] == stall_total) begin
+                    latency = int'(core_cycle - accept_cycle[measure_cls]);
+                    latency_beats++;
+                    if (verbose && latency > latency_max && latency_max >= 0)
+                        $display("LATENCY %0d cycles for pixel %0d taken at cycle %0d", latency, measure_cls,
+                                 accept_cycle[measure_cls]);
+                    if (latency > latency_max) latency_max = latency;
+                    if (latency < latency_min) latency_min = latency;
+                end
+            end
+            if (cls_tvalid && cls_tready) begin
+                measure_cls++;
+                measure_head_seen = 1'b0;
+            end
+
+            stall_history[1] = stall_history[0];
+            stall_history[0] = stall_total;
+            if (stall_now) stall_total++;
+        end
+    end
+
+    // ========================================================================
+    // Ring master
+    // ========================================================================
+
+    ring_word_t  ring_queue [$];
+    logic [63:0] ring_responses [$];
+    ring_word_t  ring_driven       = '0;
+    ring_word_t  ring_sampled      = '0;
+    bit          ring_sampled_live = 1'b0;
+    bit          ring_in_response  = 1'b0;
+    logic [31:0] ring_header_seen  = '0;
+    int          ring_high_edges   = 0;
+    int          ring_reads_open   = 0;
+    int          ring_word_errors  = 0;
+    logic [31:0] ring_random       = 32'h0000_0005;
+
+    function automatic ring_word_t ring_word(input logic [2:0] kind, input logic valid, input logic [31:0] data);
+        ring_word_t word;
+        word.kind  = kind;
+        word.valid = valid;
+        word.data  = data;
+        return word;
+    endfunction
+
+    function automatic logic [31:0] ring_header(input logic [1:0] command, input logic [5:0] node, input logic [9:0] index);
+        return {command, node, 1'b0, 13'd0, index};
+    endfunction
+
+    task automatic ring_word_error(input string message);
+        ring_word_errors++;
+        if (ring_word_errors <= PRINT_LIMIT)
+            fail(message);
+        else
+            error_count++;
+    endtask
+
+    // The node is expected to take each word at one edge and show the
+    // forwarded or replacing word at the next.
+    always @(posedge ring_clk) begin
+        if (!ring_rst_n)
+            ring_high_edges = 0;
+        else if (ring_high_edges < 1000)
+            ring_high_edges++;
+
+        // forwarded word check
+        if (!ring_rst_n || !ring_sampled_live) begin
+            if (ring_out_valid)
+                ring_word_error("ring_out_valid high for a word taken in ring reset");
+            ring_in_response = 1'b0;
+        end else begin
+            if ($isunknown(ring_out_valid) || (ring_out_valid && $isunknown(ring_out_data)))
+                ring_word_error("unknown value on ring_out");
+            case (ring_sampled.kind)
+                WORD_IDLE:
+                    if (ring_out_valid)
+                        ring_word_error("ring_out_valid high one cycle after an idle word");
+                WORD_PASS:
+                    if (!ring_out_valid || ring_out_data != ring_sampled.data)
+                        ring_word_error($sformatf("ring word %08h not forwarded: got valid %b data %08h",
+                                                  ring_sampled.data, ring_out_valid, ring_out_data));
+                WORD_TAKEN:
+                    if (!ring_out_valid || ring_out_data != 0)
+                        ring_word_error($sformatf("ring word %08h of this node not left empty: got valid %b data %08h",
+                                                  ring_sampled.data, ring_out_valid, ring_out_data));
+                WORD_EMPTY_HEADER: begin
+                    ring_in_response = 1'b0;
+                    if (!ring_out_valid)
+                        ring_word_error("empty packet header lost on the ring");
+                    else if (ring_out_data[31:30] == CMD_RESPONSE && ring_out_data[29:24] == NODE_ID) begin
+                        ring_in_response = 1'b1;
+                        ring_header_seen = ring_out_data;
+                    end else if (ring_out_data != 0)
+                        ring_word_error($sformatf("empty packet header came back as %08h", ring_out_data));
+                end
+                WORD_EMPTY_DATA: begin
+                    if (!ring_out_valid)
+                        ring_word_error("empty packet data lost on the ring");
+                    else if (ring_in_response) begin
+                        if (ring_reads_open == 0)
+                            ring_word_error($sformatf("response %08h %08h with no read outstanding",
+                                                      ring_header_seen, ring_out_data));
+                        ring_responses.push_back({ring_header_seen, ring_out_data});
+                        last_progress = core_cycle;
+                    end else if (ring_out_data != 0)
+                        ring_word_error($sformatf("empty packet data came back as %08h", ring_out_data));
+                    ring_in_response = 1'b0;
+                end
+                default: ;
+            endcase
+        end
+
+        // word taken at this edge, then the next word
+        ring_sampled      = ring_driven;
+        ring_sampled_live = ring_rst_n && ring_high_edges >= 3;
+        if (ring_queue.size() > 0)
+            ring_driven = ring_queue.pop_front();
+        else
+            ring_driven = ring_word(WORD_IDLE, 1'b0, 32'h0);
+        ring_in_valid <= ring_driven.valid;
+        ring_in_data  <= ring_driven.data;
+    end
+
+    // ========================================================================
+    // Ring transactions
+    // ========================================================================
+
+    logic [31:0] shadow_mirror [64];
+
+    function automatic logic [31:0] register_mask(input logic [9:0] index);
+        if (index >= REG_COEF_0 && index < REG_COEF_0 + 12)
+            return 32'h000F_FFFF;
+        if (index >= REG_WEIGHT_0 && index < REG_WEIGHT_0 + 32)
+            return 32'hFFFF_FFFF;
+        if (index == REG_THRESHOLD)
+            return 32'h00FF_FFFF;
+        if (index == REG_FRAME_SIZE)
+            return 32'h03FF_07FF;
+        return 32'h0;
+    endfunction
+
+    function automatic bit is_shadowed(input logic [9:0] index);
+        return register_mask(index) != 0;
+    endfunction
+
+    task automatic mirror_reset();
+        foreach (shadow_mirror[i]) shadow_mirror[i] = 32'h0;
+        shadow_mirror[REG_FRAME_SIZE] = FRAME_SIZE_RESET;
+    endtask
+
+    task automatic ring_push_write(input logic [9:0] index, input logic [31:0] value);
+        ring_queue.push_back(ring_word(WORD_TAKEN, 1'b1, ring_header(CMD_WRITE, NODE_ID, index)));
+        ring_queue.push_back(ring_word(WORD_TAKEN, 1'b1, value));
+    endtask
+
+    task automatic ring_write(input logic [9:0] index, input logic [31:0] value);
+        ring_push_write(index, value);
+        if (index < 64 && is_shadowed(index))
+            shadow_mirror[index] = value & register_mask(index);
+    endtask
+
+    task automatic ring_push_read(input logic [9:0] index);
+        ring_random = next_random(ring_random);
+        ring_queue.push_back(ring_word(WORD_TAKEN, 1'b1, ring_header(CMD_READ, NODE_ID, index)));
+        ring_queue.push_back(ring_word(WORD_TAKEN, 1'b1, ring_random));
+    endtask
+
+    task automatic ring_push_empty();
+        ring_queue.push_back(ring_word(WORD_EMPTY_HEADER, 1'b1, 32'h0));
+        ring_queue.push_back(ring_word(WORD_EMPTY_DATA, 1'b1, 32'h0));
+    endtask
+
+    // packets for other nodes and responses from them pass unchanged
+    task automatic ring_push_foreign(input int packets);
+        for (int i = 0; i < packets; i++) begin
+            ring_random = next_random(ring_random);
+            case (ring_random[1:0])
+                2'd0: ring_queue.push_back(ring_word(WORD_PASS, 1'b1, ring_header(CMD_WRITE, OTHER_NODE, ring_random[13:4])));
+                2'd1: ring_queue.push_back(ring_word(WORD_PASS, 1'b1, ring_header(CMD_READ, FAR_NODE, REG_ID)));
+                2'd2: ring_queue.push_back(ring_word(WORD_PASS, 1'b1, {CMD_RESPONSE, OTHER_NODE, 1'b1, 13'd0, REG_STATUS}));
+                default: ring_queue.push_back(ring_word(WORD_PASS, 1'b1, {CMD_RESPONSE, NODE_ID, 1'b0, 13'd0, REG_CONTROL}));
+            endcase
+            ring_random = next_random(ring_random);
+            ring_queue.push_back(ring_word(WORD_PASS, 1'b1, ring_random));
+            if (ring_random[31]) ring_queue.push_back(ring_word(WORD_IDLE, 1'b0, 32'h0));
+        end
+    endtask
+
+    task automatic ring_drain();
+        while (ring_queue.size() > 0) @(posedge ring_clk);
+        repeat (2) @(posedge ring_clk);
+    endtask
+
+    task automatic ring_read(input logic [9:0] index, output logic [31:0] value, output logic error);
+        int          waited;
+        logic [63:0] response;
+
+        ring_reads_open++;
+        ring_push_read(index);
+        waited = 0;
+        while (ring_responses.size() == 0) begin
+            if (ring_queue.size() == 0) ring_push_empty();
+            @(posedge ring_clk);
+            waited++;
+            if (waited > READ_LIMIT_CYCLES) begin
+                fail($sformatf("no response to the read of index %03h", index));
+                ring_reads_open--;
+                value = 32'h0;
+                error = 1'b1;
+                return;
+            end
+        end
+        response = ring_responses.pop_front();
+        ring_reads_open--;
+        if (verbose)
+            $display("RING read %03h: header %08h data %08h after %0d ring cycles", index, response[63:32],
+                     response[31:0], waited);
+        value = response[31:0];
+        error = response[55];
+        if (response[63:62] != CMD_RESPONSE || response[61:56] != NODE_ID || response[41:32] != index ||
+            response[54:42] != 0)
+            fail($sformatf("response header %08h for the read of index %03h", response[63:32], index));
+        if (error && value != 0)
+            fail($sformatf("error response to index %03h carries data %08h", index, value));
+    endtask
+
+    task automatic ring_expect(input logic [9:0] index, input logic [31:0] expected, input logic [31:0] mask,
+                               input string what);
+        logic [31:0] value;
+        logic        error;
+        ring_read(index, value, error);
+        if (error)
+            fail($sformatf("%s: read of index %03h answered with an error", what, index));
+        else if ((value & mask) != (expected & mask))
+            fail($sformatf("%s: index %03h read %08h, expected %08h (mask %08h)", what, index, value, expected, mask));
+    endtask
+
+    task automatic ring_expect_shadow(input logic [9:0] index, input string what);
+        ring_expect(index, shadow_mirror[index], 32'hFFFF_FFFF, what);
+    endtask
+
+    // reads answer with an error until the ring domain sees the core running
+    task automatic ring_wait_core();
+        logic [31:0] value;
+        logic        error;
+        for (int i = 0; i < 64; i++) begin
+            ring_read(REG_ID, value, error);
+            if (!error) begin
+                if (value != ID_VALUE) fail($sformatf("ID read %08h", value));
+                return;
+            end
+            repeat (4) @(posedge ring_clk);
+        end
+        fail("the ring never saw the core out of reset");
+        finish_run();
+    endtask
+
+    // ========================================================================
+    // Watchdog
+    // ========================================================================
+
+    always @(posedge core_clk) begin
+        if (core_cycle - last_progress > IDLE_LIMIT_CYCLES) begin
+            fail($sformatf("watchdog: no transfer for %0d cycles (cur %0d/%0d pri %0d/%0d cls %0d/%0d dsc %0d/%0d, limits %0d %0d)",
+                           IDLE_LIMIT_CYCLES, cur_taken, cur_count, pri_taken, pri_count, cls_seen, cls_count,
+                           dsc_seen, dsc_count, cur_limit, pri_limit));
+            finish_run();
+        end
+        if (core_cycle > RUN_LIMIT_CYCLES) begin
+            fail($sformatf("watchdog: run longer than %0d cycles", RUN_LIMIT_CYCLES));
+            finish_run();
+        end
+    end
+
+    // ========================================================================
+    // Sequences
+    // ========================================================================
+
+    task automatic core_cycles(input int count);
+        repeat (count) @(posedge core_clk);
+    endtask
+
+    task automatic ring_cycles(input int count);
+        repeat (count) @(posedge ring_clk);
+    endtask
+
+    // both resets fall after time 0, so that asynchronous resets see an edge
+    task automatic bench_reset();
+        #1;
+        core_rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        mirror_reset();
+        ring_cycles(3);
+        #(RING_PERIOD_NS * 0.45);
+        ring_rst_n = 1'b1;
+        core_cycles(8);
+        #(core_period_ns * 0.31);
+        core_rst_n = 1'b1;
+        ring_cycles(4);
+        ring_wait_core();
+    endtask
+
+    // Frame k's writes go in once the first class beat of frame k-1 has
+    // left, because its swap is then complete and a commit can only apply
+    // to frame k. Its pixels follow once the prior stream is seven rows
+    // ahead, all that the band takes before the frame starts.
+    task automatic apply_config(input int frame);
+        logic [31:0] value;
+        logic        error;
+        bit          committed;
+        int          written;
+
+        committed = 1'b0;
+        written   = 0;
+        for (int i = 0; i < config_count; i++)
+            if (config_mem[i][63:48] == frame && !config_done[i]) begin
+                ring_write(config_mem[i][41:32], config_mem[i][31:0]);
+                config_done[i] = 1'b1;
+                committed = config_mem[i][41:32] == REG_CONTROL && config_mem[i][0];
+                written++;
+                if (test_name != "workload" && written % 16 == 0) ring_push_foreign(1);
+            end
+        if (written == 0) return;
+
+        // the read follows the writes through the FIFO
+        ring_read(REG_CONTROL, value, error);
+        if (error || value[0] != committed)
+            fail($sformatf("frame %0d configuration: CONTROL read %08h error %b after %0d writes",
+                           frame, value, error, written));
+    endtask
+
+    task automatic wait_class_beats(input int beats);
+        wait (cls_seen >= beats);
+    endtask
+
+    task automatic wait_prior_rows(input int frame, input int rows);
+        int target;
+        target = pri_frame_start[frame] + rows * (frame_width / 8);
+        if (target > pri_count) target = pri_count;
+        wait (pri_taken >= target);
+    endtask
+
+    // R5: commit, threshold and weights for frame 2 land while the tagged
+    // first pixel of frame 1 is held part way down the pipeline by an input
+    // gap. The weights are those of frame 1's most common disparities, so
+    // that a write let through early changes frame 1's classes.
+    task automatic swap_during_stall();
+        int          early;
+        int          disparity_count [32];
+        int          best;
+        logic [9:0]  index;
+
+        foreach (disparity_count[i]) disparity_count[i] = 0;
+        for (int i = cur_frame_start[1]; i < cur_frame_start[2]; i++)
+            disparity_count[cur_mem[i][7:3]]++;
+
+        cur_limit = cur_frame_start[1] + 4;
+        wait_class_beats(frame_pixels);
+        wait_prior_rows(1, 6);
+        core_cycles(3 * labels + 24 + 64);
+        if (cur_taken != cur_limit)
+            fail($sformatf("swap: %0d beats taken before the stall, %0d offered", cur_taken, cur_limit));
+
+        early = 0;
+        for (int pick = 0; pick < 5; pick++) begin
+            best = 0;
+            foreach (disparity_count[i]) if (disparity_count[i] > disparity_count[best]) best = i;
+            index = pick == 0 ? REG_THRESHOLD : REG_WEIGHT_0 + best;
+            if (pick > 0) disparity_count[best] = -1;
+            for (int i = 0; i < config_count; i++)
+                if (config_mem[i][63:48] == 2 && config_mem[i][41:32] == index && !config_done[i]) begin
+                    ring_write(index, config_mem[i][31:0]);
+                    config_done[i] = 1'b1;
+                    early++;
+                end
+        end
+        ring_write(REG_CONTROL, 32'h1);
+        ring_drain();
+        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "swap: ring status during the held swap");
+        core_cycles(40);
+        $display("NOTE swap: commit and %0d writes for frame 2 sent while frame 1's first pixel was held", early);
+        cur_limit = cur_frame_start[2];
+    endtask
+
+    // FIFO overrun: writes while the swap of frame 0 is held wait in the
+    // FIFO, so the ninth and tenth find it full
+    task automatic overrun_during_stall();
+        logic [31:0] values [10];
+        logic [31:0] value;
+        logic        error;
+
+        wait_prior_rows(0, 6);
+        cur_limit = cur_frame_start[0] + 4;
+        wait (cur_taken >= cur_limit);
+        core_cycles(40);
+
+        for (int i = 0; i < 10; i++) begin
+            ring_random = next_random(ring_random);
+            values[i] = ring_random;
+            ring_push_write(REG_WEIGHT_0 + i, values[i]);
+        end
+
+        // a read that finds the FIFO full is dropped too, so no response
+        ring_push_read(REG_THRESHOLD);
+        for (int i = 0; i < 16; i++) ring_push_empty();
+        ring_drain();
+        ring_expect(REG_RING_STATUS, 32'h2, 32'h7, "overrun: ring status with the FIFO full");
+
+        // the FIFO drains once the tagged pixel has passed every unit
+        cur_limit = cur_frame_start[1];
+        wait_class_beats(1);
+
+        for (int i = 0; i < 10; i++)
+            ring_expect(REG_WEIGHT_0 + i, i < 8 ? values[i] : shadow_mirror[REG_WEIGHT_0 + i], 32'hFFFF_FFFF,
+                        "overrun: weight after the FIFO drained");
+        for (int i = 0; i < 8; i++)
+            ring_write(REG_WEIGHT_0 + i, shadow_mirror[REG_WEIGHT_0 + i]);
+        ring_write(REG_RING_STATUS, 32'h2);
+        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "overrun: ring status after the clear");
+    endtask
+
+    // the bound run opens each frame on an empty pipeline, so that its stall
+    // count holds no flush of the frame before
+    task automatic wait_frame_count(input int frames);
+        logic [31:0] value;
+        logic        error;
+        for (int i = 0; i < 400; i++) begin
+            ring_read(REG_FRAME_COUNT, value, error);
+            if (!error && value[15:0] >= frames) return;
+            core_cycles(20);
+        end
+        fail($sformatf("FRAME_COUNT never reached %0d", frames));
+    endtask
+
+    task automatic stream_case();
+        for (int frame = 0; frame < frame_total; frame++) begin
+            if (frame > 0) wait_class_beats((frame - 1) * frame_pixels + 1);
+            apply_config(frame);
+            pri_limit = pri_count;
+            if (test_name == "swap" && frame == 1 && frame_total >= 3)
+                swap_during_stall();
+            else if (test_name == "ring" && frame == 0)
+                overrun_during_stall();
+            else begin
+                wait_prior_rows(frame, 7);
+                core_cycles(16);
+                if (test_name == "bound" && frame > 0) wait_frame_count(frame);
+                cur_limit = cur_frame_start[frame + 1];
+            end
+        end
+        cur_limit = cur_count;
+    endtask
+
+    task automatic wait_case_end();
+        logic [31:0] value;
+        logic        error;
+
+        wait (cls_seen >= cls_count && dsc_seen >= dsc_count && cur_next >= cur_count && pri_next >= pri_count);
+        for (int i = 0; i < 200; i++) begin
+            ring_read(REG_FRAME_COUNT, value, error);
+            if (!error && value[15:0] == expect_mem[8][15:0]) break;
+            core_cycles(50);
+        end
+        core_cycles(200);
+    endtask
+
+    task automatic check_registers(input logic [31:0] drop_extra);
+        logic [31:0] value;
+        logic        error;
+
+        ring_expect(REG_REFUSED_COUNT, expect_mem[5], 32'h000F_FFFF, "REFUSED_COUNT at the end");
+        ring_expect(REG_DROP_COUNT, expect_mem[6] + drop_extra, 32'hFFFF_FFFF, "DROP_COUNT at the end");
+        ring_expect(REG_STATUS, expect_mem[7], 32'h3F, "STATUS at the end");
+        ring_expect(REG_FRAME_COUNT, expect_mem[8], 32'h0000_FFFF, "FRAME_COUNT at the end");
+        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "RING_STATUS at the end");
+    endtask
+
+    // ========================================================================
+    // Runs
+    // ========================================================================
+
+    task automatic run_plain();
+        bench_reset();
+        stream_case();
+        wait_case_end();
+        check_registers(32'h0);
+    endtask
+
+    task automatic run_malformed();
+        run_plain();
+        if (expect_mem[7] == 0) fail("malformed: the case sets no error bit");
+        ring_write(REG_STATUS, STATUS_ERROR_BITS);
+        ring_expect(REG_STATUS, 32'h0, 32'h3F, "malformed: STATUS after the clear");
+        ring_write(REG_DROP_COUNT, 32'h0);
+        ring_expect(REG_DROP_COUNT, 32'h0, 32'hFFFF_FFFF, "malformed: DROP_COUNT after the clear");
+    endtask
+
+    task automatic run_exhaust();
+        run_plain();
+        if (expect_mem[5] == 0) fail("exhaust: the case refuses no pixel");
+        ring_write(REG_REFUSED_COUNT, 32'h1234);
+        ring_expect(REG_REFUSED_COUNT, 32'h0, 32'h000F_FFFF, "exhaust: REFUSED_COUNT after the clear");
+    endtask
+
+    task automatic run_bound();
+        run_plain();
+        $display("FIGURE stall_cycles %0d", open_idle);
+        if (open_idle != 0)
+            fail($sformatf("bound: %0d cycles without a pixel while nothing stalled from outside", open_idle));
+    endtask
+
+    task automatic run_workload();
+        real throughput;
+        run_plain();
+        throughput = open_cycles == 0 ? 0.0 : 100.0 * real'(open_accepts) / real'(open_cycles);
+        $display("NOTE workload: %0d pixels, %0d of them in the %0d cycles open from outside; latency %0d to %0d over %0d beats",
+                 frame_accepts, open_accepts, open_cycles, latency_min, latency_max, latency_beats);
+        $display("FIGURE throughput_pct %0.2f", throughput);
+        $display("FIGURE latency_cycles %0d", latency_max);
+        $display("FIGURE frame_start_ns %0.1f", frame_first_ns);
+        $display("FIGURE frame_end_ns %0.1f", frame_last_ns);
+        if (latency_beats == 0)
+            fail("workload: no beat passed without a stall, latency not measured");
+        if (latency_max > LATENCY_LIMIT)
+            fail($sformatf("workload: latency %0d cycles over the limit of %0d", latency_max, LATENCY_LIMIT));
+        if (throughput < 100.0)
+            fail($sformatf("workload: throughput %0.2f%% while nothing stalled from outside", throughput));
+    endtask
+
+    task automatic run_ring();
+        logic [31:0] value;
+        logic        error;
+        logic [9:0]  index;
+
+        bench_reset();
+
+        // reset values and unnamed indices
+        ring_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ring: ID");
+        ring_expect(REG_FRAME_SIZE, FRAME_SIZE_RESET, 32'hFFFF_FFFF, "ring: FRAME_SIZE reset value");
+        ring_expect(REG_CONTROL, 32'h0, 32'hFFFF_FFFF, "ring: CONTROL reset value");
+        ring_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF, "ring: STATUS reset value");
+        ring_expect(REG_FRAME_COUNT, 32'h0, 32'hFFFF_FFFF, "ring: FRAME_COUNT reset value");
+        ring_expect(REG_RING_STATUS, 32'h0, 32'hFFFF_FFFF, "ring: RING_STATUS reset value");
+        ring_expect(10'h008, 32'h0, 32'hFFFF_FFFF, "ring: unnamed index 0x008");
+        ring_expect(10'h100, 32'h0, 32'hFFFF_FFFF, "ring: unnamed index 0x100");
+        ring_push_write(REG_ID, 32'hFFFF_FFFF);
+        ring_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ring: ID after a write");
+
+        // every shadow register back to back at the ring's full rate
+        for (int i = 0; i < 12; i++) begin
+            ring_random = next_random(ring_random);
+            ring_write(REG_COEF_0 + i, ring_random);
+        end
+        for (int i = 0; i < 32; i++) begin
+            ring_random = next_random(ring_random);
+            ring_write(REG_WEIGHT_0 + i, ring_random);
+        end
+        ring_write(REG_THRESHOLD, 32'hFFFF_FFFF);
+        ring_write(REG_FRAME_SIZE, 32'hFFFF_FFFF);
+        ring_push_foreign(3);
+        for (int i = 0; i < 12; i++) ring_expect_shadow(REG_COEF_0 + i, "ring: coefficient read back");
+        for (int i = 0; i < 32; i++) ring_expect_shadow(REG_WEIGHT_0 + i, "ring: weight read back");
+        ring_expect_shadow(REG_THRESHOLD, "ring: THRESHOLD read back");
+        ring_expect_shadow(REG_FRAME_SIZE, "ring: FRAME_SIZE read back");
+
+        // a read right behind a write returns the written value
+        for (int i = 0; i < 8; i++) begin
+            ring_random = next_random(ring_random);
+            index = ring_random[8] ? REG_WEIGHT_0 + ring_random[4:0] : REG_COEF_0 + (ring_random[3:0] % 12);
+            ring_random = next_random(ring_random);
+            ring_write(index, ring_random);
+            ring_expect_shadow(index, "ring: read right after its write");
+        end
+
+        // a second read before the first is answered is dropped
+        ring_reads_open++;
+        ring_push_read(REG_ID);
+        ring_push_read(REG_FRAME_SIZE);
+        for (int i = 0; i < 40; i++) ring_push_empty();
+        ring_drain();
+        ring_cycles(8);
+        if (ring_responses.size() != 1)
+            fail($sformatf("ring: %0d responses to two reads in a row, expected 1", ring_responses.size()));
+        else if (ring_responses[0][41:32] != REG_ID || ring_responses[0][31:0] != ID_VALUE)
+            fail($sformatf("ring: response %016h to the first of two reads", ring_responses[0]));
+        ring_responses.delete();
+        ring_reads_open--;
+        ring_expect(REG_RING_STATUS, 32'h4, 32'h7, "ring: READ_OVERRUN after two reads");
+        ring_write(REG_RING_STATUS, 32'h4);
+        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "ring: RING_STATUS after the clear");
+
+        // a header followed by an idle cycle is discarded
+        ring_queue.push_back(ring_word(WORD_FREE, 1'b1, ring_header(CMD_WRITE, NODE_ID, REG_THRESHOLD)));
+        ring_queue.push_back(ring_word(WORD_IDLE, 1'b0, 32'h0000_0055));
+        ring_queue.push_back(ring_word(WORD_IDLE, 1'b0, 32'h0));
+        ring_expect_shadow(REG_THRESHOLD, "ring: THRESHOLD after a header alone");
+
+        // back to the reset state before the case's own writes
+        for (int i = 0; i < 12; i++) ring_write(REG_COEF_0 + i, 32'h0);
+        for (int i = 0; i < 32; i++) ring_write(REG_WEIGHT_0 + i, 32'h0);
+        ring_write(REG_THRESHOLD, 32'h0);
+        ring_write(REG_FRAME_SIZE, FRAME_SIZE_RESET);
+        ring_expect(REG_STATUS, 32'h0, 32'h3F, "ring: STATUS before the case");
+
+        stream_case();
+        wait_case_end();
+        check_registers(32'h0);
+        for (int i = 0; i < 12; i++) ring_expect_shadow(REG_COEF_0 + i, "ring: coefficient after the case");
+        for (int i = 0; i < 32; i++) ring_expect_shadow(REG_WEIGHT_0 + i, "ring: weight after the case");
+        ring_expect_shadow(REG_THRESHOLD, "ring: THRESHOLD after the case");
+        ring_expect_shadow(REG_FRAME_SIZE, "ring: FRAME_SIZE after the case");
+    endtask
+
+    task automatic run_core_reset();
+        logic [31:0] value;
+        logic        error;
+
+        bench_reset();
+
+        // part of frame 0, then the core reset alone
+        apply_config(0);
+        pri_limit = pri_count;
+        cur_limit = cur_frame_start[1];
+        wait_class_beats(frame_pixels / 2);
+        @(posedge core_clk);
+        #(core_period_ns * 0.37);
+        core_rst_n = 1'b0;
+        $display("NOTE core_reset: core reset at %0.1f ns after %0d class and %0d descriptor beats",
+                 $realtime, cls_seen, dsc_seen);
+
+        // the ring forwards, drops writes and answers reads with an error
+        ring_cycles(6);
+        ring_push_foreign(4);
+        ring_push_write(REG_THRESHOLD, 32'h0012_3456);
+        ring_read(REG_ID, value, error);
+        if (!error || value != 0)
+            fail($sformatf("core_reset: read in core reset gave error %b data %08h", error, value));
+        ring_expect(REG_RING_STATUS, 32'h1, 32'h7, "core_reset: CORE_RESET_DROP in core reset");
+        ring_push_foreign(4);
+        ring_drain();
+
+        // fresh bench state, then the release with a beat on each input
+        cur_limit = 0;
+        pri_limit = 0;
+        cur_taken = 0;
+        pri_taken = 0;
+        cls_seen  = 0;
+        dsc_seen  = 0;
+        measure_restart();
+        foreach (config_done[i]) config_done[i] = 1'b0;
+        mirror_reset();
+        cur_restart = 1'b1;
+        pri_restart = 1'b1;
+        core_cycles(2);
+        #(core_period_ns * 0.41);
+        core_rst_n = 1'b1;
+        core_cycles(10);
+        if (!cur_extra_taken || !pri_extra_taken)
+            fail("core_reset: a beat offered right after the release was not taken");
+
+        ring_wait_core();
+        ring_expect(REG_RING_STATUS, 32'h1, 32'h7, "core_reset: CORE_RESET_DROP after the release");
+        ring_write(REG_RING_STATUS, 32'h1);
+        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "core_reset: RING_STATUS after the clear");
+        ring_expect(REG_THRESHOLD, 32'h0, 32'hFFFF_FFFF, "core_reset: THRESHOLD written in core reset");
+        ring_expect(REG_FRAME_SIZE, FRAME_SIZE_RESET, 32'hFFFF_FFFF, "core_reset: FRAME_SIZE after the reset");
+        ring_expect(REG_DROP_COUNT, 32'h0001_0001, 32'hFFFF_FFFF, "core_reset: the two beats after the release");
+
+        stream_case();
+        wait_case_end();
+        check_registers(32'h0001_0001);
+    endtask
+
+    bit stream_done = 1'b0;
+
+    task automatic run_ring_reset();
+        int target;
+
+        bench_reset();
+        fork
+            begin
+                stream_case();
+                stream_done = 1'b1;
+            end
+        join_none
+
+        // in the last frame, with a read outstanding, reset the ring alone
+        target = (frame_total - 1) * frame_pixels + frame_pixels / 3;
+        wait_class_beats(target);
+        ring_drain();
+        ring_push_read(REG_FRAME_SIZE);
+        ring_cycles(3);
+        #(RING_PERIOD_NS * 0.3);
+        ring_rst_n = 1'b0;
+        $display("NOTE ring_reset: ring reset at %0.1f ns after %0d class beats", $realtime, cls_seen);
+
+        // words sent in reset are lost
+        ring_push_write(REG_THRESHOLD, 32'h00AB_CDEF);
+        ring_push_foreign(2);
+        ring_push_empty();
+        ring_drain();
+        ring_cycles(4);
+
+        // release, then a read taken at the first edge out of reset
+        @(posedge ring_clk);
+        #(RING_PERIOD_NS * 0.45);
+        ring_rst_n = 1'b1;
+        @(posedge ring_clk);
+        #1;
+        ring_expect_shadow(REG_THRESHOLD, "ring_reset: read at the first ring cycle after the release");
+        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "ring_reset: RING_STATUS after the reset");
+
+        wait (stream_done);
+        wait_case_end();
+        check_registers(32'h0);
+    endtask
+
+    // ========================================================================
+    // Main
+    // ========================================================================
+
+    initial begin
+        real period;
+
+        void'($value$plusargs("test=%s", test_name));
+        void'($value$plusargs("seed=%d", seed));
+        if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
+
+        case (test_name)
+            "workload":   begin case_name = "workload";  cur_gap_pct = 30; pri_gap_pct = 20; cls_stall_pct = 30; dsc_stall_pct = 30; noise_window = 700; end
+            "shapes":     begin case_name = "shapes";    cur_gap_pct = 10; pri_gap_pct = 10; cls_stall_pct = 10; dsc_stall_pct = 10; end
+            "random":     begin case_name = "random";    cur_gap_pct = 15 + 20 * (seed % 3); pri_gap_pct = 10 + 15 * (seed % 3);
+                                                         cls_stall_pct = 60 - 20 * (seed % 3); dsc_stall_pct = 20 + 25 * (seed % 3); end
+            "exhaust":    begin case_name = "exhaust";   cur_gap_pct = 10; pri_gap_pct = 10; cls_stall_pct = 20; dsc_stall_pct = 20; end
+            "malformed":  begin case_name = "malformed"; cur_gap_pct = 15; pri_gap_pct = 15; cls_stall_pct = 15; dsc_stall_pct = 15; end
+            "swap":       begin case_name = "swap";      cur_gap_pct = 10; end
+            "band":       begin case_name = "band";      cur_gap_pct = 25; pri_gap_pct = 5;  cls_stall_pct = 10; dsc_stall_pct = 10; end
+            "bound":      begin case_name = "bound"; end
+            "core_reset": begin case_name = "shapes";    cur_gap_pct = 15; pri_gap_pct = 15; cls_stall_pct = 15; dsc_stall_pct = 15; end
+            "ring_reset": begin case_name = "random";    cur_gap_pct = 15; pri_gap_pct = 15; cls_stall_pct = 15; dsc_stall_pct = 15; end
+            "ring":       begin case_name = "shapes"; end
+            default: begin
+                $display("ERROR unknown test %s", test_name);
+                error_count++;
+                finish_run();
+            end
+        endcase
+        void'($value$plusargs("case=%s", case_name));
+        verbose = $test$plusargs("verbose");
+        if ($value$plusargs("gap_pct=%d", cur_gap_pct)) pri_gap_pct = cur_gap_pct;
+        if ($value$plusargs("stall_pct=%d", cls_stall_pct)) dsc_stall_pct = cls_stall_pct;
+
+        cur_random  = next_random(32'h1357_9BDF ^ seed);
+        pri_random  = next_random(32'h2468_ACE0 ^ (seed << 8));
+        cls_random  = next_random(32'h0F1E_2D3C ^ (seed << 16));
+        dsc_random  = next_random(32'h4B5A_6978 ^ (seed << 4));
+        ring_random = next_random(32'h8796_A5B4 ^ (seed << 12));
+
+        $display("RUN test %s case %s seed %0d core_clk %0.3f ns: gaps cur %0d%% pri %0d%%, stalls cls %0d%% dsc %0d%%, window %0d",
+                 test_name, case_name, seed, core_period_ns, cur_gap_pct, pri_gap_pct, cls_stall_pct,
+                 dsc_stall_pct, noise_window);
+
+        load_case();
+        clocks_on = 1'b1;
+
+        case (test_name)
+            "workload":   run_workload();
+            "malformed":  run_malformed();
+            "exhaust":    run_exhaust();
+            "bound":      run_bound();
+            "ring":       run_ring();
+            "core_reset": run_core_reset();
+            "ring_reset": run_ring_reset();
+            default:      run_plain();
+        endcase
+
+        if (cls_seen != cls_count || dsc_seen != dsc_count)
+            fail($sformatf("%0d of %0d class and %0d of %0d descriptor beats received",
+                           cls_seen, cls_count, dsc_seen, dsc_count));
+        finish_run();
+    end
+
+endmodule
