@@ -887,12 +887,11 @@ module alsephina_mos_tb;
         repeat (2) @(posedge ring_clk);
     endtask
 
-    task automatic ring_read(input logic [9:0] index, output logic [31:0] value, output logic error);
+    // empty packets go out until the response of the read in flight returns
+    task automatic ring_collect(input logic [9:0] index, output logic [31:0] value, output logic error);
         int          waited;
         logic [63:0] response;
 
-        ring_reads_open++;
-        ring_push_read(index);
         waited = 0;
         while (ring_responses.size() == 0) begin
             if (ring_queue.size() == 0) ring_push_empty();
@@ -918,6 +917,12 @@ module alsephina_mos_tb;
             fail($sformatf("response header %08h for the read of index %03h", response[63:32], index));
         if (error && value != 0)
             fail($sformatf("error response to index %03h carries data %08h", index, value));
+    endtask
+
+    task automatic ring_read(input logic [9:0] index, output logic [31:0] value, output logic error);
+        ring_reads_open++;
+        ring_push_read(index);
+        ring_collect(index, value, error);
     endtask
 
     task automatic ring_expect(input logic [9:0] index, input logic [31:0] expected, input logic [31:0] mask,
@@ -1307,24 +1312,21 @@ module alsephina_mos_tb;
         ring_expect_shadow(REG_FRAME_SIZE, "ring: FRAME_SIZE after the case");
     endtask
 
-    task automatic run_core_reset();
-        logic [31:0] value;
-        logic        error;
-
-        bench_reset();
-
-        // part of frame 0, then the core reset alone
-        apply_config(0);
-        pri_limit = pri_count;
-        cur_limit = cur_frame_start[1];
-        wait_class_beats(frame_pixels / 2);
+    task automatic core_reset_assert();
         @(posedge core_clk);
         #(core_period_ns * 0.37);
         core_rst_n = 1'b0;
         $display("NOTE core_reset: core reset at %0.1f ns after %0d class and %0d descriptor beats",
                  $realtime, cls_seen, dsc_seen);
+    endtask
 
-        // the ring forwards, drops writes and answers reads with an error
+    // In core reset the ring forwards, drops writes and answers reads with
+    // an error. The release comes with a dropped beat offered on each input,
+    // and the bench starts the case afresh.
+    task automatic core_reset_release();
+        logic [31:0] value;
+        logic        error;
+
         ring_cycles(6);
         ring_push_foreign(4);
         ring_push_write(REG_THRESHOLD, 32'h0012_3456);
@@ -1335,13 +1337,15 @@ module alsephina_mos_tb;
         ring_push_foreign(4);
         ring_drain();
 
-        // fresh bench state, then the release with a beat on each input
-        cur_limit = 0;
-        pri_limit = 0;
-        cur_taken = 0;
-        pri_taken = 0;
-        cls_seen  = 0;
-        dsc_seen  = 0;
+        // fresh bench state
+        cur_limit       = 0;
+        pri_limit       = 0;
+        cur_taken       = 0;
+        pri_taken       = 0;
+        cls_seen        = 0;
+        dsc_seen        = 0;
+        cur_extra_taken = 1'b0;
+        pri_extra_taken = 1'b0;
         measure_restart();
         foreach (config_done[i]) config_done[i] = 1'b0;
         mirror_reset();
@@ -1361,6 +1365,39 @@ module alsephina_mos_tb;
         ring_expect(REG_THRESHOLD, 32'h0, 32'hFFFF_FFFF, "core_reset: THRESHOLD written in core reset");
         ring_expect(REG_FRAME_SIZE, FRAME_SIZE_RESET, 32'hFFFF_FFFF, "core_reset: FRAME_SIZE after the reset");
         ring_expect(REG_DROP_COUNT, 32'h0001_0001, 32'hFFFF_FFFF, "core_reset: the two beats after the release");
+    endtask
+
+    task automatic run_core_reset();
+        logic [31:0] value;
+        logic        error;
+
+        bench_reset();
+
+        // a read waits in the FIFO behind the held swap of frame 0 when the
+        // core reset comes, and is answered with an error
+        apply_config(0);
+        pri_limit = pri_count;
+        wait_prior_rows(0, 7);
+        cur_limit = cur_frame_start[0] + 4;
+        wait (cur_taken >= cur_limit);
+        core_cycles(40);
+        ring_reads_open++;
+        ring_push_read(REG_THRESHOLD);
+        ring_drain();
+        ring_cycles(8);
+        core_reset_assert();
+        ring_collect(REG_THRESHOLD, value, error);
+        if (!error || value != 0)
+            fail($sformatf("core_reset: read held in the FIFO gave error %b data %08h", error, value));
+        core_reset_release();
+
+        // half of frame 0, then the core reset alone in mid-traffic
+        apply_config(0);
+        pri_limit = pri_count;
+        cur_limit = cur_frame_start[1];
+        wait_class_beats(frame_pixels / 2);
+        core_reset_assert();
+        core_reset_release();
 
         stream_case();
         wait_case_end();
