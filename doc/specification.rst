@@ -445,8 +445,8 @@ and served as usual.
 
 The pipeline advances as a whole on one enable, ``advance``. In a cycle with
 ``advance`` low no pipeline register loads and no SRAM access that belongs to a
-pixel is enabled. Refill writes and descriptor reads do not belong to a pixel
-and go on. ``advance`` is the AND of registered status only:
+pixel is enabled. Refill writes do not belong to a pixel and go on. Descriptor
+reads fall on read steps (section 8.5), so they are enabled with ``advance``. ``advance`` is the AND of registered status only:
 
 * the current skid buffer holds a beat, or the frame is being flushed,
 * the band holds every row that the next pixel can read,
@@ -634,8 +634,9 @@ The block holds eight SRAM macros of the kit, each behind a wrapper.
    ==================================  =====  ==========================================  ==============================
 
 Every read word is captured in the cycle after the read, whatever ``advance``
-is, into a hold register beside the macro, and no other read uses the port
-until the pipeline has taken the word. The BIST inputs are tied inactive and
+is, into a hold register beside the macro, and no later read replaces a word
+that the pipeline has not taken. The record ports can read on two steps in a
+row before a stall, so they have two hold registers. The BIST inputs are tied inactive and
 the ``A_DLY`` and ``B_DLY`` pins are tied to 1, as the kit's datasheet
 requires. The macros are not covered by scan.
 
@@ -647,7 +648,7 @@ requires. The macros are not covered by scan.
 
 The block has two clock domains. The core domain holds the pipeline, the
 memories, the configuration registers and the core side of the ring FIFO. The
-ring domain holds the ring protocol and the FIFO's write side, about 200 flops.
+ring domain holds the ring protocol and the FIFO's write side and storage, about 460 flops, of which the 8 x 43-bit storage is 344.
 
 .. table:: Clocks
 
