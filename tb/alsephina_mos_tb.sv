@@ -45,7 +45,6 @@ module alsephina_mos_tb;
     localparam logic [31:0] FRAME_SIZE_RESET  = 32'h02D0_0500;
     localparam logic [31:0] STATUS_ERROR_BITS = 32'h0000_001E;
 
-    localparam logic [1:0] CMD_EMPTY    = 2'd0;
     localparam logic [1:0] CMD_WRITE    = 2'd1;
     localparam logic [1:0] CMD_READ     = 2'd2;
     localparam logic [1:0] CMD_RESPONSE = 2'd3;
@@ -1087,8 +1086,6 @@ module alsephina_mos_tb;
     // FIFO, so the ninth and tenth find it full
     task automatic overrun_during_stall();
         logic [31:0] values [10];
-        logic [31:0] value;
-        logic        error;
 
         wait_prior_rows(0, 6);
         cur_limit = cur_frame_start[0] + 4;
@@ -1166,9 +1163,6 @@ module alsephina_mos_tb;
     endtask
 
     task automatic check_registers(input logic [31:0] drop_extra);
-        logic [31:0] value;
-        logic        error;
-
         ring_expect(REG_REFUSED_COUNT, expect_mem[5], 32'h000F_FFFF, "REFUSED_COUNT at the end");
         ring_expect(REG_DROP_COUNT, expect_mem[6] + drop_extra, 32'hFFFF_FFFF, "DROP_COUNT at the end");
         ring_expect(REG_STATUS, expect_mem[7], 32'h3F, "STATUS at the end");
@@ -1229,9 +1223,7 @@ module alsephina_mos_tb;
     endtask
 
     task automatic run_ring();
-        logic [31:0] value;
-        logic        error;
-        logic [9:0]  index;
+        logic [9:0] index;
 
         bench_reset();
 
