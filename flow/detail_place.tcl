@@ -1,5 +1,5 @@
 # ============================================================================
-# detail_place.tcl    Tie fanout, electrical repair, legal placement
+# detail_place.tcl    Tie fanout, repair, legal placement
 # ============================================================================
 
 source flow/load.tcl
@@ -13,6 +13,7 @@ repair_tie_fanout -separation 5 [join $tie_high /]
 
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 
 detailed_placement
 optimize_mirroring

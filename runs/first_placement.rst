@@ -6,7 +6,7 @@ First placement of the RTL
 
 The RTL at LABELS = 128 was taken through synthesis, floorplan, macro and pin
 placement, scan replacement, power grid, timing-driven global placement, scan
-stitching, electrical repair and detailed placement (``make place``). Timing
+stitching, electrical and setup repair and detailed placement (``make place``). Timing
 is read with ideal clocks, 5% derates and the setup uncertainty of 0.25 ns, at
 the slow corner for setup and the fast corner for hold. No clock tree was
 built and nothing was routed.
@@ -92,25 +92,37 @@ included.
 5. Timing and placement
 -----------------------
 
-The figures after detailed placement are given below.
+The first placement repaired only slew, capacitance and fanout before
+legalization. 84 endpoints failed setup, and ``repair_timing -setup`` was then
+added ahead of detailed placement. It took five minutes and cleared all but
+the worst stage of the dot product:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 73 endpoints with setup violations.
+   [INFO RSZ-0040] Inserted 124 buffers.
+   [INFO RSZ-0051] Resized 122 instances: 122 up, 0 up match, 0 down, 0 VT
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+
+The figures before and after that step are given below.
 
 .. table:: Placed design
 
-   ==========================  ===================
-   Item                        Value
-   ==========================  ===================
-   Standard cells              63,723
-   Design area                 2,105,335 um2 (59%)
-   Setup WNS, slow             -1.234 ns
-   Setup TNS, slow             -25.294 ns
-   Failing endpoints           84
-   Hold WNS, fast, ideal       -0.342 ns
-   Largest legalization move   209.1 um
-   ==========================  ===================
+   ==========================  ===================  ===================
+   Item                        repair_design only   with repair_timing
+   ==========================  ===================  ===================
+   Standard cells              63,723               63,846
+   Design area                 2,105,335 um2        2,107,184 um2
+   Setup WNS, slow             -1.234 ns            -0.286 ns
+   Setup TNS, slow             -25.294 ns           -2.320 ns
+   Failing endpoints           84                   21
+   Hold WNS, fast, ideal       -0.342 ns            -0.342 ns
+   Largest legalization move   209.1 um             209.1 um
+   ==========================  ===================  ===================
 
-The failing endpoints fall into three groups.
+Before the setup repair the failing endpoints fell into three groups.
 
-.. table:: Failing paths at the slow corner
+.. table:: Failing paths at the slow corner after repair_design
 
    ====================================================  =========  =====  ========================================
    Endpoints                                             Worst      Count  Logic
@@ -122,11 +134,13 @@ The failing endpoints fall into three groups.
    ``u_labeling``                                        -0.058 ns  8      union loop of the parent table
    ====================================================  =========  =====  ========================================
 
-The dot product's first stage has about 25 gates behind a register that
-fans out to every partial product. Crossings, resets and ring paths all meet
-their bounds with more than 2 ns to spare. The hold figure is that of the
-SRAM input pins, which the early SRAM clock of the clock tree is meant to
-cover.
+After it, only the 21 ``s2_sum`` endpoints of the dot products fail, the
+worst by 0.286 ns. That stage has about 25 gates behind a register that fans
+out to every partial product, so it needs a change in the RTL rather than in
+the flow. Crossings, resets and ring paths all meet their bounds with more
+than 2 ns to spare, and the clock gate enables and SRAM enables keep more than
+1.2 ns. The hold figure is that of the SRAM input pins, which the early SRAM
+clock of the clock tree is meant to cover.
 
 6. Checks
 ---------
