@@ -19,19 +19,19 @@ set_max_transition 1.0 [current_design]
 # Drivers and loads
 # ============================================================================
 
-set clock_ports [get_ports {core_clk ring_clk}]
-set reset_ports [get_ports {core_rst_n ring_rst_n}]
+set clock_ports       [get_ports {core_clk ring_clk}]
+set reset_ports       [get_ports {core_rst_n ring_rst_n}]
 
-set cur_inputs  [get_ports {cur_tvalid cur_tdata[*] cur_tuser cur_tlast}]
-set cur_outputs [get_ports cur_tready]
-set pri_inputs  [get_ports {pri_tvalid pri_tdata[*] pri_tuser pri_tlast}]
-set pri_outputs [get_ports pri_tready]
-set cls_inputs  [get_ports cls_tready]
-set cls_outputs [get_ports {cls_tvalid cls_tdata[*] cls_tuser cls_tlast}]
-set dsc_inputs  [get_ports dsc_tready]
-set dsc_outputs [get_ports {dsc_tvalid dsc_tdata[*] dsc_tlast}]
-set ring_inputs  [get_ports {ring_in_valid ring_in_data[*]}]
-set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set cur_inputs        [get_ports {cur_tvalid cur_tdata[*] cur_tuser cur_tlast}]
+set cur_outputs       [get_ports cur_tready]
+set pri_inputs        [get_ports {pri_tvalid pri_tdata[*] pri_tuser pri_tlast}]
+set pri_outputs       [get_ports pri_tready]
+set cls_inputs        [get_ports cls_tready]
+set cls_outputs       [get_ports {cls_tvalid cls_tdata[*] cls_tuser cls_tlast}]
+set dsc_inputs        [get_ports dsc_tready]
+set dsc_outputs       [get_ports {dsc_tvalid dsc_tdata[*] dsc_tlast}]
+set ring_inputs       [get_ports {ring_in_valid ring_in_data[*]}]
+set ring_outputs      [get_ports {ring_out_valid ring_out_data[*]}]
 set scan_core_inputs  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set scan_core_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set scan_ring_inputs  [get_ports scan_in[8]]
@@ -52,6 +52,8 @@ set_load 0.010 [concat $scan_core_outputs $scan_ring_outputs]
 # Stream interfaces on core_clk
 # ============================================================================
 
+# Outside delays count from the mean clock arrival at the registers once
+# the tree is built, and from the clock edge before that.
 source /opt/signoff/sdc.tcl
 set core_outside [at_mean_arrival core_clk]
 set ring_outside [at_mean_arrival ring_clk]
@@ -93,7 +95,8 @@ set_output_delay {*}$ring_outside -min 0.0  $ring_outputs
 # synchronizer, or drive the flops directly in scan mode. The bound keeps
 # the release within one core cycle of the pins.
 set_max_delay 8.333 -ignore_clock_latency -from $reset_ports
-# Removal is not checked, because the synchronizer decides the release edge.
+# Removal is not checked. In func the synchronizer decides the release
+# edge, and in shift the resets stay released.
 set_false_path -hold -from $reset_ports
 
 # ============================================================================
