@@ -32,7 +32,7 @@ ci: place check-floorplan check-floorplan-bad early
 
 synth: $(FLOW)/synth.v
 
-$(FLOW)/synth.v: design.json $(RTL) flow/synth.tcl flow/settings.tcl flow/abc_delay.script flow/abc.constr
+$(FLOW)/synth.v: design.json $(RTL) flow/synth.tcl flow/settings.tcl flow/abc_delay.script
 	mkdir -p $(FLOW)
 	TMPDIR=/tmp yosys -c flow/synth.tcl 2>&1 | tee $(FLOW)/synth.log > /dev/null
 	cat $(FLOW)/synth_cells.txt

@@ -70,7 +70,17 @@ dfflibmap -liberty $cell_lib {*}$dont_use_args
 opt
 
 setundef -zero
-abc -script flow/abc_delay.script -liberty $cell_lib {*}$dont_use_args -D $abc_period_ps -constr flow/abc.constr
+
+# ABC sizes against a mid-strength driver and a light load at every port.
+file mkdir $build_dir
+set channel [open $build_dir/abc.constr w]
+puts $channel "set_driving_cell sg13g2_buf_4"
+puts $channel "set_load 6.0"
+close $channel
+
+# The default ABC script gives slow logic on this kit, so a delay-driven
+# mapping with sizing is used and its buffers are removed at the floorplan.
+abc -script flow/abc_delay.script -liberty $cell_lib {*}$dont_use_args -D $abc_period_ps -constr $build_dir/abc.constr
 
 splitnets
 opt_clean -purge
@@ -81,7 +91,6 @@ insbuf -buf sg13g2_buf_1 A X
 # Reports
 # ============================================================================
 
-file mkdir $build_dir
 tee -o $build_dir/synth_check.txt check
 set stat_args {}
 foreach lib $slow_libs {
