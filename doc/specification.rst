@@ -37,7 +37,7 @@ The block has two parameters. Both keep their default in the delivered macro.
    =========  =======  =====================================================
    Name       Default  Meaning
    =========  =======  =====================================================
-   LABELS     128      Label-table entries (96 to 192), section 8.6
+   LABELS     96       Label-table entries (96 to 192), section 12
    NODE_ID    1        Ring node address (6 bits)
    =========  =======  =====================================================
 
@@ -370,8 +370,7 @@ high.
 
 Open blobs, absorbed labels still carried by the row above, and closed blobs
 waiting for their read together use at most LABELS labels. A new blob that
-finds no label is refused as in section 8.1. LABELS is 128 in the first
-synthesis and is set within 96 to 192 from its cell count (section 12).
+finds no label is refused as in section 8.1. LABELS is 96 (section 12).
 
 9. Ring slave
 =============
@@ -491,10 +490,26 @@ buffer's output register.
 12. Size
 ========
 
-The planned size is 32,000 cells. The label table sets most of the difference:
-LABELS is set within 96 to 192 after the first synthesis so that the block
-comes nearest the planned size. The cell counts at LABELS = 128 and at the
-chosen value are recorded here and in the run records.
+The plan gave 32,000 cells. The label table sets most of the difference, so
+LABELS was set within 96 to 192 after the first synthesis to come nearest that
+size. The first synthesis (run record "First placement of the RTL") gave the
+counts below, without the 47,000 to 50,000 buffers that the delay-driven
+mapping leaves and the flow removes.
+
+.. table:: Cells of the first synthesis
+
+   ======  ===========  ======
+   LABELS  Logic cells  Flops
+   ======  ===========  ======
+   128     49,361       8,395
+   96      46,770       8,041
+   ======  ===========  ======
+
+Both lie well above 32,000, so LABELS is 96, the value nearest the plan, and
+the planned size is corrected to 47,000 cells rather than cut. The excess over
+the plan's unit estimates lies mainly in the labeling unit (the parent table
+and the four-descriptor queue), the configuration registers' read-back and the
+projection's multipliers. The capacity of section 8.6 is therefore 96 labels.
 
 13. Units
 =========

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module alsephina_mos #(
-    parameter int          LABELS  = 128,
+    parameter int          LABELS  = 96,
     parameter logic [5:0]  NODE_ID = 6'd1
 ) (
     input  logic        core_clk,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module labeling #(
-    parameter int LABELS = 128
+    parameter int LABELS = 96
 ) (
     input  logic        core_clk,
     input  logic        core_reset_n,
