@@ -23,12 +23,35 @@ options.lefdef_config.map_file = os.path.join(tech, "sg13g2.map")
 options.lefdef_config.read_lef_with_def = False
 options.lefdef_config.produce_labels = False
 options.lefdef_config.produce_lef_labels = False
+options.lefdef_config.macro_resolution_mode = 1
 
 view = pya.LayoutView()
 view.load_layout(def_file, options, "", True)
-view.load_layer_props(os.path.join(tech, "sg13g2.lyp"))
+
+# A flat copy draws no cell frames or names.
+layout = view.cellview(0).layout()
+layout.top_cell().flatten(-1, True)
+
+view.set_config("background-color", "#ffffff")
 view.set_config("cell-box-visible", "false")
 view.set_config("text-visible", "false")
+view.clear_layers()
+
+# Cells by their Metal1 pins, macros by their Metal4 obstruction, the
+# power straps and the edge pins on Metal3
+for source, frame, fill, pattern in (
+        ("50/4", 0x7890a8, 0xc8d8e8, 0),
+        ("8/2", 0x505050, 0x505050, 0),
+        ("67/0", 0x3060c0, 0x3060c0, 0),
+        ("126/0", 0xd08020, 0xd08020, 0),
+        ("30/2", 0xc02020, 0xc02020, 0)):
+    layer = pya.LayerPropertiesNode()
+    layer.source = source
+    layer.frame_color = frame
+    layer.fill_color = fill
+    layer.dither_pattern = pattern
+    view.insert_layer(view.end_layers(), layer)
+
 view.max_hier()
 view.zoom_fit()
 width = int(width)
