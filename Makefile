@@ -8,12 +8,12 @@ SHELL       := bash
 THREADS ?= 4
 export THREADS
 
-FLOW     := build/flow
-OPENROAD := openroad -no_init -exit
-SIGNOFF  := signoff/alsephina_mos.toml
+FLOW       := build/flow
+OPENROAD   := openroad -no_init -exit
+SIGNOFF    := signoff/alsephina_mos.toml
 
-RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
-SDC := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
+RTL        := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
+SDC        := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 STAGE_DEPS := flow/load.tcl flow/settings.tcl $(SDC)
 
 .PHONY: ci synth floorplan place
@@ -34,7 +34,7 @@ synth: $(FLOW)/synth.v
 
 $(FLOW)/synth.v: design.json $(RTL) flow/synth.tcl flow/settings.tcl flow/abc_delay.script
 	mkdir -p $(FLOW)
-	TMPDIR=/tmp yosys -c flow/synth.tcl 2>&1 | tee $(FLOW)/synth.log > /dev/null
+	TMPDIR=/tmp yosys -q -l $(FLOW)/synth.log -c flow/synth.tcl
 	cat $(FLOW)/synth_cells.txt
 
 # ============================================================================
