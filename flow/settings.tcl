@@ -74,10 +74,10 @@ set tie_low                {sg13g2_tielo L_LO}
 
 # Die 1.6:1. The core is inset by the margin on every side and holds
 # 56% at the first floorplan, counting standard cells with scan flops and
-# the macros. The first synthesis at LABELS = 128 gave 947,218 um2 of
-# cells and 1,039,860 um2 of macros, which needs 2415.2 x 1509.5 um.
-set die_width              2416.0
-set die_height             1510.0
+# the macros. Synthesis at LABELS = 96 gave 899,921 um2 of cells and
+# 1,039,860 um2 of macros, which needs 2386.7 x 1491.7 um.
+set die_width              2388.0
+set die_height             1492.5
 set core_margin            12.48
 set target_utilization     56.0
 
