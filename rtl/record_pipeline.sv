@@ -330,13 +330,17 @@ module record_pipeline (
     assign write_address = s16_record_label;
     assign write_data    = to_word(merged_record);
 
+    // The run also restarts at every unlabeled step, so the accumulator does
+    // not rely on its reset value. The pipe clock is stopped during reset,
+    // and a reset held low from power-up has no falling edge to load EMPTY
+    // in a two-state simulation.
     always_ff @(posedge pipe_clock or negedge core_reset_n) begin
         if (!core_reset_n) begin
             accumulator  <= EMPTY;
             recent_valid <= 1'b0;
             recent_label <= '0;
         end else begin
-            if (s16_run_end) begin
+            if (s16_run_end || !s16_labeled) begin
                 accumulator <= pixel_record;
             end else begin
                 accumulator <= folded_record;
