@@ -455,9 +455,11 @@ reads fall on read steps (section 8.5), so they are enabled with ``advance``. ``
 No input port reaches ``advance`` combinationally. The outputs do not depend
 on the stall pattern.
 
-The latency from the clock edge that accepts a current beat to the first edge
-at which its class beat is valid on ``cls`` is 16 cycles when nothing stalls,
-against the specification's limit of 18. With no input gap, no output
+A current beat that transfers at clock edge n has its class beat valid on
+``cls`` from edge n+16, so the class beat transfers at edge n+17 at the
+earliest, against the specification's limit of 18. A class beat that queues
+behind earlier beats in the class FIFO, left there by an earlier stall, takes
+one cycle more, so the workload measures 17 to 18 cycles. With no input gap, no output
 back-pressure and the prior stream ahead, the block accepts one pixel in every
 cycle of a frame.
 
