@@ -160,3 +160,40 @@ modes:
 
 Not run: clock tree, routing, extraction, IR drop and any check of hold with
 a built clock.
+
+7. Outline for LABELS = 96
+--------------------------
+
+LABELS was then set to 96, and the dot products were split over two stages.
+At the old outline the new netlist filled only 54.75% of the core, outside
+the floorplan check's 56% +- 1, so the die was resized to the figure that the
+scan-replacement stage reports for the target. The whole of ``make ci`` was
+then run again from a clean build in 10 min 49 s. The figures of both runs
+are given below.
+
+.. table:: Outline and placement at LABELS = 128 and 96
+
+   ==========================  ===================  ===================
+   Item                        LABELS = 128         LABELS = 96
+   ==========================  ===================  ===================
+   Logic cells                 49,361               46,017
+   Flops                       8,395                8,316
+   Cells with scan flops       947,218 um2          899,921 um2
+   Die                         2416.00 x 1510.00    2388.00 x 1492.50
+   Utilization, first          56.09%               56.11%
+   Labeling region             475.75 um            456.85 um
+   West strip                  761.92 um            734.08 um
+   Standard cells placed       63,846               56,660
+   Setup WNS, slow             -0.286 ns            -0.169 ns
+   Setup TNS, slow             -2.320 ns            -0.274 ns
+   Failing endpoints           21                   6
+   Hold WNS, fast, ideal       -0.342 ns            -0.345 ns
+   ==========================  ===================  ===================
+
+The worst path now runs from ``u_projection.s8_y_hat`` into
+``u_test.s9_residual_y``, 24 gates of subtraction and rounding, short by
+0.169 ns. The other failing endpoints are four in the labeling loop, the
+worst by 0.045 ns. The floorplan check passed, its bad-pin case failed as
+intended, and the early sign-off run passed as before. Chains hold 981 to 982
+flops in the core domain and 463 in the ring domain.
+
