@@ -61,6 +61,7 @@ module pipe_control (
     logic        band_ok;
 
     logic        step_ready;
+    logic        step_advance;
     logic        pixel_pop;
     logic        drop;
 
@@ -72,10 +73,16 @@ module pipe_control (
 
     // Every term is a flop output: the skid head, the frame state and the
     // room and band flags. No port reaches advance through logic.
-    assign step_ready = flushing || (cur_valid && (framing || cur_user));
-    assign advance    = step_ready && band_ok && cls_room && dsc_room && refill_room;
+    assign step_ready   = flushing || (cur_valid && (framing || cur_user));
+    assign step_advance = step_ready && band_ok && cls_room && dsc_room && refill_room;
 
-    assign pixel_pop  = advance && !flushing;
+    // The gated pipeline clocks run during reset, so that every gated flop
+    // takes its reset value at an edge. A simulator that starts a flop in
+    // reset with no falling reset edge would otherwise keep its start value
+    // until the first step.
+    assign advance    = step_advance || !core_reset_n;
+
+    assign pixel_pop  = step_advance && !flushing;
     assign drop       = waiting && cur_valid && !cur_user;
     assign cur_pop    = pixel_pop || drop;
 
@@ -96,7 +103,7 @@ module pipe_control (
     assign s0_swap      = waiting && commit_pending;
     assign s0_abs_row   = abs_row;
 
-    assign swap_sampled = advance && waiting;
+    assign swap_sampled = step_advance && waiting;
 
     // ========================================================================
     // Frame state
@@ -105,10 +112,10 @@ module pipe_control (
     always_comb begin
         framing_next  = framing;
         flushing_next = flushing;
-        if (waiting && advance) begin
+        if (waiting && step_advance) begin
             framing_next = 1'b1;
         end
-        if (framing && advance && last_column && last_row) begin
+        if (framing && step_advance && last_column && last_row) begin
             framing_next  = 1'b0;
             flushing_next = 1'b1;
         end
