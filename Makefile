@@ -9,22 +9,70 @@ THREADS ?= 4
 export THREADS
 
 FLOW       := build/flow
-OPENROAD   := openroad -no_init -exit
+STAMPS     := $(FLOW)/stamps
+OPENROAD   := /usr/bin/time -f "%e s elapsed, %M kB peak" openroad -no_init -exit
 SIGNOFF    := signoff/alsephina_mos.toml
 
 RTL        := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))" 2>/dev/null)
 SDC        := constraints/func.sdc constraints/shift.sdc constraints/interfaces.sdc
 STAGE_DEPS := flow/load.tcl flow/settings.tcl $(SDC)
 
-.PHONY: ci synth floorplan place
+.PHONY: ci synth floorplan place clock_tree route final gds signoff
 .PHONY: macro_place pin_place scan_replace power_grid global_place scan_stitch detail_place
+.PHONY: global_route detail_route
 .PHONY: check-floorplan check-floorplan-bad early image
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: place check-floorplan check-floorplan-bad early
+ci: model-test vectors-check function place check-floorplan check-floorplan-bad early
+
+# ============================================================================
+# Model, cases and bench
+# ============================================================================
+
+LABELS_CASES ?= 96
+
+model-test:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+vectors:
+	python3 tests/cases/generate.py --labels $(LABELS_CASES)
+
+# The committed cases must equal what the model writes now.
+vectors-check:
+	rm -rf build/cases
+	python3 tests/cases/generate.py --labels $(LABELS_CASES) --out build/cases
+	diff -r tests/cases build/cases --exclude=floorplan --exclude='*_bad' --exclude='generate.py' -q
+
+bench:
+	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-bench
+
+function:
+	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-function
+
+# ============================================================================
+# Content stamps
+# ============================================================================
+
+# A stage is redone when the content of its inputs changes, not their dates.
+# Its stamp holds a hash of those inputs and is rewritten only when the hash
+# changes, so a fresh checkout over a kept build/ redoes nothing.
+define stamp
+	@mkdir -p $(STAMPS)
+	@sha256sum $^ | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $@): inputs changed"; fi
+endef
+
+$(STAMPS)/synth: design.json $(RTL) flow/synth.tcl flow/settings.tcl flow/abc_delay.script
+	$(stamp)
+
+$(STAMPS)/stream_gds: flow/stream_gds.py
+	$(stamp)
+
+$(STAMPS)/%: flow/%.tcl $(STAGE_DEPS)
+	$(stamp)
 
 # ============================================================================
 # Synthesis
@@ -32,7 +80,7 @@ ci: place check-floorplan check-floorplan-bad early
 
 synth: $(FLOW)/synth.v
 
-$(FLOW)/synth.v: design.json $(RTL) flow/synth.tcl flow/settings.tcl flow/abc_delay.script
+$(FLOW)/synth.v: $(STAMPS)/synth
 	mkdir -p $(FLOW)
 	TMPDIR=/tmp yosys -q -l $(FLOW)/synth.log -c flow/synth.tcl
 	cat $(FLOW)/synth_cells.txt
@@ -47,19 +95,19 @@ pin_place: $(FLOW)/3_pin_place.odb
 scan_replace: $(FLOW)/4_scan_replace.odb
 power_grid: $(FLOW)/5_power_grid.odb
 
-$(FLOW)/1_floorplan.odb: $(FLOW)/synth.v flow/floorplan.tcl $(STAGE_DEPS)
+$(FLOW)/1_floorplan.odb: $(FLOW)/synth.v $(STAMPS)/floorplan
 	$(OPENROAD) flow/floorplan.tcl 2>&1 | tee $(FLOW)/1_floorplan.log
 
-$(FLOW)/2_macro_place.odb: $(FLOW)/1_floorplan.odb flow/macro_place.tcl $(STAGE_DEPS)
+$(FLOW)/2_macro_place.odb: $(FLOW)/1_floorplan.odb $(STAMPS)/macro_place
 	$(OPENROAD) flow/macro_place.tcl 2>&1 | tee $(FLOW)/2_macro_place.log
 
-$(FLOW)/3_pin_place.odb: $(FLOW)/2_macro_place.odb flow/pin_place.tcl $(STAGE_DEPS)
+$(FLOW)/3_pin_place.odb: $(FLOW)/2_macro_place.odb $(STAMPS)/pin_place
 	$(OPENROAD) flow/pin_place.tcl 2>&1 | tee $(FLOW)/3_pin_place.log
 
-$(FLOW)/4_scan_replace.odb: $(FLOW)/3_pin_place.odb flow/scan_replace.tcl $(STAGE_DEPS)
+$(FLOW)/4_scan_replace.odb: $(FLOW)/3_pin_place.odb $(STAMPS)/scan_replace
 	$(OPENROAD) flow/scan_replace.tcl 2>&1 | tee $(FLOW)/4_scan_replace.log
 
-$(FLOW)/5_power_grid.odb: $(FLOW)/4_scan_replace.odb flow/power_grid.tcl $(STAGE_DEPS)
+$(FLOW)/5_power_grid.odb: $(FLOW)/4_scan_replace.odb $(STAMPS)/power_grid
 	$(OPENROAD) flow/power_grid.tcl 2>&1 | tee $(FLOW)/5_power_grid.log
 
 # ============================================================================
@@ -71,14 +119,42 @@ global_place: $(FLOW)/6_global_place.odb
 scan_stitch: $(FLOW)/7_scan_stitch.odb
 detail_place: $(FLOW)/placed.odb
 
-$(FLOW)/6_global_place.odb: $(FLOW)/5_power_grid.odb flow/global_place.tcl $(STAGE_DEPS)
+$(FLOW)/6_global_place.odb: $(FLOW)/5_power_grid.odb $(STAMPS)/global_place
 	$(OPENROAD) flow/global_place.tcl 2>&1 | tee $(FLOW)/6_global_place.log
 
-$(FLOW)/7_scan_stitch.odb: $(FLOW)/6_global_place.odb flow/scan_stitch.tcl $(STAGE_DEPS)
+$(FLOW)/7_scan_stitch.odb: $(FLOW)/6_global_place.odb $(STAMPS)/scan_stitch
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(FLOW)/7_scan_stitch.log
 
-$(FLOW)/placed.odb: $(FLOW)/7_scan_stitch.odb flow/detail_place.tcl $(STAGE_DEPS)
+$(FLOW)/placed.odb: $(FLOW)/7_scan_stitch.odb $(STAMPS)/detail_place
 	$(OPENROAD) flow/detail_place.tcl 2>&1 | tee $(FLOW)/8_detail_place.log
+
+# ============================================================================
+# Clock tree, routing and layout
+# ============================================================================
+
+clock_tree: $(FLOW)/9_clock_tree.odb
+global_route: $(FLOW)/10_global_route.odb
+detail_route: $(FLOW)/11_detail_route.odb
+route: $(FLOW)/11_detail_route.odb
+final: $(FLOW)/final.odb
+gds: $(FLOW)/final.gds
+
+$(FLOW)/9_clock_tree.odb: $(FLOW)/placed.odb $(STAMPS)/clock_tree
+	$(OPENROAD) flow/clock_tree.tcl 2>&1 | tee $(FLOW)/9_clock_tree.log
+
+$(FLOW)/10_global_route.odb: $(FLOW)/9_clock_tree.odb $(STAMPS)/global_route
+	$(OPENROAD) flow/global_route.tcl 2>&1 | tee $(FLOW)/10_global_route.log
+
+$(FLOW)/11_detail_route.odb: $(FLOW)/10_global_route.odb $(STAMPS)/detail_route
+	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW)/11_detail_route.log
+
+$(FLOW)/final.odb: $(FLOW)/11_detail_route.odb $(STAMPS)/finish
+	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW)/12_finish.log
+
+# The DEF is streamed with the kit's cell and SRAM GDS, read from the PDK.
+$(FLOW)/final.gds: $(FLOW)/final.odb $(STAMPS)/stream_gds
+	/usr/bin/time -f "%e s elapsed, %M kB peak" klayout -b -r flow/stream_gds.py \
+	    -rd def_file=$(FLOW)/final.def -rd gds_file=$@ 2>&1 | tee $(FLOW)/13_stream_gds.log
 
 # ============================================================================
 # Floorplan and early sign-off checks
