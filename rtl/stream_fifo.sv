@@ -96,8 +96,14 @@ module stream_fifo #(
         .gated_clk   (port_clk)
     );
 
-    always_ff @(posedge port_clk) begin
-        out_data <= dequeue ? queue[read_index] : push_data;
+    // The port register is reset so that tuser and tlast are known while
+    // valid is low.
+    always_ff @(posedge port_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            out_data <= '0;
+        end else begin
+            out_data <= dequeue ? queue[read_index] : push_data;
+        end
     end
 
     for (genvar entry = 0; entry < QUEUE; entry++) begin : g_entry

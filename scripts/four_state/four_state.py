@@ -187,9 +187,11 @@ def check(arguments):
         checked, unknown = signals.get(name, (0, 0))
         print(f"{name:<16} {checked:8d} {unknown:8d}")
     print()
+    # tuser and tlast are control outputs, so they must be known while their
+    # valid is low too.
     idle = [name for name in IDLE if signals.get(name, (0, 0))[1]]
     if idle:
-        print("note: unknown while their valid is low (not part of the verdict): " + ", ".join(idle))
+        failures.append("unknown while their valid is low: " + ", ".join(idle))
     for line in notes:
         print(line)
     if failures:

@@ -246,8 +246,7 @@ module four_state_tb;
     always @(negedge core_rst_n) core_checking <= 1'b1;
     always @(negedge ring_rst_n) ring_checking <= 1'b1;
 
-    // Idle-side states of tuser and tlast are counted for the record but
-    // are not part of the verdict.
+    // tuser and tlast are checked while their valid is low as well
     always @(posedge core_clk) if (core_checking) begin
         core_edges++;
         check_bits(0, cur_tready, 1);
