@@ -26,7 +26,7 @@ STAGE_DEPS := flow/load.tcl flow/settings.tcl $(SDC)
 # Continuous integration
 # ============================================================================
 
-ci: model-test vectors-check function place check-floorplan check-floorplan-bad early
+ci: model-test vectors-check four-state four-state-bad function place check-floorplan check-floorplan-bad early scan-sim scan-sim-bad
 
 # ============================================================================
 # Model, cases and bench
@@ -155,6 +155,47 @@ $(FLOW)/final.odb: $(FLOW)/11_detail_route.odb $(STAMPS)/finish
 $(FLOW)/final.gds: $(FLOW)/final.odb $(STAMPS)/stream_gds
 	/usr/bin/time -f "%e s elapsed, %M kB peak" klayout -b -r flow/stream_gds.py \
 	    -rd def_file=$(FLOW)/final.def -rd gds_file=$@ 2>&1 | tee $(FLOW)/13_stream_gds.log
+
+# ============================================================================
+# Scan shift and four-state simulation
+# ============================================================================
+
+OWN          := build/own_checks
+SCAN_ODB     ?= $(FLOW)/placed.odb
+SCAN_NETLIST ?= $(OWN)/placed.v
+
+$(OWN)/placed.v: $(SCAN_ODB) scripts/scan_shift/write_netlist.tcl
+	mkdir -p $(OWN)
+	SCAN_ODB=$(SCAN_ODB) SCAN_NETLIST=$@ $(OPENROAD) scripts/scan_shift/write_netlist.tcl
+
+scan-sim: $(SCAN_NETLIST)
+	mkdir -p $(OWN)
+	python3 scripts/scan_shift/scan_shift.py $(SCAN_NETLIST) --work $(OWN)/scan_shift 2>&1 | tee $(OWN)/scan_shift.log
+
+# The check must reject a netlist with one chain link open, and one with a
+# flop held in reset, which only the shift itself can find.
+scan-sim-bad: $(SCAN_NETLIST)
+	mkdir -p $(OWN)
+	python3 tests/cases/scan_shift_bad/edit_netlist.py break $(SCAN_NETLIST) $(OWN)/scan_broken.v
+	! python3 scripts/scan_shift/scan_shift.py $(OWN)/scan_broken.v --work $(OWN)/scan_broken 2>&1 \
+	    | tee $(OWN)/scan_broken.log
+	grep -q "SCAN FAIL chain 3 is broken" $(OWN)/scan_broken.log
+	python3 tests/cases/scan_shift_bad/edit_netlist.py reset $(SCAN_NETLIST) $(OWN)/scan_held.v
+	! python3 scripts/scan_shift/scan_shift.py $(OWN)/scan_held.v --work $(OWN)/scan_held 2>&1 \
+	    | tee $(OWN)/scan_held.log
+	grep -q "SCAN FAIL chain 5: .* bits wrong" $(OWN)/scan_held.log
+
+four-state:
+	mkdir -p $(OWN)
+	python3 scripts/four_state/four_state.py --case tests/cases/band --work $(OWN)/four_state 2>&1 \
+	    | tee $(OWN)/four_state.log
+
+# The check must reject the same run with dsc_tlast forced unknown.
+four-state-bad:
+	mkdir -p $(OWN)
+	! python3 scripts/four_state/four_state.py --case tests/cases/band --work $(OWN)/four_state_bad \
+	    --fault tests/cases/four_state_bad/dsc_tlast_unknown.sv 2>&1 | tee $(OWN)/four_state_bad.log
+	grep -q "FOURSTATE FAIL dsc_tlast unknown" $(OWN)/four_state_bad.log
 
 # ============================================================================
 # Floorplan and early sign-off checks
