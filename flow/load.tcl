@@ -54,8 +54,8 @@ proc load_design {database} {
 
 # Setup binds at the slow corner and hold at the fast one, so the worst
 # figures over both corners are those of the binding corner.
-proc report_stage_timing {stage} {
-    estimate_parasitics -placement
+proc report_stage_timing {stage {parasitics placement}} {
+    estimate_parasitics -$parasitics
     set path $::build_dir/${stage}_timing.txt
     report_wns -max -digits 3 > $path
     report_tns -max -digits 3 >> $path

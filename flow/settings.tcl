@@ -129,3 +129,43 @@ set ring_chain             8
 set place_density          0.65
 set min_signal_layer       Metal2
 set max_signal_layer       Metal5
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+set cts_root_buffer        sg13g2_buf_16
+set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_cluster_size       8
+set cts_cluster_diameter   50
+set cts_buffer_distance    100
+
+# The SRAM clock pins are clocked this much ahead of the registers' mean at
+# the slow corner, to within the window.
+set sram_clock_advance     0.8
+set sram_clock_window      0.1
+set sram_clock_buffer      sg13g2_buf_8
+
+set hold_margin            0.05
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Share of each layer's tracks held back in global routing
+set layer_adjustments      {
+    Metal2  0.65
+    Metal3  0.5
+    Metal4  0.15
+    Metal5  0.15
+}
+
+set antenna_diode          sg13g2_antennanp
+set antenna_margin         20
+set route_iterations       64
+
+# ============================================================================
+# Finish
+# ============================================================================
+
+set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
