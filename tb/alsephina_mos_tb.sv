@@ -166,6 +166,7 @@ module alsephina_mos_tb;
     bit    verbose       = 1'b0;
     int    idle_printed  = 0;
     bit    run_over      = 1'b0;
+    bit    prior_lead    = 1'b1;
 
     task automatic fail(input string message);
         error_count++;
@@ -727,6 +728,7 @@ module alsephina_mos_tb;
     logic [31:0] ring_header_seen  = '0;
     int          ring_high_edges   = 0;
     int          ring_reads_open   = 0;
+    int          ring_served       = 0;
     int          ring_word_errors  = 0;
     logic [31:0] ring_random       = 32'h0000_0005;
 
@@ -906,6 +908,7 @@ module alsephina_mos_tb;
         end
         response = ring_responses.pop_front();
         ring_reads_open--;
+        if (!response[55] && response[41:32] != REG_RING_STATUS) ring_served++;
         if (verbose)
             $display("RING read %03h: header %08h data %08h after %0d ring cycles", index, response[63:32],
                      response[31:0], waited);
@@ -1003,7 +1006,8 @@ module alsephina_mos_tb;
     // Frame k's writes go in once the first class beat of frame k-1 has
     // left, because its swap is then complete and a commit can only apply
     // to frame k. Its pixels follow once the prior stream is seven rows
-    // ahead, all that the band takes before the frame starts.
+    // ahead, all that the band takes before the frame starts, except in the
+    // random runs, which let the prior stream lag.
     task automatic apply_config(input int frame);
         logic [31:0] value;
         logic        error;
@@ -1140,8 +1144,10 @@ module alsephina_mos_tb;
             else if (test_name == "ring" && frame == 0)
                 overrun_during_stall();
             else begin
-                wait_prior_rows(frame, 7);
-                core_cycles(16);
+                if (prior_lead) begin
+                    wait_prior_rows(frame, 7);
+                    core_cycles(16);
+                end
                 if (test_name == "bound" && frame > 0) wait_frame_count(frame);
                 cur_limit = cur_frame_start[frame + 1];
             end
@@ -1398,26 +1404,22 @@ module alsephina_mos_tb;
 
     bit stream_done = 1'b0;
 
-    task automatic run_ring_reset();
-        int target;
+    // Ring reset alone, once with a read outstanding and once with none.
+    // The reads served before each reset differ in parity, so that a read
+    // handshake left in either phase by the reset shows.
+    task automatic ring_reset_pulse(input bit read_open);
+        logic [31:0] value;
+        logic        error;
 
-        bench_reset();
-        fork
-            begin
-                stream_case();
-                stream_done = 1'b1;
-            end
-        join_none
-
-        // in the last frame, with a read outstanding, reset the ring alone
-        target = (frame_total - 1) * frame_pixels + frame_pixels / 3;
-        wait_class_beats(target);
         ring_drain();
-        ring_push_read(REG_FRAME_SIZE);
-        ring_cycles(3);
+        if (!read_open && ring_served % 2 == 0) ring_read(REG_FRAME_COUNT, value, error);
+        if (read_open) ring_push_read(REG_FRAME_SIZE);
+        ring_drain();
+        ring_cycles(1);
         #(RING_PERIOD_NS * 0.3);
         ring_rst_n = 1'b0;
-        $display("NOTE ring_reset: ring reset at %0.1f ns after %0d class beats", $realtime, cls_seen);
+        $display("NOTE ring_reset: ring reset at %0.1f ns after %0d class beats, %0d reads served, read open %b",
+                 $realtime, cls_seen, ring_served, read_open);
 
         // words sent in reset are lost
         ring_push_write(REG_THRESHOLD, 32'h00AB_CDEF);
@@ -1434,6 +1436,24 @@ module alsephina_mos_tb;
         #1;
         ring_expect_shadow(REG_THRESHOLD, "ring_reset: read at the first ring cycle after the release");
         ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "ring_reset: RING_STATUS after the reset");
+        for (int i = 0; i < 4; i++) ring_push_empty();
+        ring_drain();
+    endtask
+
+    task automatic run_ring_reset();
+        bench_reset();
+        fork
+            begin
+                stream_case();
+                stream_done = 1'b1;
+            end
+        join_none
+
+        // both in the last frame, after its writes
+        wait_class_beats((frame_total - 1) * frame_pixels + frame_pixels / 4);
+        ring_reset_pulse(1'b0);
+        wait_class_beats((frame_total - 1) * frame_pixels + frame_pixels * 2 / 3);
+        ring_reset_pulse(1'b1);
 
         wait (stream_done);
         wait_case_end();
@@ -1454,8 +1474,9 @@ module alsephina_mos_tb;
         case (test_name)
             "workload":   begin case_name = "workload";  cur_gap_pct = 30; pri_gap_pct = 20; cls_stall_pct = 30; dsc_stall_pct = 30; noise_window = 700; end
             "shapes":     begin case_name = "shapes";    cur_gap_pct = 10; pri_gap_pct = 10; cls_stall_pct = 10; dsc_stall_pct = 10; end
-            "random":     begin case_name = "random";    cur_gap_pct = 15 + 20 * (seed % 3); pri_gap_pct = 10 + 15 * (seed % 3);
-                                                         cls_stall_pct = 60 - 20 * (seed % 3); dsc_stall_pct = 20 + 25 * (seed % 3); end
+            "random":     begin case_name = "random";    cur_gap_pct = 15 + 20 * (seed % 3); pri_gap_pct = seed % 2 ? 25 : 90;
+                                                         cls_stall_pct = 60 - 20 * (seed % 3); dsc_stall_pct = 20 + 25 * (seed % 3);
+                                                         prior_lead = 1'b0; end
             "exhaust":    begin case_name = "exhaust";   cur_gap_pct = 10; pri_gap_pct = 10; cls_stall_pct = 20; dsc_stall_pct = 20; end
             "malformed":  begin case_name = "malformed"; cur_gap_pct = 15; pri_gap_pct = 15; cls_stall_pct = 15; dsc_stall_pct = 15; end
             "swap":       begin case_name = "swap";      cur_gap_pct = 10; end
