@@ -90,11 +90,14 @@ module line_buffer (
         .gated_clk   (head_clock)
     );
 
+    // The byte is merged through the write mask. An indexed part-select write
+    // here becomes a part-select at a negative base in the netlist Yosys
+    // writes, and Verilator reads that as base 0.
     always_ff @(posedge head_clock or negedge core_reset_n) begin
         if (!core_reset_n) begin
             row_head <= '0;
         end else begin
-            row_head[8*s14_x[1:0] +: 8] <= s14_label;
+            row_head <= (row_head & ~write_mask) | (write_data & write_mask);
         end
     end
 
