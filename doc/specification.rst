@@ -811,3 +811,23 @@ clock of section 15.2 covers.
 ``advance`` reaches every pipeline clock gate and the enables of the eight
 macros across up to 2.3 mm. It leaves a flop-level AND of registered terms
 early in the cycle and has about 4 ns for its buffer tree.
+
+19. RTL freeze
+==============
+
+The RTL is frozen at commit b5634d5. From then on an RTL change needs a reason
+from a report, a review or a failing test, and is recorded in the run records.
+The outline that the first floorplan gives at 56% utilization is fixed with it,
+so that it can join the specification's limits as a goal on the die area.
+
+.. table:: Outline at RTL freeze
+
+   ========================  ======================
+   Item                      Value
+   ========================  ======================
+   Die width                 2388.0 um
+   Die height                1492.5 um
+   Die area                  3,564,090 um2
+   Core                      2363.04 x 1462.86 um
+   Utilization at floorplan  56.11%
+   ========================  ======================
