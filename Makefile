@@ -151,6 +151,8 @@ $(FLOW)/11_detail_route.odb: $(FLOW)/10_global_route.odb $(STAMPS)/detail_route
 $(FLOW)/final.odb: $(FLOW)/11_detail_route.odb $(STAMPS)/finish
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW)/12_finish.log
 
+$(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/final.odb
+
 # The DEF is streamed with the kit's cell and SRAM GDS, read from the PDK.
 $(FLOW)/final.gds: $(FLOW)/final.odb $(STAMPS)/stream_gds
 	/usr/bin/time -f "%e s elapsed, %M kB peak" klayout -b -r flow/stream_gds.py \
@@ -221,3 +223,13 @@ image: runs/placed.png
 
 runs/placed.png: $(FLOW)/placed.odb flow/layout_image.py
 	klayout -b -r flow/layout_image.py -rd def_file=$(FLOW)/placed.def -rd image_file=$@ -rd width=1600
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# The routed block is built from the checkout, the project's own checks run
+# on it, and then every check of the sign-off tool in both modes.
+signoff: $(FLOW)/final.gds check-floorplan four-state
+	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW)/final.v
+	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff

@@ -11,8 +11,14 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 repair_tie_fanout -separation 5 [join $tie_low /]
 repair_tie_fanout -separation 5 [join $tie_high /]
 
+# Scan enable and scan mode are constants under case analysis in both
+# modes, and the resizer leaves constant nets alone. They are freed for the
+# electrical repair, because scan_en alone reaches 8,500 pins.
+unset_case_analysis [get_ports {scan_en scan_mode}]
 estimate_parasitics -placement
 repair_design
+read_sdc $sdc_file
+
 repair_timing -setup
 
 detailed_placement
