@@ -365,8 +365,10 @@ module alsephina_mos_tb;
             core_high_edges <= core_high_edges + 1;
     end
 
+    // scan_mode bypasses the reset synchronizers, so the domain then runs
+    // from the first edge after the release
     function automatic bit core_held();
-        return !core_rst_n || core_high_edges < 3;
+        return !core_rst_n || core_high_edges < (scan_mode ? 1 : 3);
     endfunction
 
     always @(negedge core_rst_n) begin
@@ -809,7 +811,7 @@ module alsephina_mos_tb;
 
         // word taken at this edge, then the next word
         ring_sampled      = ring_driven;
-        ring_sampled_live = ring_rst_n && ring_high_edges >= 3;
+        ring_sampled_live = ring_rst_n && ring_high_edges >= (scan_mode ? 1 : 3);
         if (ring_queue.size() > 0)
             ring_driven = ring_queue.pop_front();
         else
@@ -1314,8 +1316,8 @@ module alsephina_mos_tb;
         @(posedge core_clk);
         #(core_period_ns * 0.37);
         core_rst_n = 1'b0;
-        $display("NOTE core_reset: core reset at %0.1f ns after %0d class and %0d descriptor beats",
-                 $realtime, cls_seen, dsc_seen);
+        $display("NOTE core_reset: core reset at %0.1f ns after %0d class and %0d descriptor beats, scan_mode %b",
+                 $realtime, cls_seen, dsc_seen, scan_mode);
     endtask
 
     // In core reset the ring forwards, drops writes and answers reads with
@@ -1397,6 +1399,16 @@ module alsephina_mos_tb;
         core_reset_assert();
         core_reset_release();
 
+        // the same in scan mode, where the reset pin acts directly
+        apply_config(0);
+        pri_limit = pri_count;
+        cur_limit = cur_frame_start[1];
+        wait_class_beats(frame_pixels / 3);
+        scan_mode = 1'b1;
+        core_reset_assert();
+        core_reset_release();
+        scan_mode = 1'b0;
+
         stream_case();
         wait_case_end();
         check_registers(32'h0001_0001);
@@ -1404,22 +1416,25 @@ module alsephina_mos_tb;
 
     bit stream_done = 1'b0;
 
-    // Ring reset alone, once with a read outstanding and once with none.
-    // The reads served before each reset differ in parity, so that a read
-    // handshake left in either phase by the reset shows.
-    task automatic ring_reset_pulse(input bit read_open);
+    // Ring reset alone, with and without a read outstanding. The reset comes
+    // a different number of ring cycles after the read each time, so that it
+    // meets the read and its return in each phase, and the reads served
+    // before it alternate in parity. scan_mode changes only while no reset
+    // is asserted and both synchronizers are settled, so it glitches none.
+    task automatic ring_reset_pulse(input bit read_open, input int delay, input bit scan);
         logic [31:0] value;
         logic        error;
 
         ring_drain();
-        if (!read_open && ring_served % 2 == 0) ring_read(REG_FRAME_COUNT, value, error);
+        scan_mode = scan;
+        if (ring_served % 2 == int'(read_open)) ring_read(REG_FRAME_COUNT, value, error);
         if (read_open) ring_push_read(REG_FRAME_SIZE);
         ring_drain();
-        ring_cycles(1);
+        ring_cycles(delay);
         #(RING_PERIOD_NS * 0.3);
         ring_rst_n = 1'b0;
-        $display("NOTE ring_reset: ring reset at %0.1f ns after %0d class beats, %0d reads served, read open %b",
-                 $realtime, cls_seen, ring_served, read_open);
+        $display("NOTE ring_reset: ring reset at %0.1f ns after %0d class beats, %0d reads served, read open %b, scan_mode %b",
+                 $realtime, cls_seen, ring_served, read_open, scan);
 
         // words sent in reset are lost
         ring_push_write(REG_THRESHOLD, 32'h00AB_CDEF);
@@ -1436,8 +1451,11 @@ module alsephina_mos_tb;
         #1;
         ring_expect_shadow(REG_THRESHOLD, "ring_reset: read at the first ring cycle after the release");
         ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "ring_reset: RING_STATUS after the reset");
+        ring_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ring_reset: ID after the reset");
+        ring_expect_shadow(REG_FRAME_SIZE, "ring_reset: FRAME_SIZE after the reset");
         for (int i = 0; i < 4; i++) ring_push_empty();
         ring_drain();
+        scan_mode = 1'b0;
     endtask
 
     task automatic run_ring_reset();
@@ -1449,11 +1467,13 @@ module alsephina_mos_tb;
             end
         join_none
 
-        // both in the last frame, after its writes
-        wait_class_beats((frame_total - 1) * frame_pixels + frame_pixels / 4);
-        ring_reset_pulse(1'b0);
-        wait_class_beats((frame_total - 1) * frame_pixels + frame_pixels * 2 / 3);
-        ring_reset_pulse(1'b1);
+        // once every frame's writes are in, while the last frame streams
+        wait (cur_limit == cur_count && cls_seen > (frame_total - 1) * frame_pixels);
+        for (int pulse = 0; pulse < 6; pulse++)
+            ring_reset_pulse(pulse % 3 != 0, pulse, 1'b0);
+
+        // the reset pins act directly in scan mode
+        ring_reset_pulse(1'b1, 2, 1'b1);
 
         wait (stream_done);
         wait_case_end();
