@@ -794,6 +794,24 @@ straight to or comes straight from a register beside its pin.
    ring            16 ns         23.75 ns
    ==============  ============  ==============
 
+The scan ports have no budget in the requirements, so they are derived here.
+A chain's input and output sit beside the south edge, and the tester or the
+top level drives them like any other port, so each takes 40% of its clock's
+period outside the block, as the streams do. Chain 8 runs on ``ring_clk`` and
+takes the ring's 16 ns in both modes.
+
+.. table:: Scan port budgets
+
+   =====================  ============  ============
+   Ports                  ``func``      ``shift``
+   =====================  ============  ============
+   scan_in[7:0]           3.333 ns      16 ns
+   scan_out[7:0]          3.333 ns      16 ns
+   scan_in[8]             16 ns         16 ns
+   scan_out[8]            16 ns         16 ns
+   scan_en, scan_mode     Held by case analysis at 0 in ``func`` and 1 in ``shift``
+   =====================  ============  ============
+
 18.2 Memories
 -------------
 
