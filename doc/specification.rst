@@ -644,7 +644,7 @@ The block holds eight SRAM macros of the kit, each behind a wrapper.
    ==================================  =====  ==========================================  ==============================
    Macro                               Count  Use                                         Access in a cycle
    ==================================  =====  ==========================================  ==============================
-   RM_IHPSG13_1P_512x64_c2_bm_bist     4      Prior band, three rows a macro (4.1)       One read or one refill write
+   RM_IHPSG13_1P_512x64_c2_bm_bist     4      Prior band, three rows a macro (4.1)        One read or one refill write
    RM_IHPSG13_2P_512x32_c2_bm_bist     1      Labels of the row above, four a word        Port A reads, port B writes
    RM_IHPSG13_2P_256x32_c2_bm_bist     3      One 96-bit record per label, beat k in      Port A reads, port B writes
                                               macro k
@@ -809,7 +809,7 @@ takes the ring's 16 ns in both modes.
    scan_out[7:0]          3.333 ns      16 ns
    scan_in[8]             16 ns         16 ns
    scan_out[8]            16 ns         16 ns
-   scan_en, scan_mode     Held by case analysis at 0 in ``func`` and 1 in ``shift``
+   scan_en, scan_mode     Held at 0     Held at 1
    =====================  ============  ============
 
 18.2 Memories
