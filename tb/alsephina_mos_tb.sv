@@ -1312,12 +1312,21 @@ module alsephina_mos_tb;
         ring_expect_shadow(REG_FRAME_SIZE, "ring: FRAME_SIZE after the case");
     endtask
 
+    // The parity of the reads served since the last core reset sets the
+    // phase in which the next one finds the read return handshake.
+    task automatic serve_reads(input int parity);
+        logic [31:0] value;
+        logic        error;
+        if (ring_served % 2 != parity) ring_read(REG_FRAME_COUNT, value, error);
+    endtask
+
     task automatic core_reset_assert();
         @(posedge core_clk);
         #(core_period_ns * 0.37);
         core_rst_n = 1'b0;
-        $display("NOTE core_reset: core reset at %0.1f ns after %0d class and %0d descriptor beats, scan_mode %b",
-                 $realtime, cls_seen, dsc_seen, scan_mode);
+        $display("NOTE core_reset: core reset at %0.1f ns after %0d class and %0d descriptor beats, %0d reads served, scan_mode %b",
+                 $realtime, cls_seen, dsc_seen, ring_served, scan_mode);
+        ring_served = 0;
     endtask
 
     // In core reset the ring forwards, drops writes and answers reads with
@@ -1376,6 +1385,7 @@ module alsephina_mos_tb;
         // a read waits in the FIFO behind the held swap of frame 0 when the
         // core reset comes, and is answered with an error
         apply_config(0);
+        serve_reads(1);
         pri_limit = pri_count;
         wait_prior_rows(0, 7);
         cur_limit = cur_frame_start[0] + 4;
@@ -1396,6 +1406,7 @@ module alsephina_mos_tb;
         pri_limit = pri_count;
         cur_limit = cur_frame_start[1];
         wait_class_beats(frame_pixels / 2);
+        serve_reads(0);
         core_reset_assert();
         core_reset_release();
 
@@ -1404,6 +1415,7 @@ module alsephina_mos_tb;
         pri_limit = pri_count;
         cur_limit = cur_frame_start[1];
         wait_class_beats(frame_pixels / 3);
+        serve_reads(1);
         scan_mode = 1'b1;
         core_reset_assert();
         core_reset_release();
