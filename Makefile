@@ -219,10 +219,13 @@ early: $(FLOW)/placed.odb
 # Layout picture
 # ============================================================================
 
-image: runs/placed.png
+image: runs/placed.png runs/routed.png
 
 runs/placed.png: $(FLOW)/placed.odb flow/layout_image.py
 	klayout -b -r flow/layout_image.py -rd def_file=$(FLOW)/placed.def -rd image_file=$@ -rd width=1600
+
+runs/routed.png: $(FLOW)/final.def flow/layout_image.py
+	klayout -b -r flow/layout_image.py -rd def_file=$(FLOW)/final.def -rd image_file=$@ -rd width=1200
 
 # ============================================================================
 # Sign-off

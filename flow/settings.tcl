@@ -141,9 +141,10 @@ set cts_cluster_diameter   50
 set cts_buffer_distance    100
 
 # The SRAM clock pins are clocked this much ahead of the registers' mean at
-# the slow corner, to within the window.
+# the slow corner, to within the window, from a tree node within reach (um).
 set sram_clock_advance     0.8
-set sram_clock_window      0.1
+set sram_clock_window      0.05
+set sram_node_reach        300.0
 set sram_clock_buffer      sg13g2_buf_8
 
 set hold_margin            0.05

@@ -1,0 +1,59 @@
+# ============================================================================
+# global_route.tcl    Global routing and antenna repair
+# ============================================================================
+
+set ::clock_tree_built 1
+source flow/load.tcl
+load_design 9_clock_tree.odb
+
+# ============================================================================
+# Layers
+# ============================================================================
+
+# Signals stay on Metal2 to Metal5, with Metal1 only for pin access.
+# Metal2 and Metal3 are derated hardest, because pin access crowds them
+# and detailed routing slows down most there.
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# ============================================================================
+# Route
+# ============================================================================
+
+global_route \
+    -congestion_iterations   100 \
+    -congestion_report_file  $build_dir/10_congestion.rpt \
+    -verbose
+
+report_stage_timing 10_global_route_before_repair global_routing
+
+# ============================================================================
+# Repair on routed wires
+# ============================================================================
+
+# Wire loads from the routes replace the placement estimate. Moved cells
+# are routed again incrementally after each legalization.
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/10_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/10_congestion_repair_timing.rpt
+
+# ============================================================================
+# Antennas
+# ============================================================================
+
+repair_antennas $antenna_diode -iterations 5 -ratio_margin $antenna_margin
+check_placement -verbose
+check_antennas -report_file $build_dir/10_antennas.rpt
+
+report_stage_timing 10_global_route global_routing
+write_db $build_dir/10_global_route.odb
