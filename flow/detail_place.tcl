@@ -15,6 +15,10 @@ repair_tie_fanout -separation 5 [join $tie_high /]
 # modes, and the resizer leaves constant nets alone. They are freed for the
 # electrical repair, because scan_en alone reaches 8,500 pins.
 unset_case_analysis [get_ports {scan_en scan_mode}]
+
+# Every port meets a buffer of its own, ahead of the electrical repair.
+buffer_ports
+
 estimate_parasitics -placement
 repair_design
 read_sdc $sdc_file
