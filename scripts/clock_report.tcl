@@ -9,15 +9,17 @@ set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "9_clock_
 set report   [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "$build_dir/clock_report.txt"}]
 load_design $database
 
-# Routed parasitics when a SPEF is given, else the placement estimate
+# Extracted parasitics when a SPEF is given, else an estimate from the
+# placement or, with PARASITICS=global_routing, from the global routes
 if {[info exists ::env(SPEF)]} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(SPEF)
     }
     set parasitics "SPEF $::env(SPEF)"
 } else {
-    estimate_parasitics -placement
-    set parasitics "placement estimate"
+    set source [expr {[info exists ::env(PARASITICS)] ? $::env(PARASITICS) : "placement"}]
+    estimate_parasitics -$source
+    set parasitics "$source estimate"
 }
 worst_slack -max
 
