@@ -461,7 +461,11 @@ earliest, against the specification's limit of 18. A class beat that queues
 behind earlier beats in the class FIFO, left there by an earlier stall, takes
 one cycle more, so the workload measures 17 to 18 cycles. With no input gap, no output
 back-pressure and the prior stream ahead, the block accepts one pixel in every
-cycle of a frame.
+cycle of a frame. The sustained workload measures this as the share of open
+cycles in which a pixel is accepted. A cycle is open when it and the two
+cycles before it have a current beat offered, both output readies high and
+the prior stream ahead, because the stall status and ``cur_tready`` are
+registers and answer an outside stall one or two cycles late.
 
 11.1 Stages
 -----------
