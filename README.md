@@ -17,41 +17,51 @@ logic, and the power straps.
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench and the flow through
-placement are complete. The clock tree, routing, GDS and the first full
+The design is **not signed off**. The RTL is frozen (commit b5634d5), the bench
+and its mutant and coverage checks pass, and the flow has reached global
+routing with timing nearly met. Detailed routing, the GDS and the first full
 sign-off run are open work.
 
 The table below compares the specification's targets with measured results.
-Figures come from the run named in the last column.
+Figures come from the run named in the last column, at commit 68ebaed for the
+flow and 47968e3 for the bench.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, OCV 5%, setup uncertainty 0.25 ns | 8.333 ns | WNS -0.169 ns, placed, ideal clocks | first placement, commit 48df733 |
-| Hold, fast corner | 0 ns slack | -0.345 ns at SRAM inputs before the clock tree | first placement, commit 48df733 |
-| Throughput, sustained workload | 100% | 100% | `signoff --only bench`, commit a603e35 |
-| Latency, input beat to class beat | 18 cycles | 17 to 18 cycles | `signoff --only bench`, commit a603e35 |
-| Outline | 1.6:1, 56% at first floorplan | 2388 x 1492.5 um, 56.11% | first placement, commit 48df733 |
-| Cells | 64,000 ceiling | 46,017 logic cells at LABELS 96 | first placement, commit 48df733 |
+| Core clock, slow corner, 5% OCV, setup uncertainty 0.25 ns | 8.333 ns | WNS -0.046 ns after global routing, propagated clocks | runs/clock_tree.rst, stage 10 |
+| Hold, slow and fast corners | 0 ns slack | +0.034 ns after global routing | runs/clock_tree.rst, stage 10 |
+| Early SRAM clock (review R9) | about 0.8 ns | 0.75 to 0.97 ns before the register mean, slow corner | clock report, stage 10 |
+| Throughput, sustained workload | 100% | 100% | `make function` |
+| Latency, input beat to class beat | 18 cycles | 17 to 18 cycles | `make function` |
+| Outline | 1.6:1, 56% at first floorplan | 2388.0 x 1492.5 um, 56.11% | runs/first_placement.rst |
+| Cells | 64,000 ceiling | 46,024 logic cells at LABELS 96 | synthesis at RTL freeze |
+| Coverage | 90% of lines and branches | 99.6% of lines, 98.8% of branches | `make function` |
+| Mutants | 85% of all, 70% of control | 26 of 30, 18 of 20 | `make function` |
 | Static IR drop | 3% per rail | not measured yet | |
-| DRC, LVS, antenna | clean | not run yet | |
+| DRC, LVS, antenna | clean | not run yet (no antenna violation at global route) | |
 
 Closed:
 
 - Specification, interface specification and review table (doc/).
 - Bit-exact reference model and its generated test cases (model/, tests/cases/).
-- Full-size RTL with every unit, eight SRAM macros behind wrappers, and
-  LABELS set to 96 from the first synthesis (doc/specification.rst section 12).
-- Self-checking top-level testbench with twelve runs, all passing.
-- Constraints for modes `func` and `shift`, and the flow through placement
-  with scan chains stitched, the floorplan check and the early sign-off run.
+- Full-size RTL with every unit and eight SRAM macros behind wrappers. LABELS
+  is 96, set from the first synthesis (specification section 12).
+- Self-checking top-level testbench with twelve runs, all passing, with
+  coverage and mutants in CI.
+- Constraints for modes `func` and `shift`, the flow through global routing
+  with scan chains stitched, the clock trees with the early SRAM clock, the
+  floorplan check, the early sign-off run, the scan shift simulation and the
+  four-state simulation.
+- RTL freeze with the outline it fixes (specification section 19).
 
 Open:
 
-- Mutants do not run yet: the RTL as Yosys reads it fails the `shapes` run,
-  which the RTL itself passes.
-- Clock tree with the early SRAM clock, routing, GDS, the full sign-off run,
-  coverage, the scan shift simulation and the four-state simulation.
-- RTL freeze.
+- Detailed routing, GDS, and the full sign-off run with its pending list.
+- Mutants pass with no margin: four survive in the main draw (specification
+  section 13 units `band_fetch`, `carry_save_tree`, and two registers that are
+  loaded before use).
+- The planned size was corrected from 32,000 to 47,000 cells (specification
+  section 12).
 
 ## Use
 
@@ -61,7 +71,9 @@ the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Test command: bench and mutants through `signoff`, model tests, flow through placement, floorplan check, early sign-off |
+| `make ci` | Test command: model tests, case check, four-state check, bench, coverage and mutants through `signoff`, flow through placement, floorplan check, early sign-off, scan shift simulation |
+| `make function` | Bench, coverage and mutants through `signoff` |
+| `make signoff` | Whole flow to GDS, the full `signoff` run and the project's own checks |
 | `make place` | Synthesis, floorplan, power grid, placement and scan stitching |
 | `make vectors` | Regenerates tests/cases from the model |
 
