@@ -2,8 +2,12 @@
 # alsephina_mos.toml    Sign-off configuration of the block
 # ============================================================================
 
-include = "signoff/alsephina_mos.limits.toml"
-design  = "design.json"
+include  = "signoff/alsephina_mos.limits.toml"
+design   = "design.json"
+
+# A flat block of 63,000 cells and eight macros: every tool's time-out is
+# tripled.
+patience = 3
 
 [files]
 synth = "build/flow/synth.v"
