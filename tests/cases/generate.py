@@ -304,12 +304,18 @@ def row_closings(frame_result, width):
 # ----------------------------------------------------------------------------
 
 
+# Under the camera pitch a background pixel of row y finds its prior position
+# two rows up, in the band macro that takes the refill of row y+6. The refill
+# starts as a full-rate burst at the row start, and the 4-entry refill buffer
+# stalls the pipeline after the fourth word miss on that macro. The background
+# therefore has no horizontal jitter, and no mover lies in the first 24
+# columns.
 def case_workload(labels):
     width, height = 128, 32
     rng = random.Random(101)
-    active = register_set(ego_motion(zoom=0.0004, center=(64, 10), shift=(-0.5, 0.25)),
+    active = register_set(ego_motion(zoom=0.0004, center=(64, 10), shift=(-0.5, -2.0)),
                           weights(0x0100, 0x0040, 6), 48)
-    build = CaseBuild("workload", "street scene under forward ego-motion",
+    build = CaseBuild("workload", "street scene under forward ego-motion and camera pitch",
                       width, height, labels, strict=False)
 
     def ground(x, y):
@@ -319,12 +325,12 @@ def case_workload(labels):
 
     movers = [
         # left, top, right, bottom, disparity, delta
-        (14, 13, 37, 24, 96, (-10, 0)),
+        (26, 13, 45, 24, 96, (-10, 0)),
         (74, 9, 79, 26, 84, (8, -2)),
         (96, 12, 115, 17, 48, (9, 0)),
         (122, 14, 125, 22, 70, (-9, 1)),
         (58, 3, 61, 6, 60, (0, 26)),
-        (0, 20, 5, 27, 100, (-28, 0)),
+        (38, 26, 43, 31, 100, (-28, 0)),
     ]
     parked = (48, 17, 66, 25, 110)
 
@@ -336,15 +342,25 @@ def case_workload(labels):
             if parked[0] <= x <= parked[2] and parked[1] <= y <= parked[3]:
                 disparity = parked[4]
             if y == 0 or (y == 1 and rng.random() < 0.5) or rng.random() < 0.02:
-                scene.invalid(x, y, (rng.randint(-8, 8), rng.randint(-8, 8)))
+                scene.invalid(x, y, (rng.randint(-8, 8), -8))
             elif mover:
                 scene.moving(x, y, mover[4] + rng.randint(-2, 2), mover[5])
             elif rng.random() < 0.01:
                 scene.hole(x, y, disparity)
             else:
-                scene.static(x, y, disparity, (rng.randint(-1, 1), rng.randint(-1, 1)),
+                scene.static(x, y, disparity, (0, rng.randint(-1, 1)),
                              rng.randint(-1, 1))
     build.add_frame(active, scene)
+
+    def pitch(result):
+        offsets = Counter()
+        for y in range(height):
+            for x in range(width):
+                pixel = unpack_pixel(scene.words[y][x])
+                offsets[rhu(pixel.flow_y, 2)] += 1
+        if offsets[-2] < 0.8 * width * height:
+            raise AssertionError(f"workload: row offsets {dict(offsets)}, most should be -2")
+    build.checks.append(pitch)
     return build
 
 
@@ -503,10 +519,27 @@ def random_scene(width, height, active, rng, max_disparity):
     return scene
 
 
+def sweep_scene(width, height, active, rng, max_disparity):
+    scene = SceneFrame(width, height, active, background=lambda x, y: 1 + (x * 7 + y * 13) % 200)
+    for y in range(height):
+        for x in range(width):
+            if rng.random() < 0.02:
+                scene.invalid(x, y)
+            else:
+                scene.static(x, y, rng.randint(8, max_disparity))
+    return scene
+
+
+# Scale and zoom of the sweep frames: c = scale x (1 + zoom x D) runs from
+# 0.5 to 2 over the six frames, with D drawn per pixel.
+SWEEP_FRAMES = ((0.5, 0.0011), (0.62, 0.0013), (0.8, 0.0012), (1.0, 0.0012), (1.25, 0.0012),
+                (1.55, 0.0011))
+
+
 def case_random(labels):
     width, height = 48, 24
     rng = random.Random(202)
-    build = CaseBuild("random", "random masks under random coefficient sets",
+    build = CaseBuild("random", "random masks, then reciprocal sweeps at a hair-trigger threshold",
                       width, height, labels, strict=False)
     for scale, max_disparity in ((rng.uniform(0.52, 0.8), 110), (rng.uniform(1.5, 1.98), 250)):
         coefs = ego_motion(scale=scale, zoom=rng.uniform(-0.0003, 0.0006),
@@ -516,6 +549,30 @@ def case_random(labels):
                                              rng.randint(0, 8)),
                               rng.randint(32, 96))
         build.add_frame(active, random_scene(width, height, active, rng, max_disparity))
+
+    # Static pixels without jitter have F = 0, so with a threshold of 0 a
+    # predicted position one quarter pixel off makes the pixel moving. The
+    # disparity weight just under one half lets G = 1 pass and G = 4 fail.
+    for scale, zoom in SWEEP_FRAMES:
+        coefs = ego_motion(scale=scale, zoom=zoom, center=(width / 2, height / 2))
+        active = register_set(coefs, weights(0x0100, 0x007F), 0)
+        # the predicted prior disparity D / c must stay within a byte
+        max_disparity = max(d for d in range(8, 251) if d <= 250 * scale * (1 + zoom * d))
+        build.add_frame(active, sweep_scene(width, height, active, rng, max_disparity))
+
+    def sweep(result):
+        ratios, seeds, static = [], set(), 0
+        for frame, scene in list(enumerate(build.scenes))[2:]:
+            for position, word in enumerate(scene.current_words()):
+                pixel = unpack_pixel(word)
+                projection = project(scene.coefs, position % width, position // width, pixel.disparity)
+                if projection.valid:
+                    ratios.append(projection.sums[2] / (1 << 27))
+                    seeds.add(projection.recip.index)
+                static += result.frames[frame].pixels[position].klass == CLASS_STATIC
+        if min(ratios) > 0.55 or max(ratios) < 1.9 or len(seeds) < 128:
+            raise AssertionError("random: the sweep frames miss part of the reciprocal's range")
+    build.checks.append(sweep)
     return build
 
 
