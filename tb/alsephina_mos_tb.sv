@@ -1470,6 +1470,36 @@ module alsephina_mos_tb;
         scan_mode = 1'b0;
     endtask
 
+    // A scan-mode ring reset that falls between two ring edges clocks no
+    // ring flop, so the read return handshake restarts from its resets
+    // alone. The read goes out at the edge before the pulse and is taken at
+    // the first edge after it. Two pulses in a row find the handshake in
+    // the toggled phase at least once, because the read between them
+    // toggles it.
+    task automatic ring_reset_glitch(input logic [9:0] index, input logic [31:0] expected);
+        logic [31:0] value;
+        logic        error;
+        int          queued;
+
+        ring_drain();
+        ring_reads_open++;
+        ring_push_read(index);
+        queued = ring_queue.size();
+        wait (ring_queue.size() < queued);
+        #(RING_PERIOD_NS * 0.2);
+        ring_rst_n = 1'b0;
+        #(RING_PERIOD_NS * 0.3);
+        ring_rst_n = 1'b1;
+        $display("NOTE ring_reset: %0.1f ns pulse between ring edges at %0.1f ns, read of %03h at the next edge",
+                 RING_PERIOD_NS * 0.3, $realtime, index);
+
+        ring_collect(index, value, error);
+        if (error || value != expected)
+            fail($sformatf("ring_reset: read of %03h after a pulse between edges gave error %b data %08h, expected %08h",
+                           index, error, value, expected));
+        ring_drain();
+    endtask
+
     task automatic run_ring_reset();
         bench_reset();
         fork
@@ -1486,6 +1516,10 @@ module alsephina_mos_tb;
 
         // the reset pins act directly in scan mode
         ring_reset_pulse(1'b1, 2, 1'b1);
+        scan_mode = 1'b1;
+        ring_reset_glitch(REG_ID, ID_VALUE);
+        ring_reset_glitch(REG_FRAME_SIZE, shadow_mirror[REG_FRAME_SIZE]);
+        scan_mode = 1'b0;
 
         wait (stream_done);
         wait_case_end();
