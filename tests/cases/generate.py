@@ -561,7 +561,7 @@ def case_random(labels):
         build.add_frame(active, sweep_scene(width, height, active, rng, max_disparity))
 
     def sweep(result):
-        ratios, seeds, static = [], set(), 0
+        ratios, seeds, static, pixels = [], set(), 0, 0
         for frame, scene in list(enumerate(build.scenes))[2:]:
             for position, word in enumerate(scene.current_words()):
                 pixel = unpack_pixel(word)
@@ -570,8 +570,11 @@ def case_random(labels):
                     ratios.append(projection.sums[2] / (1 << 27))
                     seeds.add(projection.recip.index)
                 static += result.frames[frame].pixels[position].klass == CLASS_STATIC
+                pixels += 1
         if min(ratios) > 0.55 or max(ratios) < 1.9 or len(seeds) < 128:
             raise AssertionError("random: the sweep frames miss part of the reciprocal's range")
+        if static < pixels // 2:
+            raise AssertionError(f"random: {static} of {pixels} sweep pixels static, too few on the hair trigger")
     build.checks.append(sweep)
     return build
 
