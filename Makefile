@@ -50,7 +50,7 @@ bench:
 	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-bench
 
 function:
-	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
+	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants,goals --out build/signoff-function
 
 # ============================================================================
 # Content stamps

@@ -305,11 +305,12 @@ def row_closings(frame_result, width):
 
 
 # Under the camera pitch a background pixel of row y finds its prior position
-# two rows up, in the band macro that takes the refill of row y+6. The refill
-# starts as a full-rate burst at the row start, and the 4-entry refill buffer
-# stalls the pipeline after the fourth word miss on that macro. The background
-# therefore has no horizontal jitter, and no mover lies in the first 24
-# columns.
+# two rows up, in the band macro that takes the refill of row y+6, so word
+# reuse decides whether refill keeps up. The background keeps its horizontal
+# flow jitter and a mover at the left edge, as a street scene has them. With
+# these the frozen RTL misses one pixel per cycle: the refill of a row comes as
+# a burst at the row start, and the 4-entry refill buffer fills after the
+# fourth word miss on its macro.
 def case_workload(labels):
     width, height = 128, 32
     rng = random.Random(101)
@@ -325,12 +326,12 @@ def case_workload(labels):
 
     movers = [
         # left, top, right, bottom, disparity, delta
-        (26, 13, 45, 24, 96, (-10, 0)),
+        (14, 13, 37, 24, 96, (-10, 0)),
         (74, 9, 79, 26, 84, (8, -2)),
         (96, 12, 115, 17, 48, (9, 0)),
         (122, 14, 125, 22, 70, (-9, 1)),
         (58, 3, 61, 6, 60, (0, 26)),
-        (38, 26, 43, 31, 100, (-28, 0)),
+        (0, 20, 5, 27, 100, (-28, 0)),
     ]
     parked = (48, 17, 66, 25, 110)
 
@@ -342,13 +343,13 @@ def case_workload(labels):
             if parked[0] <= x <= parked[2] and parked[1] <= y <= parked[3]:
                 disparity = parked[4]
             if y == 0 or (y == 1 and rng.random() < 0.5) or rng.random() < 0.02:
-                scene.invalid(x, y, (rng.randint(-8, 8), -8))
+                scene.invalid(x, y, (rng.randint(-8, 8), rng.randint(-8, 8)))
             elif mover:
                 scene.moving(x, y, mover[4] + rng.randint(-2, 2), mover[5])
             elif rng.random() < 0.01:
                 scene.hole(x, y, disparity)
             else:
-                scene.static(x, y, disparity, (0, rng.randint(-1, 1)),
+                scene.static(x, y, disparity, (rng.randint(-1, 1), rng.randint(-1, 1)),
                              rng.randint(-1, 1))
     build.add_frame(active, scene)
 
