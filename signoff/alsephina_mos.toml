@@ -106,3 +106,12 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the RTL ties the scan ports off; the flow swaps in scan flops and stitches the chains after placement"
+
+# ============================================================================
+# Netlist structure
+# ============================================================================
+
+[[allow]]
+what   = "unread_input"
+names  = ["cur_tdata[30]", "cur_tdata[31]"]
+reason = "bits 31:30 of the current pixel beat are ignored by the specification (section 2), so nothing reads them"
