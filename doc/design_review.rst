@@ -10,7 +10,8 @@ Alsephina-MOS design review
 ===========
 
 The plan was reviewed against the requirements before design work, by working
-concrete cases through it and recomputing its budgets. Each finding below has
+concrete cases through it and recomputing its budgets. A second review of the
+plan gave findings R12 to R16. Each finding below has
 the failing case, its severity, the fix now in the specification and the test
 or run that covers it. The column "Status" gives the state of that test at the latest bench and flow runs.
 
@@ -45,13 +46,13 @@ or run that covers it. The column "Status" gives the state of that test at the l
    * - R4
      - 128 one-pixel blobs in row 0 close at the end of row 1, and a new blob in row 2 gets label 0 while no blob is open.
      - Serious
-     - A closed blob's label is free from the step after its read, read steps follow from the pixel stream, and the capacity counts open blobs, carried absorbed labels and blobs waiting for their read (specification 8.5, 8.6).
+     - Read steps follow from the pixel stream, so labels do not depend on stalls (specification 8.5). The first fix kept a closed blob's label until its read, which still refused the new blob; R12 gives the present fix.
      - Bench run ``exhaust``
      - Passing
    * - R5
      - A commit lands during a stall between the projection's and the test's swaps, so one frame runs old coefficients with new weights.
      - Serious
-     - The commit is sampled once at pixel (0, 0), a swap tag travels with that pixel, and ring writes wait in the FIFO until the last unit has loaded (specification 7).
+     - The commit is sampled once at pixel (0, 0), and a swap tag travels with that pixel. Shadow writes from the commit until the last unit has loaded are dropped (R13 replaced the first fix, which held them in the FIFO) (specification 7).
      - Bench run ``swap``
      - Passing
    * - R6
@@ -90,6 +91,36 @@ or run that covers it. The column "Status" gives the state of that test at the l
      - The total is corrected. LABELS is set from the first synthesis, and the planned size with it (specification 12).
      - First synthesis, run records
      - Closed
+   * - R12
+     - With 96 labels, 96 one-pixel blobs in row 0 close at the end of row 1 and wait for their reads, so a mover at the start of row 2 finds no label although no blob is open.
+     - Serious
+     - Each label has two record words. A closed record waits in its word and its label is free at the row end, and a label with two waiting records is skipped by allocation (specification 8.2, 8.4 to 8.6).
+     - Bench run ``exhaust``, model tests
+     - Open
+   * - R13
+     - A commit is sampled at pixel (0, 0) and the pipeline then stalls, so the swap cannot finish while the ring keeps writing, and the held write FIFO overflows.
+     - Serious
+     - The FIFO is always drained. From the commit until the swap is complete a write to a shadow register is dropped and sets STATUS.SHADOW_ERR (specification 7).
+     - Bench run ``swap``
+     - Open
+   * - R14
+     - A core reset in the last six rows of frame N, after the band took the start of prior frame N+1, leaves the current stream starting at N+1 against prior frame N+2, or hangs the block.
+     - Serious
+     - After a core reset the current stream is dropped until the prior stream's start has been taken, and starts at the next current start (specification 10.1).
+     - Bench run ``core_reset``
+     - Open
+   * - R15
+     - A reset of one domain clears one FIFO pointer, so the other side sees entries that were executed already, or a short core reset between two ring edges is never seen by the ring side.
+     - Serious
+     - Either reset clears both sides of the FIFO at its assertion through reset synchronizers that assert at once (specification 10). The RTL had this before the finding.
+     - Bench runs ``core_reset`` and ``ring_reset``
+     - Open
+   * - R16
+     - With zero flow, a stall after pixel 8's read of a new word lets that word replace the word that pixel 7 still selects from.
+     - Serious
+     - The pixel ahead saves its byte in the first stall cycle, so the new word can replace the held one (specification 4.1). The RTL had this before the finding.
+     - Bench run ``band``
+     - Open
 
 2. Changes in the specification
 ===============================

@@ -61,6 +61,11 @@ the transfer. Every TREADY and TVALID that the block drives leaves a register.
   taking pixels from the buffer during a flush and while the pipeline stalls.
 * ``pri_tready`` is low while the prior skid buffer is full. A prior beat
   leaves the buffer when its row's slot is free and the refill buffer has room.
+* After a core reset, current beats are accepted and dropped until the first
+  prior beat with ``pri_tuser`` has been taken, and the next current beat with
+  ``cur_tuser`` starts the first frame (specification section 10.1). The DMA
+  must offer the start of a prior frame before the start of the current frame
+  that uses it.
 * ``cls_tvalid`` and ``dsc_tvalid`` stay high until their beats transfer. A
   descriptor's three beats leave in order, and beats of two descriptors never
   interleave.
@@ -101,7 +106,8 @@ shadowed register returns its shadow copy.
    =========  ================  ======  ========  =========================================================
    0x000      CONTROL           RW      0         [0] COMMIT: write 1 to request a swap, reads SWAP_PENDING
    0x001      STATUS            RO/W1C  0         [0] SWAP_PENDING (RO), [1] CUR_LINE_ERR, [2] CUR_SOF_ERR,
-                                                  [3] PRI_LINE_ERR, [4] PRI_SOF_ERR, [5] BUSY (RO)
+                                                  [3] PRI_LINE_ERR, [4] PRI_SOF_ERR, [5] BUSY (RO),
+                                                  [6] SHADOW_ERR
    0x002      FRAME_SIZE        RW      see note  [10:0] WIDTH, reset 1280; [25:16] HEIGHT, reset 720
    0x003      THRESHOLD         RW, sh  0         [23:0] THRESHOLD, U20.4
    0x004      REFUSED_COUNT     RO/WC   0         [19:0] refused pixels, saturating; any write clears
@@ -116,7 +122,8 @@ shadowed register returns its shadow copy.
 
 "sh" marks a shadowed register (specification section 7). W1C bits clear when
 written with 1. BUSY is high from the acceptance of pixel (0, 0) until the end
-of the frame's flush. RING_STATUS is held in the ring domain, and its write
+of the frame's flush. SHADOW_ERR is set by a write to a shadowed register
+while SWAP_PENDING is 1, which is dropped. RING_STATUS is held in the ring domain, and its write
 takes effect there at once, without the FIFO.
 
 5. Requests on one resource
@@ -131,7 +138,8 @@ The outcome is fixed wherever two requests meet on one address or resource.
    =====================================================  ==========================================================
    Refill write and pixel read on one band macro          The read goes first. The write waits in the refill buffer
                                                           for a cycle in which its macro is not read, and a full
-                                                          buffer stalls the pipeline. Data is unaffected.
+                                                          buffer takes no prior beat. While the pipeline waits for
+                                                          a band row, the write goes first. Data is unaffected.
    Pixel read of the word held from that macro's last     The held word is used and the macro is not enabled, so a
    read                                                   refill write can use it. A refill of that slot clears the
                                                           held tag first.
@@ -141,11 +149,13 @@ The outcome is fixed wherever two requests meet on one address or resource.
    Union and allocation in one cycle                      Never on one step. A step's table changes are seen by
                                                           the next step, whatever the stalls.
    Record transaction and descriptor read                 Never on one step (specification section 8.5).
-   Ring write to a shadow register while a swap is        The write waits in the FIFO until the swap is complete,
-   pending                                                and takes effect at the next commit.
+   Ring write to a shadow register while a swap is        The write is dropped and sets STATUS.SHADOW_ERR. The
+   pending                                                master waits for SWAP_PENDING = 0 before the next set.
    Ring read while a write is in the FIFO                 The read is served after the write, and returns the
                                                           written value.
    Ring write to a status bit or counter in the cycle     A W1C bit stays set when its event falls in the same
    of a core event                                        cycle. A cleared counter restarts at that cycle's count.
    Commit written while a swap is in progress             It requests the swap at the next frame start.
+   A new blob and a closed record of the same label       The blob takes the label's other record word, and the
+                                                          closed record is read from its own word.
    =====================================================  ==========================================================

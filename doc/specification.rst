@@ -116,8 +116,9 @@ read have arrived.
 After the last pixel of a frame enters the pipeline, the block accepts no pixel
 of the next frame until the frame is flushed. The pipeline advances with empty
 steps (flush steps) until the class beat of the last pixel has been issued and
-every blob of the frame has been closed and read (section 8.5). The flush takes
-at most 3 x LABELS + 24 cycles when no output stalls. FRAME_COUNT increments
+every blob of the frame has been closed and read (section 8.5). Up to two
+records a label can wait for their read, so the flush takes at most
+6 x LABELS + 24 cycles when no output stalls. FRAME_COUNT increments
 when it ends. Between frames the pipeline is empty, so every frame starts with
 all labels free.
 
@@ -155,6 +156,16 @@ is refilled. A prior row R may be written once the last pixel of current row
 R-7 has passed the band read, which releases the slot of row R-12. The
 current pixel at row y waits until prior rows up to min(y+5, H-1) of its frame
 are complete.
+
+Prior beats pass through a four-entry refill buffer, which takes no beat while
+it is full. A refill write yields to a pixel read of its macro, so refill
+never stalls the pipeline. While the pipeline waits for a band row, no pixel
+read is captured, and the refill write goes ahead of the read.
+
+A word read for the pixel behind can reach the macro's hold register during a
+stall while the pixel ahead still selects its byte from the word before. The
+pixel ahead then keeps its byte in a save register from the first stall cycle,
+so a stall never changes the byte that a pixel takes.
 
 4.2 Prior position
 ------------------
@@ -249,11 +260,14 @@ from then until the swap is complete. The request is sampled once, when pixel
 (0, 0) of a frame enters the pipeline. If it is set, a swap tag travels with
 that pixel and every unit loads its active copy from the shadow copy as the
 tagged pixel reaches it, so every pixel of the frame uses the new set. From
-the sample until the last unit has loaded, register writes wait in the ring's
-write FIFO, so a write to a shadow register while a swap is in progress
-affects the next commit only. A commit written during a frame takes effect at
-the next frame. After reset every active and shadow value is 0, so every
-pixel is unknown until the first swap.
+the write of the commit until the last unit has loaded, a ring write to a
+shadow register is dropped and sets STATUS.SHADOW_ERR, so the set that a swap
+loads is the one that stood at the commit. Every other write and every read is
+served as it arrives, and the ring's write FIFO is never held, so a swap that
+waits behind a stall loses no write. The ring master must wait until
+SWAP_PENDING reads 0 before it writes the next set. A commit written during a
+frame takes effect at the next frame. After reset every active and shadow
+value is 0, so every pixel is unknown until the first swap.
 
 8. Labeling
 ===========
@@ -288,7 +302,10 @@ pixel has label 0. The changes of one step are seen by the next.
 8.2 Blob records
 ----------------
 
-Each label has a 96-bit record, which is also the descriptor of its blob.
+Each label has two 96-bit record words, and each blob uses one of them. A
+newly allocated label takes the word that its previous blob did not use, so a
+closed record can wait for its read while the label serves a new blob. The
+record is also the descriptor of its blob.
 
 .. table:: Blob record and descriptor
 
@@ -331,14 +348,18 @@ At most one transaction falls on a step.
 A label is *carried* by a row when some pixel of the row takes it. At the end
 of row y (y < H-1):
 
-* a root that row y does not carry is closed: it joins the set of blobs
-  waiting for their descriptor read,
+* a root that row y does not carry is closed: its record waits in its word
+  for the descriptor read, and its label is freed,
 * an absorbed label that row y does not carry is freed.
 
 The end of row y takes effect together with the step of pixel (0, y+1): the
-labels it frees can be allocated, and the blobs it closes can be read, from the
-step of pixel (1, y+1) on. At the end of the frame every root closes and every
-absorbed label is freed, with the first flush step.
+labels it frees can be allocated, and the records it closes can be read, from
+the step of pixel (1, y+1) on. At the end of the frame every root closes and
+every absorbed label is freed, with the first flush step.
+
+A label can hold two closed records, one in each word. Allocation takes the
+lowest-numbered free label that holds at most one closed record, so a label
+with two is skipped until the step after its older record is read.
 
 8.5 Descriptor reads
 --------------------
@@ -347,30 +368,33 @@ A closed blob's record is read into the descriptor queue at a *read step*,
 which is a step that
 
 * has no transaction,
-* finds at least one closed blob waiting, and
+* finds at least one closed record waiting, and
 * follows the previous read step by at least three steps (reads at steps k and
   k+3 are allowed, not k and k+2).
 
 At the end of a frame the first flush step counts as step F1, and no read step
-falls before step F5. Each read step reads the lowest-numbered waiting blob,
-and its label is free from the next step. Descriptors leave in the order of
+falls before step F5. Each read step reads the lowest-numbered label that holds a closed record,
+and the older of its two records where it holds both. Descriptors leave in the order of
 their read steps, three beats each, with ``dsc_tlast`` on the third. The read
 steps follow from the pixel stream alone, so the descriptor order and every
 label do not depend on stalls. If the descriptor queue is full at a read step,
 the pipeline stalls.
 
 The spacing of read steps keeps the queue from filling while ``dsc_tready`` is
-high. A row of width W can therefore close at most floor(W/3) blobs at full
-pixel rate. When more blobs wait, the reads spill into later rows, so their
-labels stay in use for longer, and no stall results while ``dsc_tready`` is
-high.
+high. A row of width W can therefore read at most floor(W/3) blobs at full
+pixel rate. When more records wait, the reads spill into later rows, and no
+stall results while ``dsc_tready`` is high.
 
 8.6 Capacity
 ------------
 
-Open blobs, absorbed labels still carried by the row above, and closed blobs
-waiting for their read together use at most LABELS labels. A new blob that
-finds no label is refused as in section 8.1. LABELS is 96 (section 12).
+Open blobs and absorbed labels still carried by the row above together use at
+most LABELS labels, so LABELS blobs can be open at once. A closed blob holds no
+label. A label that holds two closed records also counts against LABELS until
+the older one is read, which needs the reads to fall a whole blob lifetime
+behind the closings, as only narrow frames with many small blobs can make
+them. A new blob that finds no label is refused as in section 8.1. LABELS is
+96 (section 12).
 
 9. Ring slave
 =============
@@ -404,7 +428,12 @@ the core domain is in reset.
 
 ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
 through a two-stage synchronizer in their own domain. Each domain sees the
-other's reset through a synchronizer.
+other's reset through a reset synchronizer, which asserts at once and releases
+on its own clock. Either reset clears both pointers and every synchronizer of
+the ring's write FIFO and of the read return at its assertion, however short
+it is, and each side restarts from its own release with equal pointers. No
+entry is therefore executed twice, and none that was written before the reset
+is executed after it.
 
 10.1 Core reset alone
 ---------------------
@@ -413,9 +442,16 @@ The whole core domain returns to its reset state: the pipeline, the streams'
 buffers and counters, the band's row count, every shadow and active register,
 the labels and the status registers. ``cur_tready`` and ``pri_tready`` are low
 and ``cls_tvalid`` and ``dsc_tvalid`` are low from the assertion until the
-third ``core_clk`` edge after the release. Beats in flight are lost, and the
-first beat with ``cur_tuser`` after that starts frame 0 of the new absolute row
-count, as does the first prior beat with ``pri_tuser``. The ring goes on
+third ``core_clk`` edge after the release. Beats in flight are lost. The prior
+stream drops beats until its first beat with ``pri_tuser``, which starts prior
+frame 0 of the new absolute row count. The current stream drops every beat
+until that prior beat has been taken, and the first beat with ``cur_tuser``
+accepted from the next cycle on starts frame 0. The pairing of the streams
+therefore follows the prior stream, which can have taken the start of the next
+prior frame before the reset (in the last six rows of a frame): the current
+frame that the dropped prior frame belonged to is dropped with it. After a
+core reset the DMA must offer the start of each prior frame before the start
+of the current frame that uses it, as it does in normal operation. The ring goes on
 forwarding. Writes and reads in the FIFO are lost. While the ring domain sees
 the core in reset, a write addressed to this node is dropped and a read is
 answered with an error response (ERROR set, data 0), and both set
@@ -449,8 +485,7 @@ reads fall on read steps (section 8.5), so they are enabled with ``advance``. ``
 
 * the current skid buffer holds a beat, or the frame is being flushed,
 * the band holds every row that the next pixel can read,
-* the class FIFO and the descriptor queue have room,
-* the refill buffer is not full.
+* the class FIFO and the descriptor queue have room.
 
 No input port reaches ``advance`` combinationally. The outputs do not depend
 on the stall pattern.
@@ -650,14 +685,15 @@ The block holds eight SRAM macros of the kit, each behind a wrapper.
    ==================================  =====  ==========================================  ==============================
    RM_IHPSG13_1P_512x64_c2_bm_bist     4      Prior band, three rows a macro (4.1)        One read or one refill write
    RM_IHPSG13_2P_512x32_c2_bm_bist     1      Labels of the row above, four a word        Port A reads, port B writes
-   RM_IHPSG13_2P_256x32_c2_bm_bist     3      One 96-bit record per label, beat k in      Port A reads, port B writes
-                                              macro k
+   RM_IHPSG13_2P_256x32_c2_bm_bist     3      Two 96-bit record words per label, beat k   Port A reads, port B writes
+                                              in macro k, word bit above the label
    ==================================  =====  ==========================================  ==============================
 
 Every read word is captured in the cycle after the read, whatever ``advance``
 is, into a hold register beside the macro, and no later read replaces a word
 that the pipeline has not taken. The record ports can read on two steps in a
-row before a stall, so they have two hold registers. The BIST inputs are tied inactive and
+row before a stall, so they have two hold registers. The band macros keep one
+hold register each, and the selected byte is saved instead (section 4.1). The BIST inputs are tied inactive and
 the ``A_DLY`` and ``B_DLY`` pins are tied to 1, as the kit's datasheet
 requires. The macros are not covered by scan.
 
