@@ -671,7 +671,8 @@ The swap tag is sampled into ``s0_swap`` when pixel (0, 0) loads into S0.
 ``u_projection`` loads its active coefficients when the tagged pixel moves
 from S0 to S1, and ``u_test`` loads its active weights and threshold when the
 tagged pixel moves from S8 to S9 and raises ``swap_loaded`` in that cycle.
-``u_config`` pops no FIFO entry from ``swap_sampled`` until ``swap_loaded``.
+``u_config`` drops every write to a shadow copy from the commit until
+``swap_loaded``.
 
 14. Memories
 ============
