@@ -52,11 +52,20 @@ module config_regs (
     logic swap_in_progress;
     logic swap_pending;
     logic write_strobe;
+    logic shadow_index;
+    logic shadow_refused;
+    logic shadow_strobe;
 
-    // No entry leaves the FIFO from the swap sample until the last unit has
-    // loaded its active copy, so a shadow write never lands inside a swap.
-    assign cmd_pop      = cmd_valid && !swap_sampled && !swap_in_progress;
+    assign cmd_pop      = cmd_valid;
     assign write_strobe = cmd_pop && !cmd_read;
+
+    // A shadow write from the commit until the last unit has loaded is
+    // dropped and flagged, because a unit may still load from the shadow.
+    assign shadow_index   = cmd_index == INDEX_THRESHOLD ||
+                            (cmd_index[9:4] == INDEX_COEF[9:4] && cmd_index[3:0] < 4'(COEFFICIENTS)) ||
+                            cmd_index[9:5] == INDEX_WEIGHT[9:5];
+    assign shadow_refused = write_strobe && shadow_index && swap_pending;
+    assign shadow_strobe  = write_strobe && !swap_pending;
 
     logic write_control;
     logic write_status;
@@ -68,7 +77,7 @@ module config_regs (
     assign write_control       = write_strobe && cmd_index == INDEX_CONTROL;
     assign write_status        = write_strobe && cmd_index == INDEX_STATUS;
     assign write_frame_size    = write_strobe && cmd_index == INDEX_FRAME_SIZE;
-    assign write_threshold     = write_strobe && cmd_index == INDEX_THRESHOLD;
+    assign write_threshold     = shadow_strobe && cmd_index == INDEX_THRESHOLD;
     assign write_refused_count = write_strobe && cmd_index == INDEX_REFUSED_COUNT;
     assign write_drop_count    = write_strobe && cmd_index == INDEX_DROP_COUNT;
 
@@ -81,10 +90,11 @@ module config_regs (
             commit_pending   <= 1'b0;
             swap_in_progress <= 1'b0;
         end else begin
-            if (swap_sampled) begin
-                commit_pending <= 1'b0;
-            end else if (write_control && cmd_data[0]) begin
+            // A commit popped in the sample cycle asks for the next frame
+            if (write_control && cmd_data[0]) begin
                 commit_pending <= 1'b1;
+            end else if (swap_sampled) begin
+                commit_pending <= 1'b0;
             end
 
             // The sample pulse comes at every frame start, and only a
@@ -94,6 +104,11 @@ module config_regs (
             end else if (swap_loaded) begin
                 swap_in_progress <= 1'b0;
             end
+
+            // Every load of an active copy falls inside the guarded window,
+            // and swaps never overlap.
+            assert (!swap_loaded || swap_in_progress);
+            assert (!(swap_sampled && commit_pending && swap_in_progress));
         end
     end
 
@@ -103,12 +118,12 @@ module config_regs (
     // STATUS flags
     // ------------------------------------------------------------------------
 
-    logic [3:0] status_flags;
-    logic [3:0] status_events;
-    logic [3:0] status_clear;
+    logic [4:0] status_flags;
+    logic [4:0] status_events;
+    logic [4:0] status_clear;
 
-    assign status_events = {pri_sof_err, pri_line_err, cur_sof_err, cur_line_err};
-    assign status_clear  = write_status ? cmd_data[4:1] : 4'd0;
+    assign status_events = {shadow_refused, pri_sof_err, pri_line_err, cur_sof_err, cur_line_err};
+    assign status_clear  = write_status ? {cmd_data[6], cmd_data[4:1]} : 5'd0;
 
     always_ff @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
@@ -199,7 +214,7 @@ module config_regs (
 
         clock_gate u_gate (
             .clk         (core_clk),
-            .enable      (write_strobe && cmd_index == INDEX_COEF + 10'(k)),
+            .enable      (shadow_strobe && cmd_index == INDEX_COEF + 10'(k)),
             .test_enable (scan_en),
             .gated_clk   (coefficient_clk)
         );
@@ -221,7 +236,7 @@ module config_regs (
 
         clock_gate u_gate (
             .clk         (core_clk),
-            .enable      (write_strobe && cmd_index == INDEX_WEIGHT + 10'(k)),
+            .enable      (shadow_strobe && cmd_index == INDEX_WEIGHT + 10'(k)),
             .test_enable (scan_en),
             .gated_clk   (weight_clk)
         );
@@ -247,7 +262,7 @@ module config_regs (
     always_comb begin
         case (cmd_index[2:0])
             3'd0: fixed_read = {31'd0, swap_pending};
-            3'd1: fixed_read = {26'd0, busy, status_flags, swap_pending};
+            3'd1: fixed_read = {25'd0, status_flags[4], busy, status_flags[3:0], swap_pending};
             3'd2: fixed_read = {6'd0, height, 5'd0, width};
             3'd3: fixed_read = {8'd0, threshold_shadow};
             3'd4: fixed_read = {12'd0, refused_count};
