@@ -118,6 +118,7 @@ module alsephina_mos #(
     logic [9:0]  height;
     logic [15:0] rows_done;
     logic        refill_room;
+    logic        prior_started;
     logic        cls_room;
     logic        dsc_room;
     logic        flush_done;
@@ -160,6 +161,7 @@ module alsephina_mos #(
         .width          (width),
         .height         (height),
         .rows_done      (rows_done),
+        .prior_started  (prior_started),
         .refill_room    (refill_room),
         .cls_room       (cls_room),
         .dsc_room       (dsc_room),
@@ -262,6 +264,7 @@ module alsephina_mos #(
         .s0_abs_row    (s0_abs_row),
         .rows_done     (rows_done),
         .refill_room   (refill_room),
+        .prior_started (prior_started),
         .s8_prior_disp (s8_prior_disp),
         .s8_fetch_ok   (s8_fetch_ok),
         .pri_line_err  (pri_line_err),

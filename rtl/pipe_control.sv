@@ -19,6 +19,7 @@ module pipe_control (
     input  logic [10:0] width,
     input  logic [9:0]  height,
     input  logic [15:0] rows_done,
+    input  logic        prior_started,
     input  logic        refill_room,
     input  logic        cls_room,
     input  logic        dsc_room,
@@ -64,16 +65,22 @@ module pipe_control (
     logic        step_advance;
     logic        pixel_pop;
     logic        drop;
+    logic        frame_start;
 
     assign waiting = !framing && !flushing;
+
+    // After reset the current stream pairs with the first prior frame that
+    // the band takes, so a start of frame seen before it is dropped.
+    assign frame_start = cur_user && prior_started;
 
     // ========================================================================
     // Stall enable
     // ========================================================================
 
-    // Every term is a flop output: the skid head, the frame state and the
-    // room and band flags. No port reaches advance through logic.
-    assign step_ready   = flushing || (cur_valid && (framing || cur_user));
+    // Every term is a flop output: the skid head, the frame state, the prior
+    // start and the room and band flags. No port reaches advance through
+    // logic.
+    assign step_ready   = flushing || (cur_valid && (framing || frame_start));
     assign step_advance = step_ready && band_ok && cls_room && dsc_room && refill_room;
 
     // The gated pipeline clocks run during reset, so that every gated flop
@@ -83,14 +90,14 @@ module pipe_control (
     assign advance    = step_advance || !core_reset_n;
 
     assign pixel_pop  = step_advance && !flushing;
-    assign drop       = waiting && cur_valid && !cur_user;
+    assign drop       = waiting && cur_valid && !frame_start;
     assign cur_pop    = pixel_pop || drop;
 
     // ========================================================================
     // S0 bundle
     // ========================================================================
 
-    assign s0_valid     = cur_valid && !flushing && (framing || cur_user);
+    assign s0_valid     = cur_valid && !flushing && (framing || frame_start);
     assign s0_flush     = flushing;
     assign s0_x         = column;
     assign s0_y         = row;
@@ -225,7 +232,7 @@ module pipe_control (
             cur_line_err <= pixel_pop && cur_last != last_column;
             cur_sof_err  <= pixel_pop && framing && cur_user;
             frame_done   <= flushing && flush_done;
-            busy         <= framing_next || flushing_next || (cur_valid && cur_user);
+            busy         <= framing_next || flushing_next || (cur_valid && frame_start);
         end
     end
 

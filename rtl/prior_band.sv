@@ -27,6 +27,7 @@ module prior_band (
 
     output logic [15:0] rows_done,
     output logic        refill_room,
+    output logic        prior_started,
     output logic [7:0]  s8_prior_disp,
     output logic        s8_fetch_ok,
 
@@ -65,6 +66,7 @@ module prior_band (
         .write_word    (write_word),
         .write_data    (write_data),
         .rows_done     (rows_done),
+        .prior_started (prior_started),
         .pri_line_err  (pri_line_err),
         .pri_sof_err   (pri_sof_err),
         .pri_drop      (pri_drop)
