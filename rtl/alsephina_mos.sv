@@ -116,8 +116,8 @@ module alsephina_mos #(
     logic        advance;
     logic [10:0] width;
     logic [9:0]  height;
+    logic        band_ok;
     logic [15:0] rows_done;
-    logic        refill_room;
     logic        prior_started;
     logic        cls_room;
     logic        dsc_room;
@@ -162,12 +162,12 @@ module alsephina_mos #(
         .height         (height),
         .rows_done      (rows_done),
         .prior_started  (prior_started),
-        .refill_room    (refill_room),
         .cls_room       (cls_room),
         .dsc_room       (dsc_room),
         .flush_done     (flush_done),
         .commit_pending (commit_pending),
         .advance        (advance),
+        .band_ok        (band_ok),
         .s0_valid       (s0_valid),
         .s0_flush       (s0_flush),
         .s0_x           (s0_x),
@@ -262,8 +262,8 @@ module alsephina_mos #(
         .s0_flow_x     (s0_flow_x),
         .s0_flow_y     (s0_flow_y),
         .s0_abs_row    (s0_abs_row),
+        .band_ok       (band_ok),
         .rows_done     (rows_done),
-        .refill_room   (refill_room),
         .prior_started (prior_started),
         .s8_prior_disp (s8_prior_disp),
         .s8_fetch_ok   (s8_fetch_ok),

@@ -19,6 +19,7 @@ module band_refill #(
     input  logic [9:0]  height,
     input  logic [15:0] rows_read,
     input  logic [3:0]  read_request,
+    input  logic        band_ok,
 
     output logic        refill_room,
     output logic [3:0]  write_strobe,
@@ -170,8 +171,6 @@ module band_refill #(
         end
     end
 
-    // A full buffer stalls the pipeline, so no pixel reads in that cycle and
-    // the head beat is written whatever its macro.
     always_ff @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
             count       <= '0;
@@ -213,9 +212,13 @@ module band_refill #(
         endcase
     end
 
+    // The head beat yields to a pending pixel read of its macro, except while
+    // the pipeline waits for a band row, when advance is low and the row it
+    // waits for may be this one. Any other stall ends without the prior
+    // stream, so a held write cannot deadlock.
     for (genvar macro = 0; macro < 4; macro++) begin : g_strobe
         assign write_strobe[macro] = head_valid && write_slot[1:0] == 2'(macro) &&
-                                     (!read_request[macro] || !refill_room);
+                                     (!read_request[macro] || !band_ok);
     end
 
     assign written    = write_strobe != '0;

@@ -20,13 +20,13 @@ module pipe_control (
     input  logic [9:0]  height,
     input  logic [15:0] rows_done,
     input  logic        prior_started,
-    input  logic        refill_room,
     input  logic        cls_room,
     input  logic        dsc_room,
     input  logic        flush_done,
     input  logic        commit_pending,
 
     output logic        advance,
+    output logic        band_ok,
     output logic        s0_valid,
     output logic        s0_flush,
     output logic [10:0] s0_x,
@@ -59,7 +59,6 @@ module pipe_control (
     logic [15:0] abs_row;
     logic        last_column;
     logic        last_row;
-    logic        band_ok;
 
     logic        step_ready;
     logic        step_advance;
@@ -81,7 +80,7 @@ module pipe_control (
     // start and the room and band flags. No port reaches advance through
     // logic.
     assign step_ready   = flushing || (cur_valid && (framing || frame_start));
-    assign step_advance = step_ready && band_ok && cls_room && dsc_room && refill_room;
+    assign step_advance = step_ready && band_ok && cls_room && dsc_room;
 
     // The gated pipeline clocks run during reset, so that every gated flop
     // takes its reset value at an edge. A simulator that starts a flop in

@@ -25,8 +25,8 @@ module prior_band (
     input  logic [10:0] s0_flow_y,
     input  logic [15:0] s0_abs_row,
 
+    input  logic        band_ok,
     output logic [15:0] rows_done,
-    output logic        refill_room,
     output logic        prior_started,
     output logic [7:0]  s8_prior_disp,
     output logic        s8_fetch_ok,
@@ -43,6 +43,7 @@ module prior_band (
     logic [8:0]       write_word;
     logic [63:0]      write_data;
     logic [15:0]      rows_read;
+    logic             refill_room;
 
     // ========================================================================
     // Refill
@@ -61,6 +62,7 @@ module prior_band (
         .height        (height),
         .rows_read     (rows_read),
         .read_request  (read_request),
+        .band_ok       (band_ok),
         .refill_room   (refill_room),
         .write_strobe  (write_strobe),
         .write_word    (write_word),
@@ -104,15 +106,25 @@ module prior_band (
     // Band macros
     // ========================================================================
 
-    // A pending pixel read holds the address pins while the refill buffer has
-    // room, whether or not the pipeline advances, so advance reaches only the
-    // read enable. A full buffer stalls the pipeline and takes the pins.
+    // A pending pixel read holds the address pins, whether or not the
+    // pipeline advances, so advance reaches only the read enable. While the
+    // pipeline waits for a band row the refill write takes the pins.
     logic [3:0]      read_enable;
     logic [3:0][8:0] address;
 
     for (genvar macro = 0; macro < 4; macro++) begin : g_pins
         assign read_enable[macro] = advance && read_request[macro];
-        assign address[macro]     = (read_request[macro] && refill_room) ? read_word : write_word;
+        assign address[macro]     = (read_request[macro] && band_ok) ? read_word : write_word;
+    end
+
+    // A refill write never lands on the word that a waiting pixel read of
+    // its macro will fetch, because that row's slot is not yet released.
+    always_ff @(posedge core_clk) begin
+        for (int macro = 0; macro < 4; macro++) begin
+            if (write_strobe[macro] && read_request[macro]) begin
+                assert (write_word != read_word);
+            end
+        end
     end
 
     sram_band u_band_0 (
