@@ -116,8 +116,9 @@ module alsephina_mos #(
     logic        advance;
     logic [10:0] width;
     logic [9:0]  height;
+    logic        band_ok;
     logic [15:0] rows_done;
-    logic        refill_room;
+    logic        prior_started;
     logic        cls_room;
     logic        dsc_room;
     logic        flush_done;
@@ -160,12 +161,13 @@ module alsephina_mos #(
         .width          (width),
         .height         (height),
         .rows_done      (rows_done),
-        .refill_room    (refill_room),
+        .prior_started  (prior_started),
         .cls_room       (cls_room),
         .dsc_room       (dsc_room),
         .flush_done     (flush_done),
         .commit_pending (commit_pending),
         .advance        (advance),
+        .band_ok        (band_ok),
         .s0_valid       (s0_valid),
         .s0_flush       (s0_flush),
         .s0_x           (s0_x),
@@ -260,8 +262,9 @@ module alsephina_mos #(
         .s0_flow_x     (s0_flow_x),
         .s0_flow_y     (s0_flow_y),
         .s0_abs_row    (s0_abs_row),
+        .band_ok       (band_ok),
         .rows_done     (rows_done),
-        .refill_room   (refill_room),
+        .prior_started (prior_started),
         .s8_prior_disp (s8_prior_disp),
         .s8_fetch_ok   (s8_fetch_ok),
         .pri_line_err  (pri_line_err),
