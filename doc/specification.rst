@@ -637,7 +637,8 @@ The signals between units are listed below. A status flag that reaches
    pri_user, pri_last
    pri_pop                 1      u_band          u_pri_skid      Head beat taken
    rows_done               16     u_band          u_control       Complete prior rows, absolute, wrapping
-   refill_room             1      u_band          u_control       The refill buffer can take a beat
+   prior_started           1      u_band          u_control       A prior frame has started since the core reset
+   band_ok                 1      u_control       u_band          The band holds the next pixel's rows, registered
    cls_room                1      u_cls_fifo      u_control       Room for two beats
    dsc_room                1      u_labeling      u_control       Room for two descriptors in the queue
    flush_done              1      u_labeling      u_control       The flush is complete (one-cycle pulse)
