@@ -8,11 +8,11 @@ from typing import List, Optional, Sequence
 FREE = "free"
 OPEN = "open"
 ABSORBED = "absorbed"
-CLOSED = "closed"
 
 TSUM_MAX = (1 << 24) - 1
 READ_SPACING = 3
 FIRST_FLUSH_READ = 5
+WORDS = 2
 
 # Transaction kinds in the step trace
 UNION = "U"
@@ -55,6 +55,13 @@ class Record:
                 self.dmax | self.tsum << 8]
 
 
+@dataclass
+class Waiting:
+    record: Record
+    word: int
+    ready: int
+
+
 # ----------------------------------------------------------------------------
 # Step trace
 # ----------------------------------------------------------------------------
@@ -69,9 +76,12 @@ class Step:
     transaction: Optional[str] = None
     label: int = 0
     allocated: int = 0
+    word: int = 0
+    skipped: List[int] = field(default_factory=list)
     refused: bool = False
     union: Optional[tuple] = None
     read: int = 0
+    read_word: int = 0
     closed: List[int] = field(default_factory=list)
     freed: List[int] = field(default_factory=list)
 
@@ -83,6 +93,7 @@ class FrameLabels:
     refused: int
     steps: List[Step]
     peak_in_use: int
+    peak_waiting: int
 
 
 # ----------------------------------------------------------------------------
@@ -100,7 +111,8 @@ class Labeler:
         self.parent = [0] * (labels + 1)
         self.state = [FREE] * (labels + 1)
         self.free_from = [0] * (labels + 1)
-        self.ready_from = {}
+        self.word = [WORDS - 1] * (labels + 1)
+        self.waiting = [[] for _ in range(labels + 1)]
         self.records = {}
         self.previous_row = [0] * width
         self.current_row = [0] * width
@@ -110,18 +122,37 @@ class Labeler:
         self.descriptors = []
         self.steps = []
         self.peak_in_use = 0
+        self.peak_waiting = 0
 
     # label states
 
     def _in_use(self) -> int:
-        return sum(1 for label in range(1, self.count + 1) if self.state[label] != FREE)
+        return sum(1 for label in range(1, self.count + 1)
+                   if self.state[label] != FREE or len(self.waiting[label]) == WORDS)
 
-    def _allocate(self, step: int) -> int:
+    def _waiting(self) -> int:
+        return sum(len(queue) for queue in self.waiting)
+
+    def _allocate(self, step: Step) -> int:
         for label in range(1, self.count + 1):
-            if self.state[label] == FREE and self.free_from[label] <= step:
-                self.state[label] = OPEN
-                self.parent[label] = label
-                return label
+            if self.state[label] != FREE or self.free_from[label] > step.index:
+                continue
+            queue = self.waiting[label]
+            if len(queue) == WORDS:
+                step.skipped.append(label)
+                continue
+            # Take the word that holds no waiting record. After an absorbed
+            # blob, plain alternation would pick the word of the label's
+            # older record that still waits.
+            if queue:
+                word = WORDS - 1 - queue[0].word
+            else:
+                word = WORDS - 1 - self.word[label]
+            self.word[label] = word
+            self.state[label] = OPEN
+            self.parent[label] = label
+            step.word = word
+            return label
         return 0
 
     def _absorb(self, survivor: int, absorbed: int) -> None:
@@ -131,14 +162,22 @@ class Labeler:
         self.state[absorbed] = ABSORBED
         self.records[survivor].merge(self.records.pop(absorbed))
 
+    def _close(self, step: Step, label: int, ready: int, free: int) -> None:
+        queue = self.waiting[label]
+        if any(entry.word == self.word[label] for entry in queue):
+            raise AssertionError(f"label {label} closes into word {self.word[label]}, "
+                                 "which holds a waiting record")
+        queue.append(Waiting(self.records.pop(label), self.word[label], ready))
+        self.state[label] = FREE
+        self.free_from[label] = free
+        step.closed.append(label)
+
     def _row_end(self, step: Step, effective: int) -> None:
         for label in range(1, self.count + 1):
             if label in self.carried:
                 continue
             if self.state[label] == OPEN:
-                self.state[label] = CLOSED
-                self.ready_from[label] = effective
-                step.closed.append(label)
+                self._close(step, label, effective, effective)
             elif self.state[label] == ABSORBED:
                 self.state[label] = FREE
                 self.free_from[label] = effective
@@ -148,14 +187,14 @@ class Labeler:
     def _frame_end(self, step: Step) -> None:
         for label in range(1, self.count + 1):
             if self.state[label] == OPEN:
-                self.state[label] = CLOSED
-                self.ready_from[label] = step.index
-                step.closed.append(label)
+                self._close(step, label, step.index, step.index + 1)
             elif self.state[label] == ABSORBED:
                 self.state[label] = FREE
                 self.free_from[label] = step.index + 1
                 step.freed.append(label)
 
+    # A label whose older record is read here can be allocated from the next
+    # step, because allocation runs before the read within a step.
     def _read(self, step: Step) -> None:
         if step.transaction is not None:
             return
@@ -163,16 +202,16 @@ class Labeler:
             return
         if step.flush and step.flush < FIRST_FLUSH_READ:
             return
-        ready = [label for label, first in self.ready_from.items() if first <= step.index]
+        ready = [label for label in range(1, self.count + 1)
+                 if self.waiting[label] and self.waiting[label][0].ready <= step.index]
         if not ready:
             return
-        label = min(ready)
-        del self.ready_from[label]
-        self.descriptors.append((label, self.records.pop(label)))
-        self.state[label] = FREE
-        self.free_from[label] = step.index + 1
+        label = ready[0]
+        entry = self.waiting[label].pop(0)
+        self.descriptors.append((label, entry.record))
         self.last_read = step.index
         step.read = label
+        step.read_word = entry.word
 
     # neighbors
 
@@ -200,7 +239,7 @@ class Labeler:
         if side_a or side_b:
             return side_a or side_b
 
-        label = self._allocate(step.index)
+        label = self._allocate(step)
         if label:
             step.allocated = label
         else:
@@ -236,6 +275,7 @@ class Labeler:
 
         self._read(step)
         self.peak_in_use = max(self.peak_in_use, self._in_use())
+        self.peak_waiting = max(self.peak_waiting, self._waiting())
         self.steps.append(step)
         return label
 
@@ -247,8 +287,9 @@ class Labeler:
                 self._frame_end(step)
                 if self.current_row[self.width - 1]:
                     step.transaction = FRAME_END
-            elif not self.ready_from:
+            elif not self._waiting():
                 break
+            self.peak_waiting = max(self.peak_waiting, self._waiting())
             self._read(step)
             self.steps.append(step)
             number += 1
@@ -264,4 +305,4 @@ def label_frame(width: int, height: int, labels: int, moving: Sequence[bool],
             out.append(labeler.pixel(x, y, moving[index], disparity[index], statistic[index]))
     labeler.flush()
     return FrameLabels(out, labeler.descriptors, labeler.refused,
-                       labeler.steps, labeler.peak_in_use)
+                       labeler.steps, labeler.peak_in_use, labeler.peak_waiting)

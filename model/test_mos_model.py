@@ -13,8 +13,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 from mos_arith import (FETCH_BAND, FETCH_IMAGE, FETCH_OK, SEED, Pixel,  # noqa: E402
                        fetch_position, pack_pixel, project, reciprocal, rhu, sat10,
                        test_statistic, unpack_pixel)
-from mos_label import (ROW_END, RUN_END, UNION, FRAME_END, Record,  # noqa: E402
-                       label_frame)
+from mos_label import (ROW_END, RUN_END, UNION, FRAME_END, OPEN, Labeler,  # noqa: E402
+                       Record, Waiting, label_frame)
 from mos_model import (CLASS_MOVING, CLASS_STATIC, CLASS_UNKNOWN,  # noqa: E402
                        REG_CONTROL, REG_FRAME_SIZE, RegisterSet, classify,
                        frame_size_word, frame_stream, run, set_writes)
@@ -56,6 +56,18 @@ def label_mask(rows, width=16, height=12, labels=128):
 
 def step_of(frame, x, y):
     return next(step for step in frame.steps if step.x == x and step.y == y)
+
+
+def isolated_row(width, count, start):
+    """count one-pixel blobs in every other column from start."""
+    text = ["."] * width
+    for index in range(count):
+        text[start + 2 * index] = "#"
+    return "".join(text)
+
+
+def flush_steps(frame):
+    return sum(1 for step in frame.steps if step.flush)
 
 
 # ----------------------------------------------------------------------------
@@ -463,6 +475,106 @@ class LabelingTest(unittest.TestCase):
         self.assertEqual(record.tsum, (1 << 24) - 1)
         self.assertEqual(record.beats(), [0 | 9 << 11 | 3 << 22, 4 | 6 << 10,
                                           7 | ((1 << 24) - 1) << 8])
+
+
+# ----------------------------------------------------------------------------
+# Closed records
+# ----------------------------------------------------------------------------
+
+
+class ClosedRecordTest(unittest.TestCase):
+
+    LABELS = 96
+    WIDTH = 200
+
+    def wide_frame(self, rows):
+        return label_mask(rows, width=self.WIDTH, labels=self.LABELS)
+
+    def test_closed_labels_are_free_at_once(self):
+        frame = self.wide_frame([isolated_row(self.WIDTH, self.LABELS, 0), "", ".#"])
+        self.assertEqual(frame.labels[0:2 * self.LABELS:2], list(range(1, self.LABELS + 1)))
+        self.assertEqual(step_of(frame, 0, 2).closed, list(range(1, self.LABELS + 1)))
+
+        # no blob is open at the end of row 1, so the new blob takes label 1
+        # in the word that its row-0 record does not hold
+        self.assertEqual(frame.labels[2 * self.WIDTH + 1], 1)
+        self.assertEqual(step_of(frame, 1, 2).word, 1)
+        self.assertEqual(frame.refused, 0)
+
+        blobs = sum(1 for step in frame.steps if step.allocated)
+        self.assertEqual(blobs, self.LABELS + 1)
+        self.assertEqual(len(frame.descriptors), blobs)
+        row_two = [(label, record.xmin, record.count)
+                   for label, record in frame.descriptors if record.ymin == 2]
+        self.assertEqual(row_two, [(1, 1, 1)])
+
+    def test_closed_label_waits_for_pixel_one(self):
+        frame = self.wide_frame([isolated_row(self.WIDTH, self.LABELS, 0), "", "#.#"])
+        self.assertTrue(step_of(frame, 0, 2).refused)
+        self.assertEqual(frame.labels[2 * self.WIDTH + 2], 1)
+
+    def test_label_with_two_records_is_skipped(self):
+        # The state is set up directly, because no frame tried brings an
+        # allocation to a label while it holds two records.
+        labeler = Labeler(16, 12, 3)
+        labeler.state[1] = OPEN
+        labeler.parent[1] = 1
+        older = Record.of_pixel(3, 0, 10, 32)
+        newer = Record.of_pixel(5, 0, 10, 32)
+        labeler.waiting[2] = [Waiting(older, 0, 0), Waiting(newer, 1, 0)]
+        labeler.last_read = -1
+        for x, moving in enumerate((True, False, True, False, True)):
+            labeler.pixel(x, 0, moving, 10, 32)
+        steps = labeler.steps
+
+        self.assertEqual((steps[0].allocated, steps[0].skipped), (3, [2]))
+        self.assertEqual(labeler.peak_in_use, 3)
+        self.assertTrue(steps[2].refused)
+        self.assertEqual(steps[2].skipped, [2])
+        self.assertEqual((steps[2].read, steps[2].read_word), (2, 0))
+        self.assertEqual(labeler.descriptors, [(2, older)])
+
+        # allocatable from the step after the read, in the word just read
+        self.assertEqual((steps[4].allocated, steps[4].word, steps[4].skipped), (2, 0, []))
+
+    def test_two_records_of_one_label_leave_older_first(self):
+        frame = label_mask(["#.#.#.#.#.#.#.#.",
+                            "",
+                            ".#.#.#.#.#.#.#.#",
+                            "#.#.#..#.#..#..."], labels=8)
+        self.assertEqual(frame.labels[14], 8)
+        self.assertEqual(frame.labels[2 * 16 + 15], 8)
+
+        # the unions of row 3 hold reads back, so the row-0 record of label 8
+        # still waits when the end of row 3 closes its row-2 blob
+        close = step_of(frame, 0, 4)
+        self.assertEqual(close.closed, [8])
+        reads = [(step.index, step.read_word) for step in frame.steps if step.read == 8]
+        self.assertEqual([word for _, word in reads], [0, 1])
+        self.assertGreater(reads[0][0], close.index)
+        records = [(record.xmin, record.ymin) for label, record in frame.descriptors if label == 8]
+        self.assertEqual(records, [(14, 0), (15, 2)])
+
+    def test_flush_bound(self):
+        # 96 blobs close at the end of row 10 and 96 more at the frame end,
+        # while row 11 reads only about half of the first ones
+        rows = [""] * 9 + [isolated_row(self.WIDTH, self.LABELS, 0), "",
+                           isolated_row(self.WIDTH, self.LABELS, 1)]
+        frame = self.wide_frame(rows)
+        self.assertGreater(flush_steps(frame), 3 * self.LABELS + 24)
+        self.assertLessEqual(flush_steps(frame), 6 * self.LABELS + 24)
+        self.assertEqual(len(frame.descriptors), 2 * self.LABELS)
+
+        # F1 to F4 hold no read, then one read every three steps
+        waiting = frame.peak_waiting
+        self.assertGreater(waiting, self.LABELS)
+        self.assertEqual(flush_steps(frame), 3 * waiting + 2)
+
+        others = [self.wide_frame([isolated_row(self.WIDTH, self.LABELS, 0), "", ".#"]),
+                  label_mask(["#.#.#.#.#.#.#.#.", "", ".#.#.#.#.#.#.#.#", "#.#.#..#.#..#..."],
+                             labels=8)]
+        for other, labels in zip(others, (self.LABELS, 8)):
+            self.assertLessEqual(flush_steps(other), 6 * labels + 24)
 
 
 # ----------------------------------------------------------------------------
