@@ -585,11 +585,25 @@ def case_random(labels):
 # ----------------------------------------------------------------------------
 
 
+def most_waiting(frame_labels):
+    """Largest number of closed records that one label holds at once."""
+    pending = Counter()
+    most = 0
+    for step in frame_labels.steps:
+        for label in step.closed:
+            pending[label] += 1
+            most = max(most, pending[label])
+        if step.read:
+            pending[step.read] -= 1
+    return most
+
+
 def case_exhaust(labels):
     width = 8 * math.ceil((2 * labels + 8) / 8)
     height = 12
     active = register_set(identity(), weights(0x0100, 0x0100), 16)
-    build = CaseBuild("exhaust", f"{width // 2} one-pixel blobs closing at once, then new blobs",
+    build = CaseBuild("exhaust", f"{width // 2} one-pixel blobs closing at once, "
+                      "then labels taken again while their records wait",
                       width, height, labels)
     every_other = "#." * (width // 2)
     every_fourth = "#..." * (width // 4)
@@ -601,11 +615,42 @@ def case_exhaust(labels):
         paint(canvas, [text], 0, y)
     build.add_frame(active, mask_scene(width, height, active, canvas))
 
+    # Every label closes at the end of row 1 with no blob open. Pixel (0, 2)
+    # comes before the closed labels can be allocated, pixel (1, 2) takes
+    # label 1 in its second word, and the rest of row 2 takes every label
+    # again. The unions of row 3 hold reads back, so the highest labels hold
+    # two records at the end of row 3. Rows 9 to 11 leave about 1.5 x LABELS
+    # records for the flush.
+    rows = ["#." * labels,
+            "",
+            "##." + "#." * (labels - 1),
+            ".." + "#." * (labels // 2),
+            "." * (labels + 2) + "#." * ((width - labels - 2) // 2),
+            "", "", "", "",
+            "#." * labels,
+            "",
+            ".#" * labels]
+    canvas = blank(width, height)
+    for y, text in enumerate(rows):
+        paint(canvas, [text], 0, y)
+    build.add_frame(None, mask_scene(width, height, active, canvas))
+
     def exhausted(result):
         frame = result.frames[0].labels
         if frame.peak_in_use != labels or not frame.refused:
             raise AssertionError("exhaust: the label table never ran out")
-    build.checks.append(exhausted)
+
+    def reused(result):
+        frame = result.frames[1].labels
+        start = 2 * width
+        if frame.labels[start:start + 2] != [0, 1] or frame.steps[start + 1].word != 1:
+            raise AssertionError(f"exhaust: row 2 starts with labels {frame.labels[start:start + 2]}")
+        if most_waiting(frame) != 2:
+            raise AssertionError("exhaust: no label holds two closed records")
+        flush = sum(1 for step in frame.steps if step.flush)
+        if not 3 * labels + 24 < flush <= 6 * labels + 24:
+            raise AssertionError(f"exhaust: flush of {flush} steps")
+    build.checks += [exhausted, reused]
     return build
 
 
