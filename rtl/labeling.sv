@@ -83,7 +83,7 @@ module labeling #(
     logic        s14_record_read;
     logic        s14_collide;
     logic        s14_descriptor_read;
-    logic [7:0]  s14_record_label;
+    logic [7:0]  s14_record_address;
 
     logic        s15_valid;
     logic [17:0] s15_beat;
@@ -99,7 +99,7 @@ module labeling #(
     logic        table_empty;
 
     logic        s15_run_end;
-    logic [7:0]  s15_record_label;
+    logic [7:0]  s15_record_address;
     logic        records_busy;
     logic        descriptor_capture;
 
@@ -253,7 +253,7 @@ module labeling #(
     logic       run_end;
     logic       transaction;
     logic       record_read;
-    logic [7:0] record_label;
+    logic [7:0] record_address;
     logic       collide;
     logic       read_step;
 
@@ -267,11 +267,12 @@ module labeling #(
     assign run_end      = s14_labeled & ((s13_valid & (s13_first_column | ~labeled)) | frame_end);
     assign transaction  = merge | run_end;
     assign record_read  = merge | (run_end & ~s14_fresh);
-    assign record_label = merge ? side_b : s14_label;
+
+    assign record_address = merge ? side_b : s14_label;
 
     // The item now at S15 writes at S16 when this one reads at S14
-    assign collide = s15_run_end & (merge ? (s15_record_label == side_b)
-                                          : (s15_record_label == s14_label));
+    assign collide = s15_run_end & (merge ? (s15_record_address == side_b)
+                                          : (s15_record_address == s14_label));
 
     assign read_step = real_step & ~transaction & waiting_found & (read_gap == 2'd3)
                      & ~(s13_flush & (s13_flush_index < 3'd5));
@@ -346,7 +347,7 @@ module labeling #(
             s14_record_read     <= 1'b0;
             s14_collide         <= 1'b0;
             s14_descriptor_read <= 1'b0;
-            s14_record_label    <= '0;
+            s14_record_address  <= '0;
         end else begin
             s14_valid           <= s13_valid;
             s14_first           <= s13_first;
@@ -364,7 +365,7 @@ module labeling #(
             s14_record_read     <= record_read;
             s14_collide         <= record_read & collide;
             s14_descriptor_read <= read_step;
-            s14_record_label    <= read_step ? waiting_label : record_label;
+            s14_record_address  <= read_step ? waiting_label : record_address;
         end
     end
 
@@ -458,14 +459,14 @@ module labeling #(
         .s14_record_read     (s14_record_read),
         .s14_collide         (s14_collide),
         .s14_descriptor_read (s14_descriptor_read),
-        .s14_record_label    (s14_record_label),
+        .s14_record_address  (s14_record_address),
         .s14_labeled         (s14_labeled),
         .s14_x               (s14_x),
         .s14_y               (s14_y),
         .s14_disp            (s14_disp),
         .s14_statistic       (s14_statistic),
         .s15_run_end         (s15_run_end),
-        .s15_record_label    (s15_record_label),
+        .s15_record_address  (s15_record_address),
         .busy                (records_busy),
         .descriptor_capture  (descriptor_capture),
         .read_enable         (record_read_enable),

@@ -13,7 +13,7 @@ module record_pipeline (
     input  logic        s14_record_read,
     input  logic        s14_collide,
     input  logic        s14_descriptor_read,
-    input  logic [7:0]  s14_record_label,
+    input  logic [7:0]  s14_record_address,
     input  logic        s14_labeled,
     input  logic [10:0] s14_x,
     input  logic [9:0]  s14_y,
@@ -21,7 +21,7 @@ module record_pipeline (
     input  logic [19:0] s14_statistic,
 
     output logic        s15_run_end,
-    output logic [7:0]  s15_record_label,
+    output logic [7:0]  s15_record_address,
     output logic        busy,
 
     output logic        descriptor_capture,
@@ -78,7 +78,7 @@ module record_pipeline (
 
     assign word_read     = s14_record_read & ~s14_collide;
     assign read_enable   = advance & (s14_descriptor_read | word_read);
-    assign read_address  = s14_record_label;
+    assign read_address  = s14_record_address;
 
     always_ff @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
@@ -176,7 +176,7 @@ module record_pipeline (
     logic        s16_merge;
     logic        s16_run_end;
     logic        s16_record_read;
-    logic [7:0]  s16_record_label;
+    logic [7:0]  s16_record_address;
     logic        s16_labeled;
     logic [10:0] s16_x;
     logic [9:0]  s16_y;
@@ -186,7 +186,7 @@ module record_pipeline (
     logic        s16_from_older;
 
     logic        recent_valid;
-    logic [7:0]  recent_label;
+    logic [7:0]  recent_address;
     record_t     recent_record;
     record_t     older_record;
 
@@ -205,27 +205,27 @@ module record_pipeline (
 
     always_ff @(posedge pipe_clock or negedge core_reset_n) begin
         if (!core_reset_n) begin
-            s15_merge        <= 1'b0;
-            s15_run_end      <= 1'b0;
-            s15_record_read  <= 1'b0;
-            s15_word_read    <= 1'b0;
-            s15_record_label <= '0;
-            s15_labeled      <= 1'b0;
-            s15_x            <= '0;
-            s15_y            <= '0;
-            s15_disp         <= '0;
-            s15_statistic    <= '0;
+            s15_merge          <= 1'b0;
+            s15_run_end        <= 1'b0;
+            s15_record_read    <= 1'b0;
+            s15_word_read      <= 1'b0;
+            s15_record_address <= '0;
+            s15_labeled        <= 1'b0;
+            s15_x              <= '0;
+            s15_y              <= '0;
+            s15_disp           <= '0;
+            s15_statistic      <= '0;
         end else begin
-            s15_merge        <= s14_merge;
-            s15_run_end      <= s14_run_end;
-            s15_record_read  <= s14_record_read;
-            s15_word_read    <= word_read;
-            s15_record_label <= s14_record_label;
-            s15_labeled      <= s14_labeled;
-            s15_x            <= s14_x;
-            s15_y            <= s14_y;
-            s15_disp         <= s14_disp;
-            s15_statistic    <= s14_statistic;
+            s15_merge          <= s14_merge;
+            s15_run_end        <= s14_run_end;
+            s15_record_read    <= s14_record_read;
+            s15_word_read      <= word_read;
+            s15_record_address <= s14_record_address;
+            s15_labeled        <= s14_labeled;
+            s15_x              <= s14_x;
+            s15_y              <= s14_y;
+            s15_disp           <= s14_disp;
+            s15_statistic      <= s14_statistic;
         end
     end
 
@@ -233,31 +233,31 @@ module record_pipeline (
     // S16, and the newest entry now becomes the older one.
     always_ff @(posedge pipe_clock or negedge core_reset_n) begin
         if (!core_reset_n) begin
-            s16_merge        <= 1'b0;
-            s16_run_end      <= 1'b0;
-            s16_record_read  <= 1'b0;
-            s16_word_read    <= 1'b0;
-            s16_record_label <= '0;
-            s16_labeled      <= 1'b0;
-            s16_x            <= '0;
-            s16_y            <= '0;
-            s16_disp         <= '0;
-            s16_statistic    <= '0;
-            s16_from_recent  <= 1'b0;
-            s16_from_older   <= 1'b0;
+            s16_merge          <= 1'b0;
+            s16_run_end        <= 1'b0;
+            s16_record_read    <= 1'b0;
+            s16_word_read      <= 1'b0;
+            s16_record_address <= '0;
+            s16_labeled        <= 1'b0;
+            s16_x              <= '0;
+            s16_y              <= '0;
+            s16_disp           <= '0;
+            s16_statistic      <= '0;
+            s16_from_recent    <= 1'b0;
+            s16_from_older     <= 1'b0;
         end else begin
-            s16_merge        <= s15_merge;
-            s16_run_end      <= s15_run_end;
-            s16_record_read  <= s15_record_read;
-            s16_word_read    <= s15_word_read;
-            s16_record_label <= s15_record_label;
-            s16_labeled      <= s15_labeled;
-            s16_x            <= s15_x;
-            s16_y            <= s15_y;
-            s16_disp         <= s15_disp;
-            s16_statistic    <= s15_statistic;
-            s16_from_recent  <= s16_run_end & (s16_record_label == s15_record_label);
-            s16_from_older   <= recent_valid & (recent_label == s15_record_label);
+            s16_merge          <= s15_merge;
+            s16_run_end        <= s15_run_end;
+            s16_record_read    <= s15_record_read;
+            s16_word_read      <= s15_word_read;
+            s16_record_address <= s15_record_address;
+            s16_labeled        <= s15_labeled;
+            s16_x              <= s15_x;
+            s16_y              <= s15_y;
+            s16_disp           <= s15_disp;
+            s16_statistic      <= s15_statistic;
+            s16_from_recent    <= s16_run_end & (s16_record_address == s15_record_address);
+            s16_from_older     <= recent_valid & (recent_address == s15_record_address);
         end
     end
 
@@ -327,7 +327,7 @@ module record_pipeline (
     end
 
     assign write_enable  = advance & s16_run_end;
-    assign write_address = s16_record_label;
+    assign write_address = s16_record_address;
     assign write_data    = to_word(merged_record);
 
     // The run also restarts at every unlabeled step, so the accumulator does
@@ -336,17 +336,17 @@ module record_pipeline (
     // in a two-state simulation.
     always_ff @(posedge pipe_clock or negedge core_reset_n) begin
         if (!core_reset_n) begin
-            accumulator  <= EMPTY;
-            recent_valid <= 1'b0;
-            recent_label <= '0;
+            accumulator    <= EMPTY;
+            recent_valid   <= 1'b0;
+            recent_address <= '0;
         end else begin
             if (s16_run_end || !s16_labeled) begin
                 accumulator <= pixel_record;
             end else begin
                 accumulator <= folded_record;
             end
-            recent_valid <= s16_run_end;
-            recent_label <= s16_record_label;
+            recent_valid   <= s16_run_end;
+            recent_address <= s16_record_address;
         end
     end
 
