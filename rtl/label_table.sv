@@ -3,7 +3,7 @@
 // ============================================================================
 
 module label_table #(
-    parameter int LABELS = 128
+    parameter int LABELS = 96
 ) (
     input  logic       core_clk,
     input  logic       core_reset_n,
@@ -24,18 +24,30 @@ module label_table #(
     input  logic       previous_labeled,
     input  logic [7:0] previous_label,
 
+    output logic       previous_word,
+    output logic       absorbed_word,
+
     output logic [7:0] free_label,
     output logic       free_found,
     output logic [7:0] waiting_label,
+    output logic       waiting_word,
     output logic       waiting_found,
     output logic       empty
 );
 
-    // Bit l of every vector below belongs to label l
-    logic [LABELS:1] linked;
-    logic [LABELS:1] waiting;
-    logic [LABELS:1] carried;
-    logic [LABELS:1] is_root;
+    // Bit l of every vector below belongs to label l. Each label owns two
+    // record words: word[l] is the one that its open or last blob uses, and
+    // waiting[w][l] marks a closed record in word w that is not read yet.
+    logic [LABELS:1]      linked;
+    logic [1:0][LABELS:1] waiting;
+    logic [LABELS:1]      word;
+    logic [LABELS:1]      carried;
+    logic [LABELS:1]      is_root;
+
+    logic [LABELS:1] waiting_current;
+    logic [LABELS:1] waiting_other;
+    logic [LABELS:1] waiting_both;
+    logic [LABELS:1] older_word;
 
     logic [LABELS:1] taken_mark;
     logic [LABELS:1] read_mark;
@@ -45,7 +57,6 @@ module label_table #(
     logic [LABELS:1] carried_now;
     logic [LABELS:1] leaving;
     logic [LABELS:1] closing;
-    logic [LABELS:1] releasing;
     logic [LABELS:1] available;
     logic [LABELS:1] pending;
 
@@ -61,6 +72,12 @@ module label_table #(
             mark[index] = (label == 8'(index));
         end
         return mark;
+    endfunction
+
+    function automatic logic pick(input logic [LABELS:1] vector, input logic [7:0] label);
+        logic [255:0] padded;
+        padded = 256'({vector, 1'b0});
+        return padded[label];
     endfunction
 
     assign candidate_mark = decode(free_label);
@@ -118,11 +135,20 @@ module label_table #(
     // ========================================================================
 
     // The row end and the frame end take every label that leaves the table
-    // out at once: roots close and wait for their read, absorbed labels free.
+    // out at once. Roots close, so their record waits for its read in the
+    // blob's word, and both roots and absorbed labels are free from the next
+    // step.
     assign carried_now = carried | previous_mark;
     assign leaving     = linked & (({LABELS{row_end}} & ~carried_now) | {LABELS{frame_end}});
     assign closing     = leaving & is_root;
-    assign releasing   = leaving & ~is_root;
+
+    for (genvar label = 1; label <= LABELS; label++) begin : g_word_state
+        assign waiting_current[label] = waiting[word[label]][label];
+        assign waiting_other[label]   = waiting[!word[label]][label];
+    end
+
+    assign waiting_both = waiting[0] & waiting[1];
+    assign older_word   = word ^ waiting_other;
 
     logic state_clock;
 
@@ -133,33 +159,48 @@ module label_table #(
         .gated_clk   (state_clock)
     );
 
+    // An allocated label moves to its other word, unless that word still
+    // holds a record waiting for its read. This happens when the blob before
+    // was absorbed rather than closed, and strict alternation would then
+    // write the new blob over the waiting record.
     always_ff @(posedge state_clock or negedge core_reset_n) begin
         if (!core_reset_n) begin
             linked  <= '0;
             waiting <= '0;
+            word    <= '0;
             carried <= '0;
         end else begin
-            linked  <= (linked & ~leaving) | taken_mark;
-            waiting <= (waiting & ~read_mark) | closing;
-            carried <= row_start ? '0 : carried_now;
+            linked     <= (linked & ~leaving) | taken_mark;
+            waiting[0] <= (waiting[0] & ~(read_mark & {LABELS{!waiting_word}})) | (closing & ~word);
+            waiting[1] <= (waiting[1] & ~(read_mark & {LABELS{waiting_word}})) | (closing & word);
+            word       <= word ^ (taken_mark & ~waiting_other);
+            carried    <= row_start ? '0 : carried_now;
         end
     end
 
     assign empty = !(|linked) && !(|waiting);
 
+    // Record words of the labels at S13
+    assign previous_word = pick(word, previous_label);
+    assign absorbed_word = pick(word, absorbed);
+
     // ========================================================================
     // Allocation candidate
     // ========================================================================
 
-    // Labels released at this step are free from the next one, and the label
+    // Labels that leave at this step are free from the next one, unless a
+    // closing root already has a record waiting in its other word. The label
     // allocated at this step is masked out. Allocation depends on neighbor
-    // flags only, not on the root compare, so the mask is early. A label read
-    // at this step joins through the final compare.
+    // flags only, not on the root compare, so the mask is early. A read at
+    // this step that leaves one of two records waiting joins through the
+    // final compare.
     logic       lowest_found;
     logic [7:0] lowest_label;
+    logic       waiting_twice;
+    logic       read_release;
     logic       read_first;
 
-    assign available = ((~linked & ~waiting) | releasing) & ~taken_mark;
+    assign available = ((~linked & ~waiting_both) | (leaving & ~(is_root & waiting_other))) & ~taken_mark;
 
     priority_encoder #(
         .WIDTH      (LABELS + 1),
@@ -170,7 +211,9 @@ module label_table #(
         .index   (lowest_label)
     );
 
-    assign read_first = read_step & (!lowest_found || (waiting_label < lowest_label));
+    assign waiting_twice = pick(waiting_both, waiting_label);
+    assign read_release  = read_step & waiting_twice;
+    assign read_first    = read_release & (!lowest_found || (waiting_label < lowest_label));
 
     // ========================================================================
     // Read candidate
@@ -178,11 +221,12 @@ module label_table #(
 
     // The read of this step is not masked out: read steps are three steps
     // apart, and the candidate is exact again from the second step after a
-    // read on.
+    // read on. Its word is looked up at the read, from the registered state.
     logic       next_waiting_found;
     logic [7:0] next_waiting_label;
 
-    assign pending = waiting | closing;
+    assign pending      = waiting[0] | waiting[1] | closing;
+    assign waiting_word = pick(older_word, waiting_label);
 
     priority_encoder #(
         .WIDTH      (LABELS + 1),
@@ -201,9 +245,24 @@ module label_table #(
             waiting_found <= 1'b0;
         end else begin
             free_label    <= read_first ? waiting_label : lowest_label;
-            free_found    <= lowest_found | read_step;
+            free_found    <= lowest_found | read_release;
             waiting_label <= next_waiting_label;
             waiting_found <= next_waiting_found;
+        end
+    end
+
+    // ========================================================================
+    // Checks
+    // ========================================================================
+
+    always_ff @(posedge core_clk) begin
+        if (advance) begin
+            assert (!(|(taken_mark & waiting_both)));
+            assert (!(|(closing & waiting_current)));
+            assert (!(|(linked & waiting_current)));
+            if (read_step) begin
+                assert (|(read_mark & (waiting_word ? waiting[1] : waiting[0])));
+            end
         end
     end
 

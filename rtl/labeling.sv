@@ -39,6 +39,11 @@ module labeling #(
 
     localparam logic [1:0] CLASS_MOVING = 2'd1;
 
+    // A record address is a word bit over bits 6:0 of the label
+    if (LABELS > 127) begin : g_labels_limit
+        $error("LABELS must be at most 127");
+    end
+
     // ========================================================================
     // Declarations
     // ========================================================================
@@ -94,8 +99,14 @@ module labeling #(
     logic [7:0]  lookup_root;
     logic [7:0]  free_label;
     logic        free_found;
+    // The word bit takes the place of bit 7 in a read address
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0]  waiting_label;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        waiting_word;
     logic        waiting_found;
+    logic        previous_word;
+    logic        absorbed_word;
     logic        table_empty;
 
     logic        s15_run_end;
@@ -254,6 +265,7 @@ module labeling #(
     logic       transaction;
     logic       record_read;
     logic [7:0] record_address;
+    logic [7:0] read_address;
     logic       collide;
     logic       read_step;
 
@@ -268,11 +280,15 @@ module labeling #(
     assign transaction  = merge | run_end;
     assign record_read  = merge | (run_end & ~s14_fresh);
 
-    assign record_address = merge ? side_b : s14_label;
+    // A label can have a new blob in one word while the closed record in its
+    // other word waits for its read, so every record address carries the
+    // word bit and every compare below takes the whole address.
+    assign record_address = merge ? {absorbed_word, side_b[6:0]} : {previous_word, s14_label[6:0]};
+    assign read_address   = {waiting_word, waiting_label[6:0]};
 
     // The item now at S15 writes at S16 when this one reads at S14
-    assign collide = s15_run_end & (merge ? (s15_record_address == side_b)
-                                          : (s15_record_address == s14_label));
+    assign collide = s15_run_end & (merge ? (s15_record_address == {absorbed_word, side_b[6:0]})
+                                          : (s15_record_address == {previous_word, s14_label[6:0]}));
 
     assign read_step = real_step & ~transaction & waiting_found & (read_gap == 2'd3)
                      & ~(s13_flush & (s13_flush_index < 3'd5));
@@ -312,9 +328,12 @@ module labeling #(
         .frame_end        (frame_end),
         .previous_labeled (s14_labeled),
         .previous_label   (s14_label),
+        .previous_word    (previous_word),
+        .absorbed_word    (absorbed_word),
         .free_label       (free_label),
         .free_found       (free_found),
         .waiting_label    (waiting_label),
+        .waiting_word     (waiting_word),
         .waiting_found    (waiting_found),
         .empty            (table_empty)
     );
@@ -365,7 +384,7 @@ module labeling #(
             s14_record_read     <= record_read;
             s14_collide         <= record_read & collide;
             s14_descriptor_read <= read_step;
-            s14_record_address  <= read_step ? waiting_label : record_address;
+            s14_record_address  <= read_step ? read_address : record_address;
         end
     end
 
