@@ -162,12 +162,13 @@ module label_table #(
     // An allocated label moves to its other word, unless that word still
     // holds a record waiting for its read. This happens when the blob before
     // was absorbed rather than closed, and strict alternation would then
-    // write the new blob over the waiting record.
+    // write the new blob over the waiting record. Every word bit resets to 1,
+    // so the first blob of a label takes word 0 as in the reference model.
     always_ff @(posedge state_clock or negedge core_reset_n) begin
         if (!core_reset_n) begin
             linked  <= '0;
             waiting <= '0;
-            word    <= '0;
+            word    <= '1;
             carried <= '0;
         end else begin
             linked     <= (linked & ~leaving) | taken_mark;
