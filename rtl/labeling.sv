@@ -39,6 +39,11 @@ module labeling #(
 
     localparam logic [1:0] CLASS_MOVING = 2'd1;
 
+    // A record address is a word bit over bits 6:0 of the label
+    if (LABELS > 127) begin : g_labels_limit
+        $error("LABELS must be at most 127");
+    end
+
     // ========================================================================
     // Declarations
     // ========================================================================
@@ -83,7 +88,7 @@ module labeling #(
     logic        s14_record_read;
     logic        s14_collide;
     logic        s14_descriptor_read;
-    logic [7:0]  s14_record_label;
+    logic [7:0]  s14_record_address;
 
     logic        s15_valid;
     logic [17:0] s15_beat;
@@ -94,12 +99,18 @@ module labeling #(
     logic [7:0]  lookup_root;
     logic [7:0]  free_label;
     logic        free_found;
+    // The word bit takes the place of bit 7 in a read address
+    /* verilator lint_off UNUSEDSIGNAL */
     logic [7:0]  waiting_label;
+    /* verilator lint_on UNUSEDSIGNAL */
+    logic        waiting_word;
     logic        waiting_found;
+    logic        previous_word;
+    logic        absorbed_word;
     logic        table_empty;
 
     logic        s15_run_end;
-    logic [7:0]  s15_record_label;
+    logic [7:0]  s15_record_address;
     logic        records_busy;
     logic        descriptor_capture;
 
@@ -253,7 +264,8 @@ module labeling #(
     logic       run_end;
     logic       transaction;
     logic       record_read;
-    logic [7:0] record_label;
+    logic [7:0] record_address;
+    logic [7:0] read_address;
     logic       collide;
     logic       read_step;
 
@@ -267,11 +279,16 @@ module labeling #(
     assign run_end      = s14_labeled & ((s13_valid & (s13_first_column | ~labeled)) | frame_end);
     assign transaction  = merge | run_end;
     assign record_read  = merge | (run_end & ~s14_fresh);
-    assign record_label = merge ? side_b : s14_label;
+
+    // A label can have a new blob in one word while the closed record in its
+    // other word waits for its read, so every record address carries the
+    // word bit and every compare below takes the whole address.
+    assign record_address = merge ? {absorbed_word, side_b[6:0]} : {previous_word, s14_label[6:0]};
+    assign read_address   = {waiting_word, waiting_label[6:0]};
 
     // The item now at S15 writes at S16 when this one reads at S14
-    assign collide = s15_run_end & (merge ? (s15_record_label == side_b)
-                                          : (s15_record_label == s14_label));
+    assign collide = s15_run_end & (merge ? (s15_record_address == {absorbed_word, side_b[6:0]})
+                                          : (s15_record_address == {previous_word, s14_label[6:0]}));
 
     assign read_step = real_step & ~transaction & waiting_found & (read_gap == 2'd3)
                      & ~(s13_flush & (s13_flush_index < 3'd5));
@@ -311,9 +328,12 @@ module labeling #(
         .frame_end        (frame_end),
         .previous_labeled (s14_labeled),
         .previous_label   (s14_label),
+        .previous_word    (previous_word),
+        .absorbed_word    (absorbed_word),
         .free_label       (free_label),
         .free_found       (free_found),
         .waiting_label    (waiting_label),
+        .waiting_word     (waiting_word),
         .waiting_found    (waiting_found),
         .empty            (table_empty)
     );
@@ -346,7 +366,7 @@ module labeling #(
             s14_record_read     <= 1'b0;
             s14_collide         <= 1'b0;
             s14_descriptor_read <= 1'b0;
-            s14_record_label    <= '0;
+            s14_record_address  <= '0;
         end else begin
             s14_valid           <= s13_valid;
             s14_first           <= s13_first;
@@ -364,7 +384,7 @@ module labeling #(
             s14_record_read     <= record_read;
             s14_collide         <= record_read & collide;
             s14_descriptor_read <= read_step;
-            s14_record_label    <= read_step ? waiting_label : record_label;
+            s14_record_address  <= read_step ? read_address : record_address;
         end
     end
 
@@ -458,14 +478,14 @@ module labeling #(
         .s14_record_read     (s14_record_read),
         .s14_collide         (s14_collide),
         .s14_descriptor_read (s14_descriptor_read),
-        .s14_record_label    (s14_record_label),
+        .s14_record_address  (s14_record_address),
         .s14_labeled         (s14_labeled),
         .s14_x               (s14_x),
         .s14_y               (s14_y),
         .s14_disp            (s14_disp),
         .s14_statistic       (s14_statistic),
         .s15_run_end         (s15_run_end),
-        .s15_record_label    (s15_record_label),
+        .s15_record_address  (s15_record_address),
         .busy                (records_busy),
         .descriptor_capture  (descriptor_capture),
         .read_enable         (record_read_enable),
