@@ -245,10 +245,21 @@ proc hang {macro buffer node where} {
     return [expr {$count + 1}]
 }
 
-foreach round {1 2 3} {
+# A macro within the window keeps its node in later rounds. Choosing all
+# of them again made a settled macro drift out while another came in.
+set stages  [dict create]
+set settled [dict create]
+foreach round {1 2 3 4 5} {
     set taken {}
-    set stages [dict create]
+    dict for {macro entry} $stages {
+        if {[dict exists $settled $macro]} {
+            lappend taken [lindex $entry 0]
+        }
+    }
     dict for {macro buffer} $sram_buffers {
+        if {[dict exists $settled $macro]} {
+            continue
+        }
         lassign [choose_node [dict get $sram_clocks $macro] [dict get $stage_delay $macro] $taken] node miss far where
         dict set stages $macro [list $node [hang $macro $buffer $node $where]]
         lappend taken $node
@@ -260,8 +271,14 @@ foreach round {1 2 3} {
         lassign [dict get $stages $macro] node count
         set start [dict get $node_latency [$node getName]]
         set arrival [slow_latency [sta::find_pin [[lindex [dict get $sram_clocks $macro] 0] getName]]]
-        dict set stage_delay $macro [expr {($arrival - $start) / $count}]
-        set worst [expr {max($worst, abs($arrival - $sram_target))}]
+        set miss [expr {abs($arrival - $sram_target)}]
+        if {$miss <= $sram_clock_window} {
+            dict set settled $macro 1
+        } else {
+            dict unset settled $macro
+            dict set stage_delay $macro [expr {($arrival - $start) / $count}]
+        }
+        set worst [expr {max($worst, $miss)}]
         puts [format "  %-30s from %-40s at %.3f ns, %d stages, pins at %.3f ns" \
             [$macro getName] [$node getName] $start $count $arrival]
     }
@@ -271,7 +288,7 @@ foreach round {1 2 3} {
     }
 }
 if {$worst > $sram_clock_window} {
-    error [format "SRAM clock %.3f ns from the target after three rounds" $worst]
+    error [format "SRAM clock %.3f ns from the target after five rounds" $worst]
 }
 
 # ============================================================================
