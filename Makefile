@@ -19,7 +19,7 @@ STAGE_DEPS := flow/load.tcl flow/settings.tcl $(SDC)
 
 .PHONY: ci synth floorplan place clock_tree route final gds signoff
 .PHONY: macro_place pin_place scan_replace power_grid global_place scan_stitch detail_place
-.PHONY: global_route detail_route
+.PHONY: global_route detail_route finish eco
 .PHONY: check-floorplan check-floorplan-bad early image
 
 # ============================================================================
@@ -136,6 +136,8 @@ clock_tree: $(FLOW)/9_clock_tree.odb
 global_route: $(FLOW)/10_global_route.odb
 detail_route: $(FLOW)/11_detail_route.odb
 route: $(FLOW)/11_detail_route.odb
+finish: $(FLOW)/12_finish.odb
+eco: $(FLOW)/final.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
@@ -148,15 +150,25 @@ $(FLOW)/10_global_route.odb: $(FLOW)/9_clock_tree.odb $(STAMPS)/global_route
 $(FLOW)/11_detail_route.odb: $(FLOW)/10_global_route.odb $(STAMPS)/detail_route
 	$(OPENROAD) flow/detail_route.tcl 2>&1 | tee $(FLOW)/11_detail_route.log
 
-$(FLOW)/final.odb: $(FLOW)/11_detail_route.odb $(STAMPS)/finish
+$(FLOW)/12_finish.odb: $(FLOW)/11_detail_route.odb $(STAMPS)/finish
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW)/12_finish.log
+
+# The ECO starts from the sign-off extraction of the routed block.
+ECO_INPUT := build/signoff-eco
+
+$(ECO_INPUT)/parasitics/slow_1p08V_125C.spef: $(FLOW)/12_finish.odb
+	signoff run $(SIGNOFF) -j $(THREADS) --only parasitics -D stage=12_finish --out $(ECO_INPUT)
+	test -s $@
+
+$(FLOW)/final.odb: $(FLOW)/12_finish.odb $(ECO_INPUT)/parasitics/slow_1p08V_125C.spef $(STAMPS)/eco
+	ECO_PARASITICS=$(ECO_INPUT)/parasitics $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/13_eco.log
 
 $(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/final.odb
 
 # The DEF is streamed with the kit's cell and SRAM GDS, read from the PDK.
 $(FLOW)/final.gds: $(FLOW)/final.odb $(STAMPS)/stream_gds
 	/usr/bin/time -f "%e s elapsed, %M kB peak" klayout -b -r flow/stream_gds.py \
-	    -rd def_file=$(FLOW)/final.def -rd gds_file=$@ 2>&1 | tee $(FLOW)/13_stream_gds.log
+	    -rd def_file=$(FLOW)/final.def -rd gds_file=$@ 2>&1 | tee $(FLOW)/14_stream_gds.log
 
 # ============================================================================
 # Scan shift and four-state simulation

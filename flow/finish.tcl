@@ -1,5 +1,5 @@
 # ============================================================================
-# finish.tcl    Fill, supplies, final views and routed timing
+# finish.tcl    Fill, supplies, routed views and timing
 # ============================================================================
 
 set ::clock_tree_built 1
@@ -37,9 +37,9 @@ global_connect
 
 # The database and the DEF are written ahead of extraction, which drops
 # the router's patches.
-write_db      $build_dir/final.odb
-write_def     $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db      $build_dir/12_finish.odb
+write_def     $build_dir/12_finish.def
+write_verilog $build_dir/12_finish.v
 
 # ============================================================================
 # Routed timing
@@ -48,12 +48,12 @@ write_verilog $build_dir/final.v
 # Nominal extraction rules of the platform, read where they lie
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/ihp-sg13g2/IHP_rcx_patterns.rules
-write_spef $build_dir/final.spef
+write_spef $build_dir/12_finish.spef
 foreach corner {slow fast} {
-    read_spef -corner $corner $build_dir/final.spef
+    read_spef -corner $corner $build_dir/12_finish.spef
 }
 
-set report $build_dir/final_timing.txt
+set report $build_dir/12_finish_timing.txt
 report_wns -max -digits 3 > $report
 report_tns -max -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report

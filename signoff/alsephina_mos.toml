@@ -9,10 +9,15 @@ design   = "design.json"
 # tripled.
 patience = 3
 
+# The ECO reads the extraction of the routed block before it (stage
+# 12_finish); every other run judges the final views.
+[vars]
+stage = "final"
+
 [files]
 synth = "build/flow/synth.v"
-odb   = "build/flow/final.odb"
-gds   = "build/flow/final.gds"
+odb   = "build/flow/$stage.odb"
+gds   = "build/flow/$stage.gds"
 
 # ============================================================================
 # Modes
@@ -115,3 +120,43 @@ reason = "the RTL ties the scan ports off; the flow swaps in scan flops and stit
 what   = "unread_input"
 names  = ["cur_tdata[30]", "cur_tdata[31]"]
 reason = "bits 31:30 of the current pixel beat are ignored by the specification (section 2), so nothing reads them"
+
+# ============================================================================
+# Clock-domain crossings
+# ============================================================================
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_fifo.read_gray", "u_ring.u_fifo.write_gray", "u_ring.u_response.acknowledge", "u_ring.u_response.request"]
+reason = "the write FIFO's Gray-coded pointers and the read return's request and acknowledge toggles, each through a two-stage synchronizer (specification section 15.1)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_fifo.g_entry[*].word"]
+reason = "FIFO entries are written in the ring domain and read on the core side only once the synchronized write pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.u_response.hold"]
+to     = ["u_ring.response_data"]
+reason = "read data is held in the core domain from its request toggle until the acknowledge returns, and the ring side loads it on the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n", "ring_rst_n"]
+modes  = ["shift"]
+reason = "in shift the reset synchronizers are bypassed by scan_mode, so each reset pin drives its flops directly under test control (specification section 15.3)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_ring.u_core_reset_seen.first_stage", "u_ring.u_core_reset_seen.second_stage"]
+modes  = ["func"]
+reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer in each domain (specification section 10)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_reset.first_stage", "u_ring_reset.second_stage", "u_ring.u_ring_reset_seen.first_stage", "u_ring.u_ring_reset_seen.second_stage"]
+modes  = ["func"]
+reason = "the ring reset is asserted asynchronously and released through a two-stage synchronizer in each domain (specification section 10)"

@@ -1,0 +1,187 @@
+# ============================================================================
+# eco.tcl    Timing and slew repair on the routed block
+# ============================================================================
+
+set ::clock_tree_built 1
+source flow/load.tcl
+load_design 12_finish.odb
+
+# The sign-off extraction of the routed block, read for each corner, so the
+# repair starts from the slack that sign-off measures.
+set parasitics $::env(ECO_PARASITICS)
+read_spef -corner slow $parasitics/slow_1p08V_125C.spef
+read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+
+set report $build_dir/13_eco_timing.txt
+report_wns -max -digits 3 > $report
+report_tns -max -digits 3 >> $report
+report_worst_slack -min -digits 3 >> $report
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end >> $report
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $report
+puts "ECO start"
+report_wns -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+
+# ============================================================================
+# Connections before the repair
+# ============================================================================
+
+# A net is routed again when any pin on it changed: a new, resized, moved or
+# swapped cell. Its signature lists every pin with its cell's master and
+# place.
+proc net_signature {net} {
+    set pins {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        lassign [$inst getLocation] x y
+        lappend pins [list [$inst getName] [[$iterm getMTerm] getName] \
+                          [[$inst getMaster] getName] $x $y [$inst getOrient]]
+    }
+    return [lsort $pins]
+}
+
+set block [ord::get_db_block]
+set before [dict create]
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    dict set before [$net getName] [net_signature $net]
+}
+
+# ============================================================================
+# Registers on clock trunks
+# ============================================================================
+
+# The tree builder hangs a few registers on trunk nets, which run for
+# hundreds of microns between buffers, so their clock edge is slow (240 ps
+# at the typical corner on the first full pass, against 150). A register
+# whose clock slew exceeds the limit at the slow corner moves to the nearest
+# leaf net of its tree that has room under the fanout limit.
+set clock_sink_slew 0.150
+set leaves {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match "clknet_leaf_*" [$net getName]]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            lappend leaves [list $net [$iterm getInst]]
+        }
+    }
+}
+
+set moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set suffix [regsub {^clknet_[0-9_]+} [$net getName] ""]
+    if {$suffix eq [$net getName]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} {
+            continue
+        }
+        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
+        if {$pin eq "" || [get_property $pin slew_max] <= $clock_sink_slew} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        set best ""
+        foreach leaf $leaves {
+            lassign $leaf leaf_net driver
+            set leaf_suffix [regsub {^clknet_leaf_[0-9]+_} [$leaf_net getName] ""]
+            if {$leaf_net eq $net || $leaf_suffix ne $suffix || [llength [$leaf_net getITerms]] > $cts_cluster_size} {
+                continue
+            }
+            lassign [$driver getLocation] lx ly
+            set far [expr {abs($lx - $x) + abs($ly - $y)}]
+            if {$best eq "" || $far < [lindex $best 1]} {
+                set best [list $leaf_net $far]
+            }
+        }
+        if {$best eq ""} {
+            puts [format "ECO: no leaf with room for %s, slew %.3f ns" [$inst getName] [get_property $pin slew_max]]
+            continue
+        }
+        puts [format "ECO: %s, slew %.3f ns on %s, to %s %.0f um away" [$inst getName] \
+                  [get_property $pin slew_max] [$net getName] [[lindex $best 0] getName] [expr {[lindex $best 1] / 1000.0}]]
+        $iterm disconnect
+        $iterm connect [lindex $best 0]
+        incr moved
+    }
+}
+puts "ECO: $moved registers moved from clock trunks to leaves"
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+remove_fillers
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+
+repair_design
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+
+# Slack as the repair saw it, with the sign-off extraction on every net
+# that kept its wires
+puts "ECO after repair"
+report_wns -max -digits 3
+report_tns -max -digits 3
+report_worst_slack -min -digits 3
+
+# ============================================================================
+# Routing of the changed nets
+# ============================================================================
+
+set changed 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set name [$net getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+        continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+    incr changed
+}
+puts "ECO: $changed nets to route again"
+
+global_route -end_incremental -congestion_report_file $build_dir/13_eco_congestion.rpt
+detailed_route \
+    -output_drc            $build_dir/13_eco_drc.rpt \
+    -droute_end_iter       $route_iterations \
+    -verbose               1
+
+if {[check_antennas -report_file $build_dir/13_eco_antennas_routed.rpt]} {
+    repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
+    detailed_route -output_drc $build_dir/13_eco_antenna_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    check_antennas -report_file $build_dir/13_eco_antennas.rpt
+}
+
+# ============================================================================
+# Fill, supplies and views
+# ============================================================================
+
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+
+write_db      $build_dir/final.odb
+write_def     $build_dir/final.def
+write_verilog $build_dir/final.v
