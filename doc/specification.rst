@@ -891,3 +891,22 @@ so that it can join the specification's limits as a goal on the die area.
    Core                      2363.04 x 1462.86 um
    Utilization at floorplan  56.11%
    ========================  ======================
+
+The RTL changed twice after the freeze, each time for the reason given
+below. The outline stayed as it was.
+
+.. table:: RTL changes after the freeze
+
+   ==============================================  ================================================  ===========
+   Change                                          Reason                                            Cells
+   ==============================================  ================================================  ===========
+   Shadow writes dropped during a swap, restart    Review findings R13 and R14, and the workload's   46,147
+   after a core reset, refill without stalls       throughput of 99.83% and latency of 19 cycles
+                                                   in run F1
+   Two record words per label                      Review finding R12                                47,818
+   ==============================================  ================================================  ===========
+
+The cell counts are logic cells after synthesis without the buffers that the
+flow removes, against 46,024 at the freeze. With both changes the same outline
+is 56.79% utilized at the first floorplan. The record address of two words per
+label limits LABELS to 127.
