@@ -22,6 +22,7 @@ module alsephina_mos_tb;
     localparam int  READ_LIMIT_CYCLES  = 4000;
     localparam int  PRINT_LIMIT        = 12;
     localparam int  LATENCY_LIMIT      = 18;
+    localparam real SWAP_HOLD_NS       = 3600.0;
     localparam real RING_PERIOD_NS     = 40.0;
     localparam real RING_PHASE_NS      = 13.7;
 
@@ -44,6 +45,9 @@ module alsephina_mos_tb;
     localparam logic [31:0] ID_VALUE          = 32'h4D4F_5301;
     localparam logic [31:0] FRAME_SIZE_RESET  = 32'h02D0_0500;
     localparam logic [31:0] STATUS_ERROR_BITS = 32'h0000_001E;
+    localparam logic [31:0] STATUS_PENDING    = 32'h0000_0001;
+    localparam logic [31:0] STATUS_SHADOW_ERR = 32'h0000_0040;
+    localparam logic [31:0] STATUS_CHECKED    = 32'h0000_007F;
 
     localparam logic [1:0] CMD_WRITE    = 2'd1;
     localparam logic [1:0] CMD_READ     = 2'd2;
@@ -168,10 +172,18 @@ module alsephina_mos_tb;
     bit    run_over      = 1'b0;
     bit    prior_lead    = 1'b1;
 
+    // a run or step that covers one review finding names it in every
+    // output mismatch
+    string subject = "";
+
     task automatic fail(input string message);
         error_count++;
         if (error_count <= 4 * PRINT_LIMIT)
             $display("ERROR %0.1f ns: %s", $realtime, message);
+    endtask
+
+    task automatic fail_output(input string message);
+        fail(subject == "" ? message : {subject, ": ", message});
     endtask
 
     // the caller stops here, so no line follows the verdict
@@ -395,6 +407,7 @@ module alsephina_mos_tb;
     bit          cur_extra_taken = 1'b0;
     logic        cur_extra       = 1'b0;
     logic        cur_starved     = 1'b0;
+    int          cur_junk        = 0;
     logic [31:0] cur_random      = 32'h0000_0001;
 
     always @(posedge core_clk) begin
@@ -412,9 +425,10 @@ module alsephina_mos_tb;
             end
         end else begin
             if (cur_tvalid && cur_tready) begin
-                if (cur_extra)
+                if (cur_extra) begin
                     cur_extra_taken = 1'b1;
-                else begin
+                    if (cur_junk > 0) cur_junk--;
+                end else begin
                     cur_next++;
                     cur_taken++;
                 end
@@ -423,7 +437,15 @@ module alsephina_mos_tb;
             end
             if (!cur_holding) begin
                 cur_random = next_random(cur_random);
-                if (cur_next < cur_limit && cur_next < cur_count && !chance(cur_random, cur_gap_pct)) begin
+                if (cur_junk > 0) begin
+                    cur_holding = 1'b1;
+                    cur_tvalid  <= 1'b1;
+                    cur_tuser   <= 1'b0;
+                    cur_tlast   <= 1'b0;
+                    cur_tdata   <= 32'h5A5A_0F0F;
+                    cur_extra   <= 1'b1;
+                    cur_starved <= 1'b0;
+                end else if (cur_next < cur_limit && cur_next < cur_count && !chance(cur_random, cur_gap_pct)) begin
                     cur_holding = 1'b1;
                     cur_tvalid  <= 1'b1;
                     cur_tuser   <= cur_mem[cur_next][33];
@@ -504,6 +526,7 @@ module alsephina_mos_tb;
 
     int          cls_seen       = 0;
     int          cls_mismatches = 0;
+    bit          cls_hold       = 1'b0;
     bit          cls_waiting    = 1'b0;
     logic [17:0] cls_held       = '0;
     logic [31:0] cls_random     = 32'h0000_0003;
@@ -522,11 +545,11 @@ module alsephina_mos_tb;
 
             if (cls_tvalid && cls_tready) begin
                 if (cls_seen >= cls_count)
-                    fail($sformatf("cls beat %0d beyond the %0d expected", cls_seen, cls_count));
+                    fail_output($sformatf("cls beat %0d beyond the %0d expected", cls_seen, cls_count));
                 else if ({cls_tuser, cls_tlast, cls_tdata} != cls_mem[cls_seen][17:0]) begin
                     cls_mismatches++;
                     if (cls_mismatches <= PRINT_LIMIT)
-                        fail($sformatf("cls beat %0d (frame %0d x %0d y %0d): expected user %b last %b data %04h, got user %b last %b data %04h",
+                        fail_output($sformatf("cls beat %0d (frame %0d x %0d y %0d): expected user %b last %b data %04h, got user %b last %b data %04h",
                                        cls_seen, cls_seen / frame_pixels, cls_seen % frame_width,
                                        (cls_seen % frame_pixels) / frame_width,
                                        cls_mem[cls_seen][17], cls_mem[cls_seen][16], cls_mem[cls_seen][15:0],
@@ -543,7 +566,7 @@ module alsephina_mos_tb;
         end
 
         cls_random = next_random(cls_random);
-        cls_tready <= !chance(cls_random, cls_stall_pct);
+        cls_tready <= !cls_hold && !chance(cls_random, cls_stall_pct);
     end
 
     // ========================================================================
@@ -569,11 +592,11 @@ module alsephina_mos_tb;
 
             if (dsc_tvalid && dsc_tready) begin
                 if (dsc_seen >= dsc_count)
-                    fail($sformatf("dsc beat %0d beyond the %0d expected", dsc_seen, dsc_count));
+                    fail_output($sformatf("dsc beat %0d beyond the %0d expected", dsc_seen, dsc_count));
                 else if ({dsc_tlast, dsc_tdata} != dsc_mem[dsc_seen][32:0]) begin
                     dsc_mismatches++;
                     if (dsc_mismatches <= PRINT_LIMIT)
-                        fail($sformatf("dsc beat %0d (descriptor %0d beat %0d): expected last %b data %08h, got last %b data %08h",
+                        fail_output($sformatf("dsc beat %0d (descriptor %0d beat %0d): expected last %b data %08h, got last %b data %08h",
                                        dsc_seen, dsc_seen / 3, dsc_seen % 3,
                                        dsc_mem[dsc_seen][32], dsc_mem[dsc_seen][31:0], dsc_tlast, dsc_tdata));
                     else
@@ -1006,10 +1029,11 @@ module alsephina_mos_tb;
     endtask
 
     // Frame k's writes go in once the first class beat of frame k-1 has
-    // left, because its swap is then complete and a commit can only apply
-    // to frame k. Its pixels follow once the prior stream is seven rows
-    // ahead, all that the band takes before the frame starts, except in the
-    // random runs, which let the prior stream lag.
+    // left, because its swap is then complete, so no shadow write is dropped
+    // and a commit can only apply to frame k. Its pixels follow once the
+    // prior stream is seven rows ahead, all that the band takes before the
+    // frame starts, except in the random runs, which let the prior stream
+    // lag.
     task automatic apply_config(input int frame);
         logic [31:0] value;
         logic        error;
@@ -1046,53 +1070,105 @@ module alsephina_mos_tb;
         wait (pri_taken >= target);
     endtask
 
-    // R5: commit, threshold and weights for frame 2 land while the tagged
-    // first pixel of frame 1 is held part way down the pipeline by an input
-    // gap. The weights are those of frame 1's most common disparities, so
-    // that a write let through early changes frame 1's classes.
-    task automatic swap_during_stall();
-        int          early;
-        int          disparity_count [32];
-        int          best;
+    // R5 and R13: frame 1's tagged first pixel is held ahead of the test
+    // stage by an input gap, and cls_tready stays low for SWAP_HOLD_NS while
+    // the ring writes back to back, many times the FIFO's depth. Shadow
+    // writes in the held swap are dropped and set SHADOW_ERR, every other
+    // write and every read is served as it arrives, and frame 1 runs with
+    // the set that stood at the commit.
+    task automatic shadow_writes_in_swap();
+        realtime     start;
         logic [9:0]  index;
+        logic [9:0]  dropped [$];
+        logic [9:0]  others [6];
+        logic [31:0] value;
+        logic        error;
+        logic [31:0] committed;
+        int          writes;
+        int          polls;
 
-        foreach (disparity_count[i]) disparity_count[i] = 0;
-        for (int i = cur_frame_start[1]; i < cur_frame_start[2]; i++)
-            disparity_count[cur_mem[i][7:3]]++;
+        others  = '{REG_DROP_COUNT, REG_REFUSED_COUNT, REG_STATUS, REG_CONTROL, REG_ID, 10'h008};
+        subject = "swap hold";
 
-        cur_limit = cur_frame_start[1] + 4;
+        // three beats dropped before frame 1, so that a DROP_COUNT write shows
         wait_class_beats(frame_pixels);
+        wait (cur_next >= cur_frame_start[1]);
+        cur_junk  = 3;
+        cur_limit = cur_frame_start[1] + 4;
         wait_prior_rows(1, 6);
-        core_cycles(3 * labels + 24 + 64);
-        if (cur_taken != cur_limit)
-            fail($sformatf("swap: %0d beats taken before the stall, %0d offered", cur_taken, cur_limit));
-
-        early = 0;
-        for (int pick = 0; pick < 5; pick++) begin
-            best = 0;
-            foreach (disparity_count[i]) if (disparity_count[i] > disparity_count[best]) best = i;
-            index = pick == 0 ? REG_THRESHOLD : REG_WEIGHT_0 + best;
-            if (pick > 0) disparity_count[best] = -1;
-            for (int i = 0; i < config_count; i++)
-                if (config_mem[i][63:48] == 2 && config_mem[i][41:32] == index && !config_done[i]) begin
-                    ring_write(index, config_mem[i][31:0]);
-                    config_done[i] = 1'b1;
-                    early++;
-                end
-        end
-        ring_write(REG_CONTROL, 32'h1);
-        ring_drain();
-        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "swap: ring status during the held swap");
+        wait (cur_taken >= cur_limit && cur_junk == 0);
         core_cycles(40);
-        $display("NOTE swap: commit and %0d writes for frame 2 sent while frame 1's first pixel was held", early);
+        ring_expect(REG_STATUS, STATUS_PENDING, STATUS_PENDING | STATUS_SHADOW_ERR,
+                    "swap hold: STATUS with frame 1's swap held");
+        ring_expect(REG_DROP_COUNT, 32'h3, 32'hFFFF_FFFF, "swap hold: DROP_COUNT before the writes");
+
+        cls_hold = 1'b1;
+        start    = $realtime;
+        writes   = 0;
+        for (int burst = 0; burst < 3; burst++) begin
+            for (int i = 0; i < 12; i++) begin
+                ring_random = next_random(ring_random);
+                if (i % 2 == 0) begin
+                    case (ring_random[1:0])
+                        2'd0:    index = REG_THRESHOLD;
+                        2'd1:    index = REG_COEF_0 + ring_random[7:4] % 12;
+                        default: index = REG_WEIGHT_0 + ring_random[8:4];
+                    endcase
+                    dropped.push_back(index);
+                    ring_push_write(index, ~shadow_mirror[index]);
+                end else begin
+                    index = others[(i / 2 + burst) % 6];
+                    ring_push_write(index, index == REG_STATUS ? STATUS_ERROR_BITS : ring_random & 32'hFFFF_FFFE);
+                end
+                writes++;
+            end
+
+            // reads are answered while the swap is still held
+            ring_expect(REG_STATUS, STATUS_PENDING | STATUS_SHADOW_ERR, STATUS_PENDING | STATUS_SHADOW_ERR,
+                        "swap hold: STATUS after shadow writes in the held swap");
+            ring_expect(REG_DROP_COUNT, 32'h0, 32'hFFFF_FFFF, "swap hold: DROP_COUNT cleared in the held swap");
+            ring_expect_shadow(dropped[dropped.size() - 1], "swap hold: shadow read in the held swap");
+            ring_expect(REG_RING_STATUS, 32'h0, 32'h2, "swap hold: FIFO_OVERRUN in the held swap");
+        end
+        while ($realtime - start < SWAP_HOLD_NS) @(posedge ring_clk);
+
+        // the writes met a swap that was still held
+        ring_expect(REG_CONTROL, 32'h1, 32'h1, "swap hold: SWAP_PENDING at the end of the hold");
+        $display("NOTE swap hold: %0d writes, %0d of them to shadow registers, in %0.1f ns with cls_tready low",
+                 writes, dropped.size(), $realtime - start);
+        cls_hold  = 1'b0;
         cur_limit = cur_frame_start[2];
+
+        polls = 0;
+        do begin
+            ring_read(REG_CONTROL, value, error);
+            polls++;
+        end while ((error || value[0]) && polls < 200);
+        if (value[0])
+            fail("swap hold: SWAP_PENDING still 1 long after the hold");
+
+        // the set that stood at the commit
+        foreach (dropped[i])
+            ring_expect_shadow(dropped[i], "swap hold: shadow register written in the held swap");
+        ring_expect(REG_STATUS, STATUS_SHADOW_ERR, STATUS_PENDING | STATUS_SHADOW_ERR,
+                    "swap hold: STATUS after the swap");
+        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "swap hold: RING_STATUS after the swap");
+        ring_write(REG_STATUS, STATUS_SHADOW_ERR);
+        ring_expect(REG_STATUS, 32'h0, STATUS_PENDING | STATUS_SHADOW_ERR, "swap hold: STATUS after the clear");
+
+        // a shadow write outside the swap is taken
+        committed = shadow_mirror[REG_THRESHOLD];
+        ring_write(REG_THRESHOLD, ~committed);
+        ring_expect_shadow(REG_THRESHOLD, "swap hold: THRESHOLD written after the swap");
+        ring_expect(REG_STATUS, 32'h0, STATUS_SHADOW_ERR, "swap hold: SHADOW_ERR after a write outside the swap");
+        ring_write(REG_THRESHOLD, committed);
+        ring_expect_shadow(REG_THRESHOLD, "swap hold: THRESHOLD restored");
     endtask
 
-    // FIFO overrun: writes while the swap of frame 0 is held wait in the
-    // FIFO, so the ninth and tenth find it full
-    task automatic overrun_during_stall();
-        logic [31:0] values [10];
-
+    // R13 in the ring run: ten weight writes and a read while the swap of
+    // frame 0 is held. The FIFO drains, so nothing overruns, the writes are
+    // dropped with SHADOW_ERR, and the read is answered at once.
+    task automatic writes_in_held_swap();
         wait_prior_rows(0, 6);
         cur_limit = cur_frame_start[0] + 4;
         wait (cur_taken >= cur_limit);
@@ -1100,27 +1176,19 @@ module alsephina_mos_tb;
 
         for (int i = 0; i < 10; i++) begin
             ring_random = next_random(ring_random);
-            values[i] = ring_random;
-            ring_push_write(REG_WEIGHT_0 + i, values[i]);
+            ring_push_write(REG_WEIGHT_0 + i, ring_random);
         end
+        ring_expect_shadow(REG_THRESHOLD, "swap hold: THRESHOLD read behind ten writes in the held swap");
+        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "swap hold: RING_STATUS after ten writes in the held swap");
+        ring_expect(REG_STATUS, STATUS_PENDING | STATUS_SHADOW_ERR, STATUS_PENDING | STATUS_SHADOW_ERR,
+                    "swap hold: STATUS after ten writes in the held swap");
 
-        // a read that finds the FIFO full is dropped too, so no response
-        ring_push_read(REG_THRESHOLD);
-        for (int i = 0; i < 16; i++) ring_push_empty();
-        ring_drain();
-        ring_expect(REG_RING_STATUS, 32'h2, 32'h7, "overrun: ring status with the FIFO full");
-
-        // the FIFO drains once the tagged pixel has passed every unit
         cur_limit = cur_frame_start[1];
         wait_class_beats(1);
-
         for (int i = 0; i < 10; i++)
-            ring_expect(REG_WEIGHT_0 + i, i < 8 ? values[i] : shadow_mirror[REG_WEIGHT_0 + i], 32'hFFFF_FFFF,
-                        "overrun: weight after the FIFO drained");
-        for (int i = 0; i < 8; i++)
-            ring_write(REG_WEIGHT_0 + i, shadow_mirror[REG_WEIGHT_0 + i]);
-        ring_write(REG_RING_STATUS, 32'h2);
-        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "overrun: ring status after the clear");
+            ring_expect_shadow(REG_WEIGHT_0 + i, "swap hold: weight written in the held swap");
+        ring_write(REG_STATUS, STATUS_SHADOW_ERR);
+        ring_expect(REG_STATUS, 32'h0, STATUS_PENDING | STATUS_SHADOW_ERR, "swap hold: STATUS after the clear");
     endtask
 
     // the bound run opens each frame on an empty pipeline, so that its stall
@@ -1142,9 +1210,9 @@ module alsephina_mos_tb;
             apply_config(frame);
             pri_limit = pri_count;
             if (test_name == "swap" && frame == 1 && frame_total >= 3)
-                swap_during_stall();
+                shadow_writes_in_swap();
             else if (test_name == "ring" && frame == 0)
-                overrun_during_stall();
+                writes_in_held_swap();
             else begin
                 if (prior_lead) begin
                     wait_prior_rows(frame, 7);
@@ -1173,7 +1241,7 @@ module alsephina_mos_tb;
     task automatic check_registers(input logic [31:0] drop_extra);
         ring_expect(REG_REFUSED_COUNT, expect_mem[5], 32'h000F_FFFF, "REFUSED_COUNT at the end");
         ring_expect(REG_DROP_COUNT, expect_mem[6] + drop_extra, 32'hFFFF_FFFF, "DROP_COUNT at the end");
-        ring_expect(REG_STATUS, expect_mem[7], 32'h3F, "STATUS at the end");
+        ring_expect(REG_STATUS, expect_mem[7], STATUS_CHECKED, "STATUS at the end");
         ring_expect(REG_FRAME_COUNT, expect_mem[8], 32'h0000_FFFF, "FRAME_COUNT at the end");
         ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "RING_STATUS at the end");
     endtask
@@ -1305,7 +1373,7 @@ module alsephina_mos_tb;
         for (int i = 0; i < 32; i++) ring_write(REG_WEIGHT_0 + i, 32'h0);
         ring_write(REG_THRESHOLD, 32'h0);
         ring_write(REG_FRAME_SIZE, FRAME_SIZE_RESET);
-        ring_expect(REG_STATUS, 32'h0, 32'h3F, "ring: STATUS before the case");
+        ring_expect(REG_STATUS, 32'h0, STATUS_CHECKED, "ring: STATUS before the case");
 
         stream_case();
         wait_case_end();
@@ -1386,8 +1454,8 @@ module alsephina_mos_tb;
 
         bench_reset();
 
-        // a read waits in the FIFO behind the held swap of frame 0 when the
-        // core reset comes, and is answered with an error
+        // a read that has just entered the FIFO when the core reset comes is
+        // answered with an error
         apply_config(0);
         serve_reads(1);
         pri_limit = pri_count;
@@ -1395,14 +1463,18 @@ module alsephina_mos_tb;
         cur_limit = cur_frame_start[0] + 4;
         wait (cur_taken >= cur_limit);
         core_cycles(40);
+        ring_drain();
         ring_reads_open++;
         ring_push_read(REG_THRESHOLD);
-        ring_drain();
-        ring_cycles(8);
-        core_reset_assert();
+        wait (ring_queue.size() == 0);
+        @(posedge ring_clk);
+        #1.0;
+        core_rst_n = 1'b0;
+        $display("NOTE core_reset: core reset at %0.1f ns, 1 ns after the FIFO took a read", $realtime);
+        ring_served = 0;
         ring_collect(REG_THRESHOLD, value, error);
         if (!error || value != 0)
-            fail($sformatf("core_reset: read held in the FIFO gave error %b data %08h", error, value));
+            fail($sformatf("core_reset: read in the FIFO at the core reset gave error %b data %08h", error, value));
         core_reset_release();
 
         // half of frame 0, then the core reset alone in mid-traffic
