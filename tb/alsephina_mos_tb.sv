@@ -22,6 +22,8 @@ module alsephina_mos_tb;
     localparam int  READ_LIMIT_CYCLES  = 4000;
     localparam int  PRINT_LIMIT        = 12;
     localparam int  LATENCY_LIMIT      = 18;
+    localparam int  PRIOR_LEAD_ROWS    = 6;
+    localparam int  HANG_LIMIT_CYCLES  = 4000;
     localparam real SWAP_HOLD_NS       = 3600.0;
     localparam real RING_PERIOD_NS     = 40.0;
     localparam real RING_PHASE_NS      = 13.7;
@@ -475,7 +477,22 @@ module alsephina_mos_tb;
     bit          pri_extra_taken = 1'b0;
     logic        pri_extra       = 1'b0;
     logic        pri_behind      = 1'b0;
+    bit          pri_paced       = 1'b0;
+    int          pri_gate        = MAX_PRI;
     logic [31:0] pri_random      = 32'h0000_0002;
+
+    // A paced DMA keeps prior rows up to PRIOR_LEAD_ROWS below the camera's
+    // row on offer, across frame boundaries, as a real system's DMA does.
+    function automatic int paced_limit();
+        int frame;
+        int rows;
+        frame = 0;
+        while (frame + 1 < frame_total && cur_frame_start[frame + 1] <= cur_next) frame++;
+        rows = frame * frame_height + PRIOR_LEAD_ROWS + 1;
+        if (cur_next > cur_frame_start[frame]) rows += (cur_next - cur_frame_start[frame]) / frame_width;
+        if (rows >= frame_total * frame_height) return pri_count;
+        return pri_frame_start[rows / frame_height] + (rows % frame_height) * (frame_width / 8);
+    endfunction
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -502,7 +519,8 @@ module alsephina_mos_tb;
             end
             if (!pri_holding) begin
                 pri_random = next_random(pri_random);
-                if (pri_next < pri_limit && pri_next < pri_count && !chance(pri_random, pri_gap_pct)) begin
+                if (pri_next < pri_limit && pri_next < pri_count && pri_next < pri_gate &&
+                    (!pri_paced || pri_next < paced_limit()) && !chance(pri_random, pri_gap_pct)) begin
                     pri_holding = 1'b1;
                     pri_tvalid  <= 1'b1;
                     pri_tuser   <= pri_mem[pri_next][65];
@@ -1033,7 +1051,7 @@ module alsephina_mos_tb;
     // and a commit can only apply to frame k. Its pixels follow once the
     // prior stream is seven rows ahead, all that the band takes before the
     // frame starts, except in the random runs, which let the prior stream
-    // lag.
+    // lag once its first start has been taken.
     task automatic apply_config(input int frame);
         logic [31:0] value;
         logic        error;
@@ -1216,6 +1234,10 @@ module alsephina_mos_tb;
             else begin
                 if (prior_lead) begin
                     wait_prior_rows(frame, 7);
+                    core_cycles(16);
+                end else if (frame == 0) begin
+                    // after a core reset the prior start leads the current start
+                    wait (pri_taken > pri_frame_start[0]);
                     core_cycles(16);
                 end
                 if (test_name == "bound" && frame > 0) wait_frame_count(frame);
@@ -1448,6 +1470,186 @@ module alsephina_mos_tb;
         ring_expect(REG_DROP_COUNT, 32'h0001_0001, 32'hFFFF_FFFF, "core_reset: the two beats after the release");
     endtask
 
+    // Core reset alone with both streams running on, the camera free and the
+    // DMA paced six rows ahead. The caller sets the frame that the streams
+    // pair on next, whose prior start the DMA holds back until the block is
+    // configured again, and whose current start waits for that prior start.
+    int cur_dropped_from;
+    int pri_dropped_from;
+
+    task automatic core_reset_running(input int restart_frame, input string what);
+        @(posedge core_clk);
+        #(core_period_ns * 0.29);
+        core_rst_n = 1'b0;
+        cur_dropped_from = cur_next;
+        pri_dropped_from = pri_next;
+        pri_gate  = pri_frame_start[restart_frame];
+        cur_limit = cur_frame_start[restart_frame];
+        $display("NOTE %s: core reset at %0.1f ns with the camera at beat %0d and the DMA at beat %0d",
+                 what, $realtime, cur_next, pri_next);
+        ring_served = 0;
+        cls_seen    = restart_frame * frame_pixels;
+        dsc_seen    = descriptor_beats_before(restart_frame);
+        measure_restart();
+        measure_cur = cur_next;
+        measure_cls = cls_seen;
+        mirror_reset();
+        foreach (config_done[i]) config_done[i] = 1'b0;
+        core_cycles(12);
+        #(core_period_ns * 0.53);
+        core_rst_n = 1'b1;
+
+        ring_wait_core();
+        ring_write(REG_RING_STATUS, 32'h1);
+        apply_config(0);
+        pri_gate = MAX_PRI;
+    endtask
+
+    // The current start of a frame follows its prior start by a row.
+    task automatic wait_until_taken(input int frame, input string what, output bit hung);
+        hung = 1'b0;
+        while (pri_next < pri_frame_start[frame] + frame_width / 8) begin
+            if (core_cycle - last_progress > HANG_LIMIT_CYCLES) begin
+                fail($sformatf("%s: no transfer for %0d cycles before prior frame %0d started (camera at beat %0d, DMA at beat %0d)",
+                               what, HANG_LIMIT_CYCLES, frame, cur_next, pri_next));
+                hung = 1'b1;
+                return;
+            end
+            @(posedge core_clk);
+        end
+        core_cycles(16);
+        cur_limit = cur_count;
+    endtask
+
+    // The block must not hang, and the frames from the restart on must match
+    // the case.
+    task automatic wait_restarted_end(input int restart_frame, input string what);
+        int frames;
+        while (cls_seen < cls_count || dsc_seen < dsc_count) begin
+            if (core_cycle - last_progress > HANG_LIMIT_CYCLES) begin
+                fail($sformatf("%s: no transfer for %0d cycles, %0d of %0d class and %0d of %0d descriptor beats (camera at beat %0d, DMA at beat %0d)",
+                               what, HANG_LIMIT_CYCLES, cls_seen, cls_count, dsc_seen, dsc_count, cur_next, pri_next));
+                return;
+            end
+            @(posedge core_clk);
+        end
+        frames = frame_total - restart_frame;
+        core_cycles(6 * labels + 200);
+        ring_expect(REG_FRAME_COUNT, frames, 32'h0000_FFFF, {what, ": FRAME_COUNT"});
+        ring_expect(REG_DROP_COUNT,
+                    (cur_frame_start[restart_frame] - cur_dropped_from) | (pri_frame_start[restart_frame] - pri_dropped_from) << 16,
+                    32'hFFFF_FFFF, {what, ": DROP_COUNT of the beats before the restart"});
+        ring_expect(REG_STATUS, 32'h0, STATUS_CHECKED, {what, ": STATUS"});
+    endtask
+
+    // Blobs of a frame are the 8-connected groups of labeled pixels in its
+    // class beats, and each gives one descriptor before the frame ends.
+    function automatic int frame_blobs(input int frame);
+        bit seen [];
+        int stack [$];
+        int base;
+        int blobs;
+        int pixel;
+        int x;
+        int y;
+        int next;
+
+        seen  = new[frame_pixels];
+        base  = frame * frame_pixels;
+        blobs = 0;
+        for (int start = 0; start < frame_pixels; start++) begin
+            if (seen[start] || cls_mem[base + start][7:0] == 0) continue;
+            blobs++;
+            seen[start] = 1'b1;
+            stack.push_back(start);
+            while (stack.size() > 0) begin
+                pixel = stack.pop_back();
+                for (int dy = -1; dy <= 1; dy++)
+                    for (int dx = -1; dx <= 1; dx++) begin
+                        x = pixel % frame_width + dx;
+                        y = pixel / frame_width + dy;
+                        if (x < 0 || x >= frame_width || y < 0 || y >= frame_height) continue;
+                        next = y * frame_width + x;
+                        if (!seen[next] && cls_mem[base + next][7:0] != 0) begin
+                            seen[next] = 1'b1;
+                            stack.push_back(next);
+                        end
+                    end
+            end
+        end
+        return blobs;
+    endfunction
+
+    function automatic int descriptor_beats_before(input int frame);
+        int beats;
+        beats = 0;
+        for (int i = 0; i < frame; i++) beats += 3 * frame_blobs(i);
+        return beats;
+    endfunction
+
+    // R14: a core reset in the last six rows of frame 0, once the block has
+    // taken the start of prior frame 1. After the release the camera sends
+    // the rest of frame 0 and then frame 1, and the DMA the rest of prior
+    // frame 1, so both are dropped and frame 2 pairs with prior frame 2.
+    task automatic late_core_reset();
+        bit later_sets;
+        bit hung;
+
+        later_sets = 1'b0;
+        for (int i = 0; i < config_count; i++) later_sets |= config_mem[i][63:48] != 0;
+        if (frame_total < 3 || later_sets) begin
+            fail($sformatf("late core reset: case %s has %0d frames and %s set after frame 0, three frames and one set needed",
+                           case_name, frame_total, later_sets ? "a" : "no"));
+            return;
+        end
+        if (descriptor_beats_before(frame_total) != dsc_count) begin
+            fail($sformatf("late core reset: case %s has %0d descriptor beats, its blobs give %0d",
+                           case_name, dsc_count, descriptor_beats_before(frame_total)));
+            return;
+        end
+
+        subject = "late core reset";
+        core_reset_assert();
+        core_reset_release();
+        apply_config(0);
+        pri_paced = 1'b1;
+        pri_limit = pri_count;
+        wait_until_taken(0, "late core reset", hung);
+
+        wait (pri_next > pri_frame_start[1] &&
+              cur_next >= cur_frame_start[0] + (frame_height - 3) * frame_width);
+        if (cur_next >= cur_frame_start[1])
+            fail($sformatf("late core reset: the camera is at beat %0d, past frame 0, before the reset", cur_next));
+        core_reset_running(2, "late core reset");
+        wait_until_taken(2, "late core reset", hung);
+        if (!hung) wait_restarted_end(2, "late core reset");
+        pri_paced = 1'b0;
+        subject   = "";
+    endtask
+
+    // A core reset in mid-frame, at the row that row 300 of 720 scales to.
+    // The block restarts on the next pair of prior and current starts.
+    task automatic mid_core_reset();
+        int row;
+        bit hung;
+
+        row     = (300 * frame_height + 360) / 720;
+        subject = "mid-frame core reset";
+        core_reset_assert();
+        core_reset_release();
+        apply_config(0);
+        pri_paced = 1'b1;
+        pri_limit = pri_count;
+        wait_until_taken(0, "mid-frame core reset", hung);
+
+        wait (cur_next >= cur_frame_start[0] + row * frame_width + frame_width / 2);
+        core_reset_running(1, "mid-frame core reset");
+        wait_until_taken(1, "mid-frame core reset", hung);
+        if (!hung) wait_restarted_end(1, "mid-frame core reset");
+        pri_paced = 1'b0;
+        subject   = "";
+    endtask
+
     task automatic run_core_reset();
         logic [31:0] value;
         logic        error;
@@ -1477,9 +1679,12 @@ module alsephina_mos_tb;
             fail($sformatf("core_reset: read in the FIFO at the core reset gave error %b data %08h", error, value));
         core_reset_release();
 
-        // half of frame 0, then the core reset alone in mid-traffic
+        // half of frame 0, then the core reset alone in mid-traffic; the
+        // current start follows the prior start after every reset
         apply_config(0);
         pri_limit = pri_count;
+        wait_prior_rows(0, 1);
+        core_cycles(16);
         cur_limit = cur_frame_start[1];
         wait_class_beats(frame_pixels / 2);
         serve_reads(0);
@@ -1489,6 +1694,8 @@ module alsephina_mos_tb;
         // the same in scan mode, where the reset pin acts directly
         apply_config(0);
         pri_limit = pri_count;
+        wait_prior_rows(0, 1);
+        core_cycles(16);
         cur_limit = cur_frame_start[1];
         wait_class_beats(frame_pixels / 3);
         serve_reads(1);
@@ -1500,6 +1707,9 @@ module alsephina_mos_tb;
         stream_case();
         wait_case_end();
         check_registers(32'h0001_0001);
+
+        late_core_reset();
+        mid_core_reset();
     endtask
 
     bit stream_done = 1'b0;
