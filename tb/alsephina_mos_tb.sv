@@ -1470,6 +1470,40 @@ module alsephina_mos_tb;
         ring_expect(REG_DROP_COUNT, 32'h0001_0001, 32'hFFFF_FFFF, "core_reset: the two beats after the release");
     endtask
 
+    // R15: five writes pass the ring FIFO, then a core reset of 30 ns falls
+    // between two ring edges. Either reset clears both sides of the FIFO, so
+    // no write is executed again after the release, which would show as a
+    // register off its reset value or SWAP_PENDING set.
+    task automatic replay_after_core_pulse(input real offset_ns);
+        ring_drain();
+        ring_push_write(REG_FRAME_SIZE, 32'h0010_0020);
+        ring_push_write(REG_COEF_0 + 2, 32'h0005_A5A5);
+        ring_push_write(REG_WEIGHT_0 + 4, 32'h1234_5678);
+        ring_push_write(REG_THRESHOLD, 32'h0000_0777);
+        ring_push_write(REG_CONTROL, 32'h1);
+        ring_expect(REG_CONTROL, 32'h1, 32'h1, "reset replay: SWAP_PENDING after the five writes");
+        ring_drain();
+
+        @(posedge ring_clk);
+        #(offset_ns);
+        core_rst_n = 1'b0;
+        #(30.0);
+        core_rst_n = 1'b1;
+        $display("NOTE reset replay: 30 ns core reset %0.1f ns after a ring edge, released at %0.1f ns",
+                 offset_ns, $realtime);
+        ring_served = 0;
+        mirror_reset();
+
+        ring_wait_core();
+        ring_expect(REG_FRAME_SIZE, FRAME_SIZE_RESET, 32'hFFFF_FFFF, "reset replay: FRAME_SIZE after a short core reset");
+        ring_expect(REG_COEF_0 + 2, 32'h0, 32'hFFFF_FFFF, "reset replay: COEF_2 after a short core reset");
+        ring_expect(REG_WEIGHT_0 + 4, 32'h0, 32'hFFFF_FFFF, "reset replay: WEIGHT_4 after a short core reset");
+        ring_expect(REG_THRESHOLD, 32'h0, 32'hFFFF_FFFF, "reset replay: THRESHOLD after a short core reset");
+        ring_expect(REG_STATUS, 32'h0, STATUS_CHECKED, "reset replay: STATUS after a short core reset");
+        ring_write(REG_RING_STATUS, 32'h1);
+        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "reset replay: RING_STATUS after the clear");
+    endtask
+
     // Core reset alone with both streams running on, the camera free and the
     // DMA paced six rows ahead. The caller sets the frame that the streams
     // pair on next, whose prior start the DMA holds back until the block is
@@ -1655,6 +1689,10 @@ module alsephina_mos_tb;
         logic        error;
 
         bench_reset();
+        replay_after_core_pulse(1.3);
+        replay_after_core_pulse(4.1);
+        replay_after_core_pulse(6.6);
+        replay_after_core_pulse(9.2);
 
         // a read that has just entered the FIFO when the core reset comes is
         // answered with an error
@@ -1786,6 +1824,46 @@ module alsephina_mos_tb;
         ring_drain();
     endtask
 
+    // R15: five writes pass the ring FIFO, the oldest two writing other
+    // values to the registers that the newest two write, then a ring reset
+    // alone. The reset starts a set time after a core edge that follows a
+    // ring edge and lasts a set time, so its two edges fall at other phases
+    // of both clocks each time. A stale entry executed again would leave an
+    // older value.
+    task automatic replay_after_ring_reset(input real offset_ns, input real length_ns);
+        logic [31:0] older [2];
+
+        ring_drain();
+        for (int i = 0; i < 2; i++) begin
+            ring_random = next_random(ring_random);
+            older[i] = ring_random;
+        end
+        ring_push_write(REG_THRESHOLD, older[0]);
+        ring_push_write(REG_COEF_0 + 7, older[1]);
+        ring_random = next_random(ring_random);
+        ring_write(REG_WEIGHT_0 + 11, ring_random);
+        ring_write(REG_THRESHOLD, ~older[0]);
+        ring_write(REG_COEF_0 + 7, ~older[1]);
+        ring_expect_shadow(REG_COEF_0 + 7, "reset replay: COEF_7 before the ring reset");
+        ring_drain();
+
+        @(posedge ring_clk);
+        @(posedge core_clk);
+        #(offset_ns);
+        ring_rst_n = 1'b0;
+        #(length_ns);
+        ring_rst_n = 1'b1;
+        $display("NOTE reset replay: %0.1f ns ring reset %0.1f ns after a core edge, released at %0.1f ns",
+                 length_ns, offset_ns, $realtime);
+
+        ring_cycles(4);
+        ring_expect_shadow(REG_THRESHOLD, "reset replay: THRESHOLD after a ring reset");
+        ring_expect_shadow(REG_COEF_0 + 7, "reset replay: COEF_7 after a ring reset");
+        ring_expect_shadow(REG_WEIGHT_0 + 11, "reset replay: WEIGHT_11 after a ring reset");
+        ring_expect(REG_STATUS, 32'h0, STATUS_PENDING | STATUS_SHADOW_ERR, "reset replay: STATUS after a ring reset");
+        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "reset replay: RING_STATUS after a ring reset");
+    endtask
+
     task automatic run_ring_reset();
         bench_reset();
         fork
@@ -1806,6 +1884,12 @@ module alsephina_mos_tb;
         ring_reset_glitch(REG_ID, ID_VALUE);
         ring_reset_glitch(REG_FRAME_SIZE, shadow_mirror[REG_FRAME_SIZE]);
         scan_mode = 1'b0;
+
+        replay_after_ring_reset(0.4, 30.0);
+        replay_after_ring_reset(2.7, 57.0);
+        replay_after_ring_reset(4.9, 133.0);
+        replay_after_ring_reset(7.3, 21.0);
+        replay_after_ring_reset(8.1, 204.0);
 
         wait (stream_done);
         wait_case_end();
