@@ -178,6 +178,23 @@ module alsephina_mos_tb;
     // output mismatch
     string subject = "";
 
+    // Over a window of pixels, counted at the current stream, cls_tready
+    // follows a fixed pattern and the other streams neither gap nor stall.
+    typedef struct {
+        int first;
+        int last;
+        int period;
+        int low;
+    } stall_window_t;
+
+    stall_window_t stall_windows [$];
+
+    function automatic int stall_window_at(input int pixel);
+        foreach (stall_windows[i])
+            if (pixel >= stall_windows[i].first && pixel < stall_windows[i].last) return i;
+        return -1;
+    endfunction
+
     task automatic fail(input string message);
         error_count++;
         if (error_count <= 4 * PRINT_LIMIT)
@@ -412,6 +429,10 @@ module alsephina_mos_tb;
     int          cur_junk        = 0;
     logic [31:0] cur_random      = 32'h0000_0001;
 
+    function automatic int cur_window();
+        return stall_window_at(cur_next < cur_count ? cur_pixel[cur_next] : -1);
+    endfunction
+
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
             // a dropped beat offered from reset on, taken when ready rises
@@ -447,7 +468,8 @@ module alsephina_mos_tb;
                     cur_tdata   <= 32'h5A5A_0F0F;
                     cur_extra   <= 1'b1;
                     cur_starved <= 1'b0;
-                end else if (cur_next < cur_limit && cur_next < cur_count && !chance(cur_random, cur_gap_pct)) begin
+                end else if (cur_next < cur_limit && cur_next < cur_count &&
+                             (cur_window() >= 0 || !chance(cur_random, cur_gap_pct))) begin
                     cur_holding = 1'b1;
                     cur_tvalid  <= 1'b1;
                     cur_tuser   <= cur_mem[cur_next][33];
@@ -545,11 +567,14 @@ module alsephina_mos_tb;
     int          cls_seen       = 0;
     int          cls_mismatches = 0;
     bit          cls_hold       = 1'b0;
+    int          pattern_window = -1;
+    int          pattern_step   = 0;
     bit          cls_waiting    = 1'b0;
     logic [17:0] cls_held       = '0;
     logic [31:0] cls_random     = 32'h0000_0003;
 
     always @(posedge core_clk) begin
+        int window;
         if (core_held()) begin
             if (cls_tvalid) fail("cls_tvalid high while the core is held in reset");
             cls_waiting = 1'b0;
@@ -584,7 +609,20 @@ module alsephina_mos_tb;
         end
 
         cls_random = next_random(cls_random);
-        cls_tready <= !cls_hold && !chance(cls_random, cls_stall_pct);
+        window     = cur_window();
+        if (cls_hold)
+            cls_tready <= 1'b0;
+        else if (window >= 0) begin
+            if (window != pattern_window) begin
+                pattern_window = window;
+                pattern_step   = 0;
+            end
+            cls_tready  <= pattern_step >= stall_windows[window].low;
+            pattern_step = (pattern_step + 1) % stall_windows[window].period;
+        end else begin
+            pattern_window = -1;
+            cls_tready    <= !chance(cls_random, cls_stall_pct);
+        end
     end
 
     // ========================================================================
@@ -629,12 +667,23 @@ module alsephina_mos_tb;
         end
 
         dsc_random = next_random(dsc_random);
-        dsc_tready <= !chance(dsc_random, dsc_stall_pct);
+        dsc_tready <= cur_window() >= 0 || !chance(dsc_random, dsc_stall_pct);
     end
 
     // ========================================================================
     // Input side checks
     // ========================================================================
+
+    // Phase of the 8-pixel band word at which a window's stall reaches the
+    // current stream, for one-cycle and longer stalls
+    int stall_phases [2][8];
+
+    always @(posedge core_clk) begin
+        int window;
+        window = cur_window();
+        if (!core_held() && window >= 0 && cur_tvalid && !cur_tready && !cur_extra)
+            stall_phases[stall_windows[window].low > 1][cur_pixel[cur_next] % 8]++;
+    end
 
     always @(posedge core_clk) begin
         if (core_held()) begin
@@ -1295,6 +1344,27 @@ module alsephina_mos_tb;
         ring_expect(REG_REFUSED_COUNT, 32'h0, 32'h000F_FFFF, "exhaust: REFUSED_COUNT after the clear");
     endtask
 
+    // R16: with zero flow at static pixels, a stall right after a pixel reads
+    // a new word must not let that word replace the one the pixel ahead still
+    // selects from. Frame 0 has a one-cycle stall after every step, then a
+    // two-cycle stall after every step, so that every pair of pixels meets
+    // both. Frame 1 has one cycle in every nine, then two in every ten.
+    task automatic run_band();
+        subject = "band stall";
+        stall_windows.push_back('{0, frame_pixels / 2, 2, 1});
+        stall_windows.push_back('{frame_pixels / 2, frame_pixels, 3, 2});
+        stall_windows.push_back('{frame_pixels, frame_pixels * 3 / 2, 9, 1});
+        stall_windows.push_back('{frame_pixels * 3 / 2, frame_pixels * 2, 10, 2});
+        run_plain();
+        for (int length = 0; length < 2; length++) begin
+            $display("NOTE band stall: %s stalls by pixel phase %p", length ? "longer" : "one-cycle",
+                     stall_phases[length]);
+            foreach (stall_phases[length][phase])
+                if (stall_phases[length][phase] == 0)
+                    fail($sformatf("band stall: no %s stall at pixel phase %0d", length ? "two-cycle" : "one-cycle", phase));
+        end
+    endtask
+
     task automatic run_bound();
         run_plain();
         $display("FIGURE stall_cycles %0d", open_idle);
@@ -1950,6 +2020,7 @@ module alsephina_mos_tb;
             "malformed":  run_malformed();
             "exhaust":    run_exhaust();
             "bound":      run_bound();
+            "band":       run_band();
             "ring":       run_ring();
             "core_reset": run_core_reset();
             "ring_reset": run_ring_reset();
