@@ -567,6 +567,8 @@ module alsephina_mos_tb;
     int          cls_seen       = 0;
     int          cls_mismatches = 0;
     bit          cls_hold       = 1'b0;
+    int          hold_beat      = -1;
+    int          hold_cycles    = 0;
     int          pattern_window = -1;
     int          pattern_step   = 0;
     bit          cls_waiting    = 1'b0;
@@ -610,6 +612,14 @@ module alsephina_mos_tb;
 
         cls_random = next_random(cls_random);
         window     = cur_window();
+        if (hold_beat >= 0 && cls_seen >= hold_beat) begin
+            hold_beat = -1;
+            cls_hold  = 1'b1;
+        end
+        if (cls_hold && hold_cycles > 0) begin
+            hold_cycles--;
+            cls_hold = hold_cycles > 0;
+        end
         if (cls_hold)
             cls_tready <= 1'b0;
         else if (window >= 0) begin
@@ -1337,7 +1347,52 @@ module alsephina_mos_tb;
         ring_expect(REG_DROP_COUNT, 32'h0, 32'hFFFF_FFFF, "malformed: DROP_COUNT after the clear");
     endtask
 
+    // R12: the frame of the exhaust case that fills every label in row 0,
+    // leaves row 1 empty and has a mover at (0, 2). The blobs of row 0 close
+    // at the end of row 1 and free their labels at once, so the mover takes
+    // label 1 and gets its own descriptor. The frame is found in the case's
+    // expected beats.
+    function automatic int closing_frame();
+        int base;
+        int movers;
+        int quiet;
+        int first;
+        for (int frame = 0; frame < frame_total; frame++) begin
+            base   = frame * frame_pixels;
+            movers = 0;
+            quiet  = 1;
+            for (int x = 0; x < frame_width; x++) begin
+                movers += cls_mem[base + x][9:8] == 2'd1 && cls_mem[base + x][7:0] != 0;
+                quiet  &= cls_mem[base + frame_width + x][9:8] != 2'd1;
+            end
+            if (movers == labels && quiet && cls_mem[base + 2 * frame_width][9:0] == {2'd1, 8'd1}) begin
+                first = descriptor_beats_before(frame);
+                for (int beat = first; beat < first + 3 * frame_blobs(frame); beat += 3)
+                    if (dsc_mem[beat][10:0] == 0 && dsc_mem[beat][31:22] == 2) return frame;
+            end
+        end
+        return -1;
+    endfunction
+
     task automatic run_exhaust();
+        int frame;
+        int mover;
+
+        // cls_tready low for a while from just before the mover's step, then
+        // a one-cycle stall after every step until the mover has passed
+        subject = "closed label";
+        frame = closing_frame();
+        if (frame < 0)
+            fail($sformatf("closed label: no frame of case %s has %0d movers in row 0, row 1 empty and a mover at (0, 2) with label 1 and its own descriptor",
+                           case_name, labels));
+        else begin
+            mover = frame * frame_pixels + 2 * frame_width;
+            stall_windows.push_back('{mover - 4, mover + 24, 2, 1});
+            hold_beat   = mover - 8;
+            hold_cycles = 24;
+            $display("NOTE closed label: frame %0d, mover at class beat %0d", frame, mover);
+        end
+
         run_plain();
         if (expect_mem[5] == 0) fail("exhaust: the case refuses no pixel");
         ring_write(REG_REFUSED_COUNT, 32'h1234);
