@@ -175,7 +175,7 @@ module alsephina_mos_tb;
     bit    prior_lead    = 1'b1;
 
     // a run or step that covers one review finding names it in every
-    // output mismatch
+    // output mismatch and unanswered read
     string subject = "";
 
     // Over a window of pixels, counted at the current stream, cls_tready
@@ -201,7 +201,7 @@ module alsephina_mos_tb;
             $display("ERROR %0.1f ns: %s", $realtime, message);
     endtask
 
-    task automatic fail_output(input string message);
+    task automatic fail_tagged(input string message);
         fail(subject == "" ? message : {subject, ": ", message});
     endtask
 
@@ -590,11 +590,11 @@ module alsephina_mos_tb;
 
             if (cls_tvalid && cls_tready) begin
                 if (cls_seen >= cls_count)
-                    fail_output($sformatf("cls beat %0d beyond the %0d expected", cls_seen, cls_count));
+                    fail_tagged($sformatf("cls beat %0d beyond the %0d expected", cls_seen, cls_count));
                 else if ({cls_tuser, cls_tlast, cls_tdata} != cls_mem[cls_seen][17:0]) begin
                     cls_mismatches++;
                     if (cls_mismatches <= PRINT_LIMIT)
-                        fail_output($sformatf("cls beat %0d (frame %0d x %0d y %0d): expected user %b last %b data %04h, got user %b last %b data %04h",
+                        fail_tagged($sformatf("cls beat %0d (frame %0d x %0d y %0d): expected user %b last %b data %04h, got user %b last %b data %04h",
                                        cls_seen, cls_seen / frame_pixels, cls_seen % frame_width,
                                        (cls_seen % frame_pixels) / frame_width,
                                        cls_mem[cls_seen][17], cls_mem[cls_seen][16], cls_mem[cls_seen][15:0],
@@ -658,11 +658,11 @@ module alsephina_mos_tb;
 
             if (dsc_tvalid && dsc_tready) begin
                 if (dsc_seen >= dsc_count)
-                    fail_output($sformatf("dsc beat %0d beyond the %0d expected", dsc_seen, dsc_count));
+                    fail_tagged($sformatf("dsc beat %0d beyond the %0d expected", dsc_seen, dsc_count));
                 else if ({dsc_tlast, dsc_tdata} != dsc_mem[dsc_seen][32:0]) begin
                     dsc_mismatches++;
                     if (dsc_mismatches <= PRINT_LIMIT)
-                        fail_output($sformatf("dsc beat %0d (descriptor %0d beat %0d): expected last %b data %08h, got last %b data %08h",
+                        fail_tagged($sformatf("dsc beat %0d (descriptor %0d beat %0d): expected last %b data %08h, got last %b data %08h",
                                        dsc_seen, dsc_seen / 3, dsc_seen % 3,
                                        dsc_mem[dsc_seen][32], dsc_mem[dsc_seen][31:0], dsc_tlast, dsc_tdata));
                     else
@@ -1001,7 +1001,7 @@ module alsephina_mos_tb;
             @(posedge ring_clk);
             waited++;
             if (waited > READ_LIMIT_CYCLES) begin
-                fail($sformatf("no response to the read of index %03h", index));
+                fail_tagged($sformatf("no response to the read of index %03h", index));
                 ring_reads_open--;
                 value = 32'h0;
                 error = 1'b1;
@@ -1246,6 +1246,7 @@ module alsephina_mos_tb;
     // frame 0 is held. The FIFO drains, so nothing overruns, the writes are
     // dropped with SHADOW_ERR, and the read is answered at once.
     task automatic writes_in_held_swap();
+        subject = "swap hold";
         wait_prior_rows(0, 6);
         cur_limit = cur_frame_start[0] + 4;
         wait (cur_taken >= cur_limit);
@@ -1266,6 +1267,7 @@ module alsephina_mos_tb;
             ring_expect_shadow(REG_WEIGHT_0 + i, "swap hold: weight written in the held swap");
         ring_write(REG_STATUS, STATUS_SHADOW_ERR);
         ring_expect(REG_STATUS, 32'h0, STATUS_PENDING | STATUS_SHADOW_ERR, "swap hold: STATUS after the clear");
+        subject = "";
     endtask
 
     // the bound run opens each frame on an empty pipeline, so that its stall
