@@ -174,9 +174,11 @@ module alsephina_mos_tb;
     bit    run_over      = 1'b0;
     bit    prior_lead    = 1'b1;
 
-    // a run or step that covers one review finding names it in every
-    // output mismatch and unanswered read
-    string subject = "";
+    // A run or step that covers one review finding names it in the errors
+    // that it can cause: unanswered reads and class mismatches, and label
+    // and descriptor mismatches too where the finding is about labels.
+    string subject        = "";
+    bit    subject_labels = 1'b0;
 
     // Over a window of pixels, counted at the current stream, cls_tready
     // follows a fixed pattern and the other streams neither gap nor stall.
@@ -201,8 +203,8 @@ module alsephina_mos_tb;
             $display("ERROR %0.1f ns: %s", $realtime, message);
     endtask
 
-    task automatic fail_tagged(input string message);
-        fail(subject == "" ? message : {subject, ": ", message});
+    task automatic fail_tagged(input string message, input bit in_subject);
+        fail(subject == "" || !(in_subject || subject_labels) ? message : {subject, ": ", message});
     endtask
 
     // the caller stops here, so no line follows the verdict
@@ -590,7 +592,7 @@ module alsephina_mos_tb;
 
             if (cls_tvalid && cls_tready) begin
                 if (cls_seen >= cls_count)
-                    fail_tagged($sformatf("cls beat %0d beyond the %0d expected", cls_seen, cls_count));
+                    fail_tagged($sformatf("cls beat %0d beyond the %0d expected", cls_seen, cls_count), 1'b1);
                 else if ({cls_tuser, cls_tlast, cls_tdata} != cls_mem[cls_seen][17:0]) begin
                     cls_mismatches++;
                     if (cls_mismatches <= PRINT_LIMIT)
@@ -598,7 +600,8 @@ module alsephina_mos_tb;
                                        cls_seen, cls_seen / frame_pixels, cls_seen % frame_width,
                                        (cls_seen % frame_pixels) / frame_width,
                                        cls_mem[cls_seen][17], cls_mem[cls_seen][16], cls_mem[cls_seen][15:0],
-                                       cls_tuser, cls_tlast, cls_tdata));
+                                       cls_tuser, cls_tlast, cls_tdata),
+                                    cls_tdata[9:8] != cls_mem[cls_seen][9:8]);
                     else
                         error_count++;
                 end
@@ -658,13 +661,14 @@ module alsephina_mos_tb;
 
             if (dsc_tvalid && dsc_tready) begin
                 if (dsc_seen >= dsc_count)
-                    fail_tagged($sformatf("dsc beat %0d beyond the %0d expected", dsc_seen, dsc_count));
+                    fail_tagged($sformatf("dsc beat %0d beyond the %0d expected", dsc_seen, dsc_count), 1'b0);
                 else if ({dsc_tlast, dsc_tdata} != dsc_mem[dsc_seen][32:0]) begin
                     dsc_mismatches++;
                     if (dsc_mismatches <= PRINT_LIMIT)
                         fail_tagged($sformatf("dsc beat %0d (descriptor %0d beat %0d): expected last %b data %08h, got last %b data %08h",
                                        dsc_seen, dsc_seen / 3, dsc_seen % 3,
-                                       dsc_mem[dsc_seen][32], dsc_mem[dsc_seen][31:0], dsc_tlast, dsc_tdata));
+                                       dsc_mem[dsc_seen][32], dsc_mem[dsc_seen][31:0], dsc_tlast, dsc_tdata),
+                                    1'b0);
                     else
                         error_count++;
                 end
@@ -1001,7 +1005,7 @@ module alsephina_mos_tb;
             @(posedge ring_clk);
             waited++;
             if (waited > READ_LIMIT_CYCLES) begin
-                fail_tagged($sformatf("no response to the read of index %03h", index));
+                fail_tagged($sformatf("no response to the read of index %03h", index), 1'b1);
                 ring_reads_open--;
                 value = 32'h0;
                 error = 1'b1;
@@ -1350,27 +1354,30 @@ module alsephina_mos_tb;
     endtask
 
     // R12: the frame of the exhaust case that fills every label in row 0,
-    // leaves row 1 empty and has a mover at (0, 2). The blobs of row 0 close
-    // at the end of row 1 and free their labels at once, so the mover takes
-    // label 1 and gets its own descriptor. The frame is found in the case's
-    // expected beats.
+    // leaves row 1 empty and starts row 2 with a mover. The blobs of row 0
+    // close at the end of row 1 and free their labels at once, so the mover
+    // takes label 1 within the first two pixels of row 2 and gets its own
+    // descriptor. The frame is found in the case's expected beats.
     function automatic int closing_frame();
         int base;
         int movers;
         int quiet;
         int first;
+        int x;
         for (int frame = 0; frame < frame_total; frame++) begin
             base   = frame * frame_pixels;
             movers = 0;
             quiet  = 1;
-            for (int x = 0; x < frame_width; x++) begin
-                movers += cls_mem[base + x][9:8] == 2'd1 && cls_mem[base + x][7:0] != 0;
-                quiet  &= cls_mem[base + frame_width + x][9:8] != 2'd1;
+            for (int column = 0; column < frame_width; column++) begin
+                movers += cls_mem[base + column][9:8] == 2'd1 && cls_mem[base + column][7:0] != 0;
+                quiet  &= cls_mem[base + frame_width + column][9:8] != 2'd1;
             end
-            if (movers == labels && quiet && cls_mem[base + 2 * frame_width][9:0] == {2'd1, 8'd1}) begin
+            x = cls_mem[base + 2 * frame_width][7:0] != 0 ? 0 : 1;
+            if (movers == labels && quiet && cls_mem[base + 2 * frame_width][9:8] == 2'd1 &&
+                cls_mem[base + 2 * frame_width + x][9:0] == {2'd1, 8'd1}) begin
                 first = descriptor_beats_before(frame);
                 for (int beat = first; beat < first + 3 * frame_blobs(frame); beat += 3)
-                    if (dsc_mem[beat][10:0] == 0 && dsc_mem[beat][31:22] == 2) return frame;
+                    if (dsc_mem[beat][10:0] == x && dsc_mem[beat][31:22] == 2) return frame;
             end
         end
         return -1;
@@ -1382,10 +1389,11 @@ module alsephina_mos_tb;
 
         // cls_tready low for a while from just before the mover's step, then
         // a one-cycle stall after every step until the mover has passed
-        subject = "closed label";
+        subject        = "closed label";
+        subject_labels = 1'b1;
         frame = closing_frame();
         if (frame < 0)
-            fail($sformatf("closed label: no frame of case %s has %0d movers in row 0, row 1 empty and a mover at (0, 2) with label 1 and its own descriptor",
+            fail($sformatf("closed label: no frame of case %s has %0d movers in row 0, row 1 empty and row 2 starting with a mover that takes label 1 and its own descriptor",
                            case_name, labels));
         else begin
             mover = frame * frame_pixels + 2 * frame_width;
