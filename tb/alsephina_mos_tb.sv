@@ -22,6 +22,9 @@ module alsephina_mos_tb;
     localparam int  READ_LIMIT_CYCLES  = 4000;
     localparam int  PRINT_LIMIT        = 12;
     localparam int  LATENCY_LIMIT      = 18;
+    localparam int  PRIOR_LEAD_ROWS    = 6;
+    localparam int  HANG_LIMIT_CYCLES  = 4000;
+    localparam real SWAP_HOLD_NS       = 3600.0;
     localparam real RING_PERIOD_NS     = 40.0;
     localparam real RING_PHASE_NS      = 13.7;
 
@@ -44,6 +47,9 @@ module alsephina_mos_tb;
     localparam logic [31:0] ID_VALUE          = 32'h4D4F_5301;
     localparam logic [31:0] FRAME_SIZE_RESET  = 32'h02D0_0500;
     localparam logic [31:0] STATUS_ERROR_BITS = 32'h0000_001E;
+    localparam logic [31:0] STATUS_PENDING    = 32'h0000_0001;
+    localparam logic [31:0] STATUS_SHADOW_ERR = 32'h0000_0040;
+    localparam logic [31:0] STATUS_CHECKED    = 32'h0000_007F;
 
     localparam logic [1:0] CMD_WRITE    = 2'd1;
     localparam logic [1:0] CMD_READ     = 2'd2;
@@ -168,10 +174,37 @@ module alsephina_mos_tb;
     bit    run_over      = 1'b0;
     bit    prior_lead    = 1'b1;
 
+    // A run or step that covers one review finding names it in the errors
+    // that it can cause: unanswered reads and class mismatches, and label
+    // and descriptor mismatches too where the finding is about labels.
+    string subject        = "";
+    bit    subject_labels = 1'b0;
+
+    // Over a window of pixels, counted at the current stream, cls_tready
+    // follows a fixed pattern and the other streams neither gap nor stall.
+    typedef struct {
+        int first;
+        int last;
+        int period;
+        int low;
+    } stall_window_t;
+
+    stall_window_t stall_windows [$];
+
+    function automatic int stall_window_at(input int pixel);
+        foreach (stall_windows[i])
+            if (pixel >= stall_windows[i].first && pixel < stall_windows[i].last) return i;
+        return -1;
+    endfunction
+
     task automatic fail(input string message);
         error_count++;
         if (error_count <= 4 * PRINT_LIMIT)
             $display("ERROR %0.1f ns: %s", $realtime, message);
+    endtask
+
+    task automatic fail_tagged(input string message, input bit in_subject);
+        fail(subject == "" || !(in_subject || subject_labels) ? message : {subject, ": ", message});
     endtask
 
     // the caller stops here, so no line follows the verdict
@@ -395,7 +428,12 @@ module alsephina_mos_tb;
     bit          cur_extra_taken = 1'b0;
     logic        cur_extra       = 1'b0;
     logic        cur_starved     = 1'b0;
+    int          cur_junk        = 0;
     logic [31:0] cur_random      = 32'h0000_0001;
+
+    function automatic int cur_window();
+        return stall_window_at(cur_next < cur_count ? cur_pixel[cur_next] : -1);
+    endfunction
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -412,9 +450,10 @@ module alsephina_mos_tb;
             end
         end else begin
             if (cur_tvalid && cur_tready) begin
-                if (cur_extra)
+                if (cur_extra) begin
                     cur_extra_taken = 1'b1;
-                else begin
+                    if (cur_junk > 0) cur_junk--;
+                end else begin
                     cur_next++;
                     cur_taken++;
                 end
@@ -423,7 +462,16 @@ module alsephina_mos_tb;
             end
             if (!cur_holding) begin
                 cur_random = next_random(cur_random);
-                if (cur_next < cur_limit && cur_next < cur_count && !chance(cur_random, cur_gap_pct)) begin
+                if (cur_junk > 0) begin
+                    cur_holding = 1'b1;
+                    cur_tvalid  <= 1'b1;
+                    cur_tuser   <= 1'b0;
+                    cur_tlast   <= 1'b0;
+                    cur_tdata   <= 32'h5A5A_0F0F;
+                    cur_extra   <= 1'b1;
+                    cur_starved <= 1'b0;
+                end else if (cur_next < cur_limit && cur_next < cur_count &&
+                             (cur_window() >= 0 || !chance(cur_random, cur_gap_pct))) begin
                     cur_holding = 1'b1;
                     cur_tvalid  <= 1'b1;
                     cur_tuser   <= cur_mem[cur_next][33];
@@ -453,7 +501,22 @@ module alsephina_mos_tb;
     bit          pri_extra_taken = 1'b0;
     logic        pri_extra       = 1'b0;
     logic        pri_behind      = 1'b0;
+    bit          pri_paced       = 1'b0;
+    int          pri_gate        = MAX_PRI;
     logic [31:0] pri_random      = 32'h0000_0002;
+
+    // A paced DMA keeps prior rows up to PRIOR_LEAD_ROWS below the camera's
+    // row on offer, across frame boundaries, as a real system's DMA does.
+    function automatic int paced_limit();
+        int frame;
+        int rows;
+        frame = 0;
+        while (frame + 1 < frame_total && cur_frame_start[frame + 1] <= cur_next) frame++;
+        rows = frame * frame_height + PRIOR_LEAD_ROWS + 1;
+        if (cur_next > cur_frame_start[frame]) rows += (cur_next - cur_frame_start[frame]) / frame_width;
+        if (rows >= frame_total * frame_height) return pri_count;
+        return pri_frame_start[rows / frame_height] + (rows % frame_height) * (frame_width / 8);
+    endfunction
 
     always @(posedge core_clk) begin
         if (!core_rst_n) begin
@@ -480,7 +543,8 @@ module alsephina_mos_tb;
             end
             if (!pri_holding) begin
                 pri_random = next_random(pri_random);
-                if (pri_next < pri_limit && pri_next < pri_count && !chance(pri_random, pri_gap_pct)) begin
+                if (pri_next < pri_limit && pri_next < pri_count && pri_next < pri_gate &&
+                    (!pri_paced || pri_next < paced_limit()) && !chance(pri_random, pri_gap_pct)) begin
                     pri_holding = 1'b1;
                     pri_tvalid  <= 1'b1;
                     pri_tuser   <= pri_mem[pri_next][65];
@@ -504,11 +568,17 @@ module alsephina_mos_tb;
 
     int          cls_seen       = 0;
     int          cls_mismatches = 0;
+    bit          cls_hold       = 1'b0;
+    int          hold_beat      = -1;
+    int          hold_cycles    = 0;
+    int          pattern_window = -1;
+    int          pattern_step   = 0;
     bit          cls_waiting    = 1'b0;
     logic [17:0] cls_held       = '0;
     logic [31:0] cls_random     = 32'h0000_0003;
 
     always @(posedge core_clk) begin
+        int window;
         if (core_held()) begin
             if (cls_tvalid) fail("cls_tvalid high while the core is held in reset");
             cls_waiting = 1'b0;
@@ -522,15 +592,16 @@ module alsephina_mos_tb;
 
             if (cls_tvalid && cls_tready) begin
                 if (cls_seen >= cls_count)
-                    fail($sformatf("cls beat %0d beyond the %0d expected", cls_seen, cls_count));
+                    fail_tagged($sformatf("cls beat %0d beyond the %0d expected", cls_seen, cls_count), 1'b1);
                 else if ({cls_tuser, cls_tlast, cls_tdata} != cls_mem[cls_seen][17:0]) begin
                     cls_mismatches++;
                     if (cls_mismatches <= PRINT_LIMIT)
-                        fail($sformatf("cls beat %0d (frame %0d x %0d y %0d): expected user %b last %b data %04h, got user %b last %b data %04h",
+                        fail_tagged($sformatf("cls beat %0d (frame %0d x %0d y %0d): expected user %b last %b data %04h, got user %b last %b data %04h",
                                        cls_seen, cls_seen / frame_pixels, cls_seen % frame_width,
                                        (cls_seen % frame_pixels) / frame_width,
                                        cls_mem[cls_seen][17], cls_mem[cls_seen][16], cls_mem[cls_seen][15:0],
-                                       cls_tuser, cls_tlast, cls_tdata));
+                                       cls_tuser, cls_tlast, cls_tdata),
+                                    cls_tdata[9:8] != cls_mem[cls_seen][9:8]);
                     else
                         error_count++;
                 end
@@ -543,7 +614,28 @@ module alsephina_mos_tb;
         end
 
         cls_random = next_random(cls_random);
-        cls_tready <= !chance(cls_random, cls_stall_pct);
+        window     = cur_window();
+        if (hold_beat >= 0 && cls_seen >= hold_beat) begin
+            hold_beat = -1;
+            cls_hold  = 1'b1;
+        end
+        if (cls_hold && hold_cycles > 0) begin
+            hold_cycles--;
+            cls_hold = hold_cycles > 0;
+        end
+        if (cls_hold)
+            cls_tready <= 1'b0;
+        else if (window >= 0) begin
+            if (window != pattern_window) begin
+                pattern_window = window;
+                pattern_step   = 0;
+            end
+            cls_tready  <= pattern_step >= stall_windows[window].low;
+            pattern_step = (pattern_step + 1) % stall_windows[window].period;
+        end else begin
+            pattern_window = -1;
+            cls_tready    <= !chance(cls_random, cls_stall_pct);
+        end
     end
 
     // ========================================================================
@@ -569,13 +661,14 @@ module alsephina_mos_tb;
 
             if (dsc_tvalid && dsc_tready) begin
                 if (dsc_seen >= dsc_count)
-                    fail($sformatf("dsc beat %0d beyond the %0d expected", dsc_seen, dsc_count));
+                    fail_tagged($sformatf("dsc beat %0d beyond the %0d expected", dsc_seen, dsc_count), 1'b0);
                 else if ({dsc_tlast, dsc_tdata} != dsc_mem[dsc_seen][32:0]) begin
                     dsc_mismatches++;
                     if (dsc_mismatches <= PRINT_LIMIT)
-                        fail($sformatf("dsc beat %0d (descriptor %0d beat %0d): expected last %b data %08h, got last %b data %08h",
+                        fail_tagged($sformatf("dsc beat %0d (descriptor %0d beat %0d): expected last %b data %08h, got last %b data %08h",
                                        dsc_seen, dsc_seen / 3, dsc_seen % 3,
-                                       dsc_mem[dsc_seen][32], dsc_mem[dsc_seen][31:0], dsc_tlast, dsc_tdata));
+                                       dsc_mem[dsc_seen][32], dsc_mem[dsc_seen][31:0], dsc_tlast, dsc_tdata),
+                                    1'b0);
                     else
                         error_count++;
                 end
@@ -588,12 +681,23 @@ module alsephina_mos_tb;
         end
 
         dsc_random = next_random(dsc_random);
-        dsc_tready <= !chance(dsc_random, dsc_stall_pct);
+        dsc_tready <= cur_window() >= 0 || !chance(dsc_random, dsc_stall_pct);
     end
 
     // ========================================================================
     // Input side checks
     // ========================================================================
+
+    // Phase of the 8-pixel band word at which a window's stall reaches the
+    // current stream, for one-cycle and longer stalls
+    int stall_phases [2][8];
+
+    always @(posedge core_clk) begin
+        int window;
+        window = cur_window();
+        if (!core_held() && window >= 0 && cur_tvalid && !cur_tready && !cur_extra)
+            stall_phases[stall_windows[window].low > 1][cur_pixel[cur_next] % 8]++;
+    end
 
     always @(posedge core_clk) begin
         if (core_held()) begin
@@ -901,7 +1005,7 @@ module alsephina_mos_tb;
             @(posedge ring_clk);
             waited++;
             if (waited > READ_LIMIT_CYCLES) begin
-                fail($sformatf("no response to the read of index %03h", index));
+                fail_tagged($sformatf("no response to the read of index %03h", index), 1'b1);
                 ring_reads_open--;
                 value = 32'h0;
                 error = 1'b1;
@@ -1006,10 +1110,11 @@ module alsephina_mos_tb;
     endtask
 
     // Frame k's writes go in once the first class beat of frame k-1 has
-    // left, because its swap is then complete and a commit can only apply
-    // to frame k. Its pixels follow once the prior stream is seven rows
-    // ahead, all that the band takes before the frame starts, except in the
-    // random runs, which let the prior stream lag.
+    // left, because its swap is then complete, so no shadow write is dropped
+    // and a commit can only apply to frame k. Its pixels follow once the
+    // prior stream is seven rows ahead, all that the band takes before the
+    // frame starts, except in the random runs, which let the prior stream
+    // lag once its first start has been taken.
     task automatic apply_config(input int frame);
         logic [31:0] value;
         logic        error;
@@ -1046,53 +1151,106 @@ module alsephina_mos_tb;
         wait (pri_taken >= target);
     endtask
 
-    // R5: commit, threshold and weights for frame 2 land while the tagged
-    // first pixel of frame 1 is held part way down the pipeline by an input
-    // gap. The weights are those of frame 1's most common disparities, so
-    // that a write let through early changes frame 1's classes.
-    task automatic swap_during_stall();
-        int          early;
-        int          disparity_count [32];
-        int          best;
+    // R5 and R13: frame 1's tagged first pixel is held ahead of the test
+    // stage by an input gap, and cls_tready stays low for SWAP_HOLD_NS while
+    // the ring writes back to back, many times the FIFO's depth. Shadow
+    // writes in the held swap are dropped and set SHADOW_ERR, every other
+    // write and every read is served as it arrives, and frame 1 runs with
+    // the set that stood at the commit.
+    task automatic shadow_writes_in_swap();
+        realtime     start;
         logic [9:0]  index;
+        logic [9:0]  dropped [$];
+        logic [9:0]  others [6];
+        logic [31:0] value;
+        logic        error;
+        logic [31:0] committed;
+        int          writes;
+        int          polls;
 
-        foreach (disparity_count[i]) disparity_count[i] = 0;
-        for (int i = cur_frame_start[1]; i < cur_frame_start[2]; i++)
-            disparity_count[cur_mem[i][7:3]]++;
+        others  = '{REG_DROP_COUNT, REG_REFUSED_COUNT, REG_STATUS, REG_CONTROL, REG_ID, 10'h008};
+        subject = "swap hold";
 
-        cur_limit = cur_frame_start[1] + 4;
+        // three beats dropped before frame 1, so that a DROP_COUNT write shows
         wait_class_beats(frame_pixels);
+        wait (cur_next >= cur_frame_start[1]);
+        cur_junk  = 3;
+        cur_limit = cur_frame_start[1] + 4;
         wait_prior_rows(1, 6);
-        core_cycles(3 * labels + 24 + 64);
-        if (cur_taken != cur_limit)
-            fail($sformatf("swap: %0d beats taken before the stall, %0d offered", cur_taken, cur_limit));
-
-        early = 0;
-        for (int pick = 0; pick < 5; pick++) begin
-            best = 0;
-            foreach (disparity_count[i]) if (disparity_count[i] > disparity_count[best]) best = i;
-            index = pick == 0 ? REG_THRESHOLD : REG_WEIGHT_0 + best;
-            if (pick > 0) disparity_count[best] = -1;
-            for (int i = 0; i < config_count; i++)
-                if (config_mem[i][63:48] == 2 && config_mem[i][41:32] == index && !config_done[i]) begin
-                    ring_write(index, config_mem[i][31:0]);
-                    config_done[i] = 1'b1;
-                    early++;
-                end
-        end
-        ring_write(REG_CONTROL, 32'h1);
-        ring_drain();
-        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "swap: ring status during the held swap");
+        wait (cur_taken >= cur_limit && cur_junk == 0);
         core_cycles(40);
-        $display("NOTE swap: commit and %0d writes for frame 2 sent while frame 1's first pixel was held", early);
+        ring_expect(REG_STATUS, STATUS_PENDING, STATUS_PENDING | STATUS_SHADOW_ERR,
+                    "swap hold: STATUS with frame 1's swap held");
+        ring_expect(REG_DROP_COUNT, 32'h3, 32'hFFFF_FFFF, "swap hold: DROP_COUNT before the writes");
+
+        cls_hold = 1'b1;
+        start    = $realtime;
+        writes   = 0;
+        for (int burst = 0; burst < 3; burst++) begin
+            for (int i = 0; i < 12; i++) begin
+                ring_random = next_random(ring_random);
+                if (i % 2 == 0) begin
+                    case (ring_random[1:0])
+                        2'd0:    index = REG_THRESHOLD;
+                        2'd1:    index = REG_COEF_0 + ring_random[7:4] % 12;
+                        default: index = REG_WEIGHT_0 + ring_random[8:4];
+                    endcase
+                    dropped.push_back(index);
+                    ring_push_write(index, ~shadow_mirror[index]);
+                end else begin
+                    index = others[(i / 2 + burst) % 6];
+                    ring_push_write(index, index == REG_STATUS ? STATUS_ERROR_BITS : ring_random & 32'hFFFF_FFFE);
+                end
+                writes++;
+            end
+
+            // reads are answered while the swap is still held
+            ring_expect(REG_STATUS, STATUS_PENDING | STATUS_SHADOW_ERR, STATUS_PENDING | STATUS_SHADOW_ERR,
+                        "swap hold: STATUS after shadow writes in the held swap");
+            ring_expect(REG_DROP_COUNT, 32'h0, 32'hFFFF_FFFF, "swap hold: DROP_COUNT cleared in the held swap");
+            ring_expect_shadow(dropped[dropped.size() - 1], "swap hold: shadow read in the held swap");
+            ring_expect(REG_RING_STATUS, 32'h0, 32'h2, "swap hold: FIFO_OVERRUN in the held swap");
+        end
+        while ($realtime - start < SWAP_HOLD_NS) @(posedge ring_clk);
+
+        // the writes met a swap that was still held
+        ring_expect(REG_CONTROL, 32'h1, 32'h1, "swap hold: SWAP_PENDING at the end of the hold");
+        $display("NOTE swap hold: %0d writes, %0d of them to shadow registers, in %0.1f ns with cls_tready low",
+                 writes, dropped.size(), $realtime - start);
+        cls_hold  = 1'b0;
         cur_limit = cur_frame_start[2];
+
+        polls = 0;
+        do begin
+            ring_read(REG_CONTROL, value, error);
+            polls++;
+        end while ((error || value[0]) && polls < 200);
+        if (value[0])
+            fail("swap hold: SWAP_PENDING still 1 long after the hold");
+
+        // the set that stood at the commit
+        foreach (dropped[i])
+            ring_expect_shadow(dropped[i], "swap hold: shadow register written in the held swap");
+        ring_expect(REG_STATUS, STATUS_SHADOW_ERR, STATUS_PENDING | STATUS_SHADOW_ERR,
+                    "swap hold: STATUS after the swap");
+        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "swap hold: RING_STATUS after the swap");
+        ring_write(REG_STATUS, STATUS_SHADOW_ERR);
+        ring_expect(REG_STATUS, 32'h0, STATUS_PENDING | STATUS_SHADOW_ERR, "swap hold: STATUS after the clear");
+
+        // a shadow write outside the swap is taken
+        committed = shadow_mirror[REG_THRESHOLD];
+        ring_write(REG_THRESHOLD, ~committed);
+        ring_expect_shadow(REG_THRESHOLD, "swap hold: THRESHOLD written after the swap");
+        ring_expect(REG_STATUS, 32'h0, STATUS_SHADOW_ERR, "swap hold: SHADOW_ERR after a write outside the swap");
+        ring_write(REG_THRESHOLD, committed);
+        ring_expect_shadow(REG_THRESHOLD, "swap hold: THRESHOLD restored");
     endtask
 
-    // FIFO overrun: writes while the swap of frame 0 is held wait in the
-    // FIFO, so the ninth and tenth find it full
-    task automatic overrun_during_stall();
-        logic [31:0] values [10];
-
+    // R13 in the ring run: ten weight writes and a read while the swap of
+    // frame 0 is held. The FIFO drains, so nothing overruns, the writes are
+    // dropped with SHADOW_ERR, and the read is answered at once.
+    task automatic writes_in_held_swap();
+        subject = "swap hold";
         wait_prior_rows(0, 6);
         cur_limit = cur_frame_start[0] + 4;
         wait (cur_taken >= cur_limit);
@@ -1100,27 +1258,20 @@ module alsephina_mos_tb;
 
         for (int i = 0; i < 10; i++) begin
             ring_random = next_random(ring_random);
-            values[i] = ring_random;
-            ring_push_write(REG_WEIGHT_0 + i, values[i]);
+            ring_push_write(REG_WEIGHT_0 + i, ring_random);
         end
+        ring_expect_shadow(REG_THRESHOLD, "swap hold: THRESHOLD read behind ten writes in the held swap");
+        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "swap hold: RING_STATUS after ten writes in the held swap");
+        ring_expect(REG_STATUS, STATUS_PENDING | STATUS_SHADOW_ERR, STATUS_PENDING | STATUS_SHADOW_ERR,
+                    "swap hold: STATUS after ten writes in the held swap");
 
-        // a read that finds the FIFO full is dropped too, so no response
-        ring_push_read(REG_THRESHOLD);
-        for (int i = 0; i < 16; i++) ring_push_empty();
-        ring_drain();
-        ring_expect(REG_RING_STATUS, 32'h2, 32'h7, "overrun: ring status with the FIFO full");
-
-        // the FIFO drains once the tagged pixel has passed every unit
         cur_limit = cur_frame_start[1];
         wait_class_beats(1);
-
         for (int i = 0; i < 10; i++)
-            ring_expect(REG_WEIGHT_0 + i, i < 8 ? values[i] : shadow_mirror[REG_WEIGHT_0 + i], 32'hFFFF_FFFF,
-                        "overrun: weight after the FIFO drained");
-        for (int i = 0; i < 8; i++)
-            ring_write(REG_WEIGHT_0 + i, shadow_mirror[REG_WEIGHT_0 + i]);
-        ring_write(REG_RING_STATUS, 32'h2);
-        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "overrun: ring status after the clear");
+            ring_expect_shadow(REG_WEIGHT_0 + i, "swap hold: weight written in the held swap");
+        ring_write(REG_STATUS, STATUS_SHADOW_ERR);
+        ring_expect(REG_STATUS, 32'h0, STATUS_PENDING | STATUS_SHADOW_ERR, "swap hold: STATUS after the clear");
+        subject = "";
     endtask
 
     // the bound run opens each frame on an empty pipeline, so that its stall
@@ -1142,12 +1293,16 @@ module alsephina_mos_tb;
             apply_config(frame);
             pri_limit = pri_count;
             if (test_name == "swap" && frame == 1 && frame_total >= 3)
-                swap_during_stall();
+                shadow_writes_in_swap();
             else if (test_name == "ring" && frame == 0)
-                overrun_during_stall();
+                writes_in_held_swap();
             else begin
                 if (prior_lead) begin
                     wait_prior_rows(frame, 7);
+                    core_cycles(16);
+                end else if (frame == 0) begin
+                    // after a core reset the prior start leads the current start
+                    wait (pri_taken > pri_frame_start[0]);
                     core_cycles(16);
                 end
                 if (test_name == "bound" && frame > 0) wait_frame_count(frame);
@@ -1173,7 +1328,7 @@ module alsephina_mos_tb;
     task automatic check_registers(input logic [31:0] drop_extra);
         ring_expect(REG_REFUSED_COUNT, expect_mem[5], 32'h000F_FFFF, "REFUSED_COUNT at the end");
         ring_expect(REG_DROP_COUNT, expect_mem[6] + drop_extra, 32'hFFFF_FFFF, "DROP_COUNT at the end");
-        ring_expect(REG_STATUS, expect_mem[7], 32'h3F, "STATUS at the end");
+        ring_expect(REG_STATUS, expect_mem[7], STATUS_CHECKED, "STATUS at the end");
         ring_expect(REG_FRAME_COUNT, expect_mem[8], 32'h0000_FFFF, "FRAME_COUNT at the end");
         ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "RING_STATUS at the end");
     endtask
@@ -1198,11 +1353,81 @@ module alsephina_mos_tb;
         ring_expect(REG_DROP_COUNT, 32'h0, 32'hFFFF_FFFF, "malformed: DROP_COUNT after the clear");
     endtask
 
+    // R12: the frame of the exhaust case that fills every label in row 0,
+    // leaves row 1 empty and starts row 2 with a mover. The blobs of row 0
+    // close at the end of row 1 and free their labels at once, so the mover
+    // takes label 1 within the first two pixels of row 2 and gets its own
+    // descriptor. The frame is found in the case's expected beats.
+    function automatic int closing_frame();
+        int base;
+        int movers;
+        int quiet;
+        int first;
+        int x;
+        for (int frame = 0; frame < frame_total; frame++) begin
+            base   = frame * frame_pixels;
+            movers = 0;
+            quiet  = 1;
+            for (int column = 0; column < frame_width; column++) begin
+                movers += cls_mem[base + column][9:8] == 2'd1 && cls_mem[base + column][7:0] != 0;
+                quiet  &= cls_mem[base + frame_width + column][9:8] != 2'd1;
+            end
+            x = cls_mem[base + 2 * frame_width][7:0] != 0 ? 0 : 1;
+            if (movers == labels && quiet && cls_mem[base + 2 * frame_width][9:8] == 2'd1 &&
+                cls_mem[base + 2 * frame_width + x][9:0] == {2'd1, 8'd1}) begin
+                first = descriptor_beats_before(frame);
+                for (int beat = first; beat < first + 3 * frame_blobs(frame); beat += 3)
+                    if (dsc_mem[beat][10:0] == x && dsc_mem[beat][31:22] == 2) return frame;
+            end
+        end
+        return -1;
+    endfunction
+
     task automatic run_exhaust();
+        int frame;
+        int mover;
+
+        // cls_tready low for a while from just before the mover's step, then
+        // a one-cycle stall after every step until the mover has passed
+        subject        = "closed label";
+        subject_labels = 1'b1;
+        frame = closing_frame();
+        if (frame < 0)
+            fail($sformatf("closed label: no frame of case %s has %0d movers in row 0, row 1 empty and row 2 starting with a mover that takes label 1 and its own descriptor",
+                           case_name, labels));
+        else begin
+            mover = frame * frame_pixels + 2 * frame_width;
+            stall_windows.push_back('{mover - 4, mover + 24, 2, 1});
+            hold_beat   = mover - 8;
+            hold_cycles = 24;
+            $display("NOTE closed label: frame %0d, mover at class beat %0d", frame, mover);
+        end
+
         run_plain();
         if (expect_mem[5] == 0) fail("exhaust: the case refuses no pixel");
         ring_write(REG_REFUSED_COUNT, 32'h1234);
         ring_expect(REG_REFUSED_COUNT, 32'h0, 32'h000F_FFFF, "exhaust: REFUSED_COUNT after the clear");
+    endtask
+
+    // R16: with zero flow at static pixels, a stall right after a pixel reads
+    // a new word must not let that word replace the one the pixel ahead still
+    // selects from. Frame 0 has a one-cycle stall after every step, then a
+    // two-cycle stall after every step, so that every pair of pixels meets
+    // both. Frame 1 has one cycle in every nine, then two in every ten.
+    task automatic run_band();
+        subject = "band stall";
+        stall_windows.push_back('{0, frame_pixels / 2, 2, 1});
+        stall_windows.push_back('{frame_pixels / 2, frame_pixels, 3, 2});
+        stall_windows.push_back('{frame_pixels, frame_pixels * 3 / 2, 9, 1});
+        stall_windows.push_back('{frame_pixels * 3 / 2, frame_pixels * 2, 10, 2});
+        run_plain();
+        for (int length = 0; length < 2; length++) begin
+            $display("NOTE band stall: %s stalls by pixel phase %p", length ? "longer" : "one-cycle",
+                     stall_phases[length]);
+            foreach (stall_phases[length][phase])
+                if (stall_phases[length][phase] == 0)
+                    fail($sformatf("band stall: no %s stall at pixel phase %0d", length ? "two-cycle" : "one-cycle", phase));
+        end
     endtask
 
     task automatic run_bound();
@@ -1305,7 +1530,7 @@ module alsephina_mos_tb;
         for (int i = 0; i < 32; i++) ring_write(REG_WEIGHT_0 + i, 32'h0);
         ring_write(REG_THRESHOLD, 32'h0);
         ring_write(REG_FRAME_SIZE, FRAME_SIZE_RESET);
-        ring_expect(REG_STATUS, 32'h0, 32'h3F, "ring: STATUS before the case");
+        ring_expect(REG_STATUS, 32'h0, STATUS_CHECKED, "ring: STATUS before the case");
 
         stream_case();
         wait_case_end();
@@ -1380,14 +1605,232 @@ module alsephina_mos_tb;
         ring_expect(REG_DROP_COUNT, 32'h0001_0001, 32'hFFFF_FFFF, "core_reset: the two beats after the release");
     endtask
 
+    // R15: five writes pass the ring FIFO, then a core reset of 30 ns falls
+    // between two ring edges. Either reset clears both sides of the FIFO, so
+    // no write is executed again after the release, which would show as a
+    // register off its reset value or SWAP_PENDING set.
+    task automatic replay_after_core_pulse(input real offset_ns);
+        ring_drain();
+        ring_push_write(REG_FRAME_SIZE, 32'h0010_0020);
+        ring_push_write(REG_COEF_0 + 2, 32'h0005_A5A5);
+        ring_push_write(REG_WEIGHT_0 + 4, 32'h1234_5678);
+        ring_push_write(REG_THRESHOLD, 32'h0000_0777);
+        ring_push_write(REG_CONTROL, 32'h1);
+        ring_expect(REG_CONTROL, 32'h1, 32'h1, "reset replay: SWAP_PENDING after the five writes");
+        ring_drain();
+
+        @(posedge ring_clk);
+        #(offset_ns);
+        core_rst_n = 1'b0;
+        #(30.0);
+        core_rst_n = 1'b1;
+        $display("NOTE reset replay: 30 ns core reset %0.1f ns after a ring edge, released at %0.1f ns",
+                 offset_ns, $realtime);
+        ring_served = 0;
+        mirror_reset();
+
+        ring_wait_core();
+        ring_expect(REG_FRAME_SIZE, FRAME_SIZE_RESET, 32'hFFFF_FFFF, "reset replay: FRAME_SIZE after a short core reset");
+        ring_expect(REG_COEF_0 + 2, 32'h0, 32'hFFFF_FFFF, "reset replay: COEF_2 after a short core reset");
+        ring_expect(REG_WEIGHT_0 + 4, 32'h0, 32'hFFFF_FFFF, "reset replay: WEIGHT_4 after a short core reset");
+        ring_expect(REG_THRESHOLD, 32'h0, 32'hFFFF_FFFF, "reset replay: THRESHOLD after a short core reset");
+        ring_expect(REG_STATUS, 32'h0, STATUS_CHECKED, "reset replay: STATUS after a short core reset");
+        ring_write(REG_RING_STATUS, 32'h1);
+        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "reset replay: RING_STATUS after the clear");
+    endtask
+
+    // Core reset alone with both streams running on, the camera free and the
+    // DMA paced six rows ahead. The caller sets the frame that the streams
+    // pair on next, whose prior start the DMA holds back until the block is
+    // configured again, and whose current start waits for that prior start.
+    int cur_dropped_from;
+    int pri_dropped_from;
+
+    task automatic core_reset_running(input int restart_frame, input string what);
+        @(posedge core_clk);
+        #(core_period_ns * 0.29);
+        core_rst_n = 1'b0;
+        cur_dropped_from = cur_next;
+        pri_dropped_from = pri_next;
+        pri_gate  = pri_frame_start[restart_frame];
+        cur_limit = cur_frame_start[restart_frame];
+        $display("NOTE %s: core reset at %0.1f ns with the camera at beat %0d and the DMA at beat %0d",
+                 what, $realtime, cur_next, pri_next);
+        ring_served = 0;
+        cls_seen    = restart_frame * frame_pixels;
+        dsc_seen    = descriptor_beats_before(restart_frame);
+        measure_restart();
+        measure_cur = cur_next;
+        measure_cls = cls_seen;
+        mirror_reset();
+        foreach (config_done[i]) config_done[i] = 1'b0;
+        core_cycles(12);
+        #(core_period_ns * 0.53);
+        core_rst_n = 1'b1;
+
+        ring_wait_core();
+        ring_write(REG_RING_STATUS, 32'h1);
+        apply_config(0);
+        pri_gate = MAX_PRI;
+    endtask
+
+    // The current start of a frame follows its prior start by a row.
+    task automatic wait_until_taken(input int frame, input string what, output bit hung);
+        hung = 1'b0;
+        while (pri_next < pri_frame_start[frame] + frame_width / 8) begin
+            if (core_cycle - last_progress > HANG_LIMIT_CYCLES) begin
+                fail($sformatf("%s: no transfer for %0d cycles before prior frame %0d started (camera at beat %0d, DMA at beat %0d)",
+                               what, HANG_LIMIT_CYCLES, frame, cur_next, pri_next));
+                hung = 1'b1;
+                return;
+            end
+            @(posedge core_clk);
+        end
+        core_cycles(16);
+        cur_limit = cur_count;
+    endtask
+
+    // The block must not hang, and the frames from the restart on must match
+    // the case.
+    task automatic wait_restarted_end(input int restart_frame, input string what);
+        int frames;
+        while (cls_seen < cls_count || dsc_seen < dsc_count) begin
+            if (core_cycle - last_progress > HANG_LIMIT_CYCLES) begin
+                fail($sformatf("%s: no transfer for %0d cycles, %0d of %0d class and %0d of %0d descriptor beats (camera at beat %0d, DMA at beat %0d)",
+                               what, HANG_LIMIT_CYCLES, cls_seen, cls_count, dsc_seen, dsc_count, cur_next, pri_next));
+                return;
+            end
+            @(posedge core_clk);
+        end
+        frames = frame_total - restart_frame;
+        core_cycles(6 * labels + 200);
+        ring_expect(REG_FRAME_COUNT, frames, 32'h0000_FFFF, {what, ": FRAME_COUNT"});
+        ring_expect(REG_DROP_COUNT,
+                    (cur_frame_start[restart_frame] - cur_dropped_from) | (pri_frame_start[restart_frame] - pri_dropped_from) << 16,
+                    32'hFFFF_FFFF, {what, ": DROP_COUNT of the beats before the restart"});
+        ring_expect(REG_STATUS, 32'h0, STATUS_CHECKED, {what, ": STATUS"});
+    endtask
+
+    // Blobs of a frame are the 8-connected groups of labeled pixels in its
+    // class beats, and each gives one descriptor before the frame ends.
+    function automatic int frame_blobs(input int frame);
+        bit seen [];
+        int stack [$];
+        int base;
+        int blobs;
+        int pixel;
+        int x;
+        int y;
+        int next;
+
+        seen  = new[frame_pixels];
+        base  = frame * frame_pixels;
+        blobs = 0;
+        for (int start = 0; start < frame_pixels; start++) begin
+            if (seen[start] || cls_mem[base + start][7:0] == 0) continue;
+            blobs++;
+            seen[start] = 1'b1;
+            stack.push_back(start);
+            while (stack.size() > 0) begin
+                pixel = stack.pop_back();
+                for (int dy = -1; dy <= 1; dy++)
+                    for (int dx = -1; dx <= 1; dx++) begin
+                        x = pixel % frame_width + dx;
+                        y = pixel / frame_width + dy;
+                        if (x < 0 || x >= frame_width || y < 0 || y >= frame_height) continue;
+                        next = y * frame_width + x;
+                        if (!seen[next] && cls_mem[base + next][7:0] != 0) begin
+                            seen[next] = 1'b1;
+                            stack.push_back(next);
+                        end
+                    end
+            end
+        end
+        return blobs;
+    endfunction
+
+    function automatic int descriptor_beats_before(input int frame);
+        int beats;
+        beats = 0;
+        for (int i = 0; i < frame; i++) beats += 3 * frame_blobs(i);
+        return beats;
+    endfunction
+
+    // R14: a core reset in the last six rows of frame 0, once the block has
+    // taken the start of prior frame 1. After the release the camera sends
+    // the rest of frame 0 and then frame 1, and the DMA the rest of prior
+    // frame 1, so both are dropped and frame 2 pairs with prior frame 2.
+    task automatic late_core_reset();
+        bit later_sets;
+        bit hung;
+
+        later_sets = 1'b0;
+        for (int i = 0; i < config_count; i++) later_sets |= config_mem[i][63:48] != 0;
+        if (frame_total < 3 || later_sets) begin
+            fail($sformatf("late core reset: case %s has %0d frames and %s set after frame 0, three frames and one set needed",
+                           case_name, frame_total, later_sets ? "a" : "no"));
+            return;
+        end
+        if (descriptor_beats_before(frame_total) != dsc_count) begin
+            fail($sformatf("late core reset: case %s has %0d descriptor beats, its blobs give %0d",
+                           case_name, dsc_count, descriptor_beats_before(frame_total)));
+            return;
+        end
+
+        subject = "late core reset";
+        core_reset_assert();
+        core_reset_release();
+        apply_config(0);
+        pri_paced = 1'b1;
+        pri_limit = pri_count;
+        wait_until_taken(0, "late core reset", hung);
+
+        wait (pri_next > pri_frame_start[1] &&
+              cur_next >= cur_frame_start[0] + (frame_height - 3) * frame_width);
+        if (cur_next >= cur_frame_start[1])
+            fail($sformatf("late core reset: the camera is at beat %0d, past frame 0, before the reset", cur_next));
+        core_reset_running(2, "late core reset");
+        wait_until_taken(2, "late core reset", hung);
+        if (!hung) wait_restarted_end(2, "late core reset");
+        pri_paced = 1'b0;
+        subject   = "";
+    endtask
+
+    // A core reset in mid-frame, at the row that row 300 of 720 scales to.
+    // The block restarts on the next pair of prior and current starts.
+    task automatic mid_core_reset();
+        int row;
+        bit hung;
+
+        row     = (300 * frame_height + 360) / 720;
+        subject = "mid-frame core reset";
+        core_reset_assert();
+        core_reset_release();
+        apply_config(0);
+        pri_paced = 1'b1;
+        pri_limit = pri_count;
+        wait_until_taken(0, "mid-frame core reset", hung);
+
+        wait (cur_next >= cur_frame_start[0] + row * frame_width + frame_width / 2);
+        core_reset_running(1, "mid-frame core reset");
+        wait_until_taken(1, "mid-frame core reset", hung);
+        if (!hung) wait_restarted_end(1, "mid-frame core reset");
+        pri_paced = 1'b0;
+        subject   = "";
+    endtask
+
     task automatic run_core_reset();
         logic [31:0] value;
         logic        error;
 
         bench_reset();
+        replay_after_core_pulse(1.3);
+        replay_after_core_pulse(4.1);
+        replay_after_core_pulse(6.6);
+        replay_after_core_pulse(9.2);
 
-        // a read waits in the FIFO behind the held swap of frame 0 when the
-        // core reset comes, and is answered with an error
+        // a read that has just entered the FIFO when the core reset comes is
+        // answered with an error
         apply_config(0);
         serve_reads(1);
         pri_limit = pri_count;
@@ -1395,19 +1838,26 @@ module alsephina_mos_tb;
         cur_limit = cur_frame_start[0] + 4;
         wait (cur_taken >= cur_limit);
         core_cycles(40);
+        ring_drain();
         ring_reads_open++;
         ring_push_read(REG_THRESHOLD);
-        ring_drain();
-        ring_cycles(8);
-        core_reset_assert();
+        wait (ring_queue.size() == 0);
+        @(posedge ring_clk);
+        #1.0;
+        core_rst_n = 1'b0;
+        $display("NOTE core_reset: core reset at %0.1f ns, 1 ns after the FIFO took a read", $realtime);
+        ring_served = 0;
         ring_collect(REG_THRESHOLD, value, error);
         if (!error || value != 0)
-            fail($sformatf("core_reset: read held in the FIFO gave error %b data %08h", error, value));
+            fail($sformatf("core_reset: read in the FIFO at the core reset gave error %b data %08h", error, value));
         core_reset_release();
 
-        // half of frame 0, then the core reset alone in mid-traffic
+        // half of frame 0, then the core reset alone in mid-traffic; the
+        // current start follows the prior start after every reset
         apply_config(0);
         pri_limit = pri_count;
+        wait_prior_rows(0, 1);
+        core_cycles(16);
         cur_limit = cur_frame_start[1];
         wait_class_beats(frame_pixels / 2);
         serve_reads(0);
@@ -1417,6 +1867,8 @@ module alsephina_mos_tb;
         // the same in scan mode, where the reset pin acts directly
         apply_config(0);
         pri_limit = pri_count;
+        wait_prior_rows(0, 1);
+        core_cycles(16);
         cur_limit = cur_frame_start[1];
         wait_class_beats(frame_pixels / 3);
         serve_reads(1);
@@ -1428,6 +1880,9 @@ module alsephina_mos_tb;
         stream_case();
         wait_case_end();
         check_registers(32'h0001_0001);
+
+        late_core_reset();
+        mid_core_reset();
     endtask
 
     bit stream_done = 1'b0;
@@ -1504,6 +1959,46 @@ module alsephina_mos_tb;
         ring_drain();
     endtask
 
+    // R15: five writes pass the ring FIFO, the oldest two writing other
+    // values to the registers that the newest two write, then a ring reset
+    // alone. The reset starts a set time after a core edge that follows a
+    // ring edge and lasts a set time, so its two edges fall at other phases
+    // of both clocks each time. A stale entry executed again would leave an
+    // older value.
+    task automatic replay_after_ring_reset(input real offset_ns, input real length_ns);
+        logic [31:0] older [2];
+
+        ring_drain();
+        for (int i = 0; i < 2; i++) begin
+            ring_random = next_random(ring_random);
+            older[i] = ring_random;
+        end
+        ring_push_write(REG_THRESHOLD, older[0]);
+        ring_push_write(REG_COEF_0 + 7, older[1]);
+        ring_random = next_random(ring_random);
+        ring_write(REG_WEIGHT_0 + 11, ring_random);
+        ring_write(REG_THRESHOLD, ~older[0]);
+        ring_write(REG_COEF_0 + 7, ~older[1]);
+        ring_expect_shadow(REG_COEF_0 + 7, "reset replay: COEF_7 before the ring reset");
+        ring_drain();
+
+        @(posedge ring_clk);
+        @(posedge core_clk);
+        #(offset_ns);
+        ring_rst_n = 1'b0;
+        #(length_ns);
+        ring_rst_n = 1'b1;
+        $display("NOTE reset replay: %0.1f ns ring reset %0.1f ns after a core edge, released at %0.1f ns",
+                 length_ns, offset_ns, $realtime);
+
+        ring_cycles(4);
+        ring_expect_shadow(REG_THRESHOLD, "reset replay: THRESHOLD after a ring reset");
+        ring_expect_shadow(REG_COEF_0 + 7, "reset replay: COEF_7 after a ring reset");
+        ring_expect_shadow(REG_WEIGHT_0 + 11, "reset replay: WEIGHT_11 after a ring reset");
+        ring_expect(REG_STATUS, 32'h0, STATUS_PENDING | STATUS_SHADOW_ERR, "reset replay: STATUS after a ring reset");
+        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "reset replay: RING_STATUS after a ring reset");
+    endtask
+
     task automatic run_ring_reset();
         bench_reset();
         fork
@@ -1524,6 +2019,12 @@ module alsephina_mos_tb;
         ring_reset_glitch(REG_ID, ID_VALUE);
         ring_reset_glitch(REG_FRAME_SIZE, shadow_mirror[REG_FRAME_SIZE]);
         scan_mode = 1'b0;
+
+        replay_after_ring_reset(0.4, 30.0);
+        replay_after_ring_reset(2.7, 57.0);
+        replay_after_ring_reset(4.9, 133.0);
+        replay_after_ring_reset(7.3, 21.0);
+        replay_after_ring_reset(8.1, 204.0);
 
         wait (stream_done);
         wait_case_end();
@@ -1584,6 +2085,7 @@ module alsephina_mos_tb;
             "malformed":  run_malformed();
             "exhaust":    run_exhaust();
             "bound":      run_bound();
+            "band":       run_band();
             "ring":       run_ring();
             "core_reset": run_core_reset();
             "ring_reset": run_ring_reset();
