@@ -66,7 +66,7 @@ or run that covers it. The column "Status" gives the state of that test at the l
      - Serious
      - A gap of at least 10 um with a hard placement keep-out between the lower and upper middle macro rows.
      - CI floorplan check, DRC and LVS of the first full pass
-     - Floorplan check passing, DRC and LVS open
+     - Passing: floorplan check, and DRC and LVS of run F1
    * - R8
      - A 256-pixel row of one-pixel blobs in every other column, followed by an empty row, closes 128 blobs and needs 384 descriptor beats in 256 cycles.
      - Serious
@@ -96,31 +96,31 @@ or run that covers it. The column "Status" gives the state of that test at the l
      - Serious
      - Each label has two record words. A closed record waits in its word and its label is free at the row end, and a label with two waiting records is skipped by allocation (specification 8.2, 8.4 to 8.6).
      - Bench run ``exhaust``, model tests
-     - Open
+     - Passing. A mover at pixel (0, y+1) that finds every label taken at the row end is still refused, because freed labels serve from pixel (1, y+1); open
    * - R13
      - A commit is sampled at pixel (0, 0) and the pipeline then stalls, so the swap cannot finish while the ring keeps writing, and the held write FIFO overflows.
      - Serious
      - The FIFO is always drained. From the commit until the swap is complete a write to a shadow register is dropped and sets STATUS.SHADOW_ERR (specification 7).
-     - Bench run ``swap``
-     - Open
+     - Bench runs ``swap`` and ``ring``
+     - Passing; failed before the fix
    * - R14
      - A core reset in the last six rows of frame N, after the band took the start of prior frame N+1, leaves the current stream starting at N+1 against prior frame N+2, or hangs the block.
      - Serious
      - After a core reset the current stream is dropped until the prior stream's start has been taken, and starts at the next current start (specification 10.1).
      - Bench run ``core_reset``
-     - Open
+     - Passing; failed before the fix
    * - R15
      - A reset of one domain clears one FIFO pointer, so the other side sees entries that were executed already, or a short core reset between two ring edges is never seen by the ring side.
      - Serious
      - Either reset clears both sides of the FIFO at its assertion through reset synchronizers that assert at once (specification 10). The RTL had this before the finding.
      - Bench runs ``core_reset`` and ``ring_reset``
-     - Open
+     - Passing before and after the RTL changes
    * - R16
      - With zero flow, a stall after pixel 8's read of a new word lets that word replace the word that pixel 7 still selects from.
      - Serious
      - The pixel ahead saves its byte in the first stall cycle, so the new word can replace the held one (specification 4.1). The RTL had this before the finding.
      - Bench run ``band``
-     - Open
+     - Passing before and after the RTL changes
 
 2. Changes in the specification
 ===============================

@@ -415,7 +415,10 @@ given in the Alsephina-MOS interface specification.
   can be outstanding. A second read before the first is answered is dropped and
   sets RING_STATUS.READ_OVERRUN.
 * A write or read that finds the FIFO full is dropped and sets
-  RING_STATUS.FIFO_OVERRUN.
+  RING_STATUS.FIFO_OVERRUN. The core side takes an entry in every
+  ``core_clk`` cycle, so at the specified clocks the FIFO never fills and
+  the flag stays 0. It guards a core clock that is stopped or slowed while
+  the ring runs.
 * A header followed by an idle cycle is discarded. Packets for other nodes,
   responses and empty packets pass unchanged.
 
