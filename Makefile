@@ -247,4 +247,4 @@ runs/routed.png: $(FLOW)/final.def flow/layout_image.py
 # on it, and then every check of the sign-off tool in both modes.
 signoff: $(FLOW)/final.gds check-floorplan four-state
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW)/final.v
-	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff
+	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff --record
