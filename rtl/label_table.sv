@@ -142,9 +142,15 @@ module label_table #(
     assign leaving     = linked & (({LABELS{row_end}} & ~carried_now) | {LABELS{frame_end}});
     assign closing     = leaving & is_root;
 
+    // The words' flags are selected from one flat vector, because Icarus
+    // cannot index the outer dimension with a variable here.
+    logic [2*LABELS-1:0] waiting_flat;
+
+    assign waiting_flat = waiting;
+
     for (genvar label = 1; label <= LABELS; label++) begin : g_word_state
-        assign waiting_current[label] = waiting[word[label]][label];
-        assign waiting_other[label]   = waiting[!word[label]][label];
+        assign waiting_current[label] = waiting_flat[LABELS * word[label] + label - 1];
+        assign waiting_other[label]   = waiting_flat[LABELS * !word[label] + label - 1];
     end
 
     assign waiting_both = waiting[0] & waiting[1];
