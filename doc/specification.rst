@@ -303,8 +303,9 @@ pixel has label 0. The changes of one step are seen by the next.
 ----------------
 
 Each label has two 96-bit record words, and each blob uses one of them. A
-newly allocated label takes the word that its previous blob did not use, so a
-closed record can wait for its read while the label serves a new blob. The
+newly allocated label moves to its other word unless that word holds a closed
+record still waiting for its read, so a closed record can wait while the
+label serves a new blob. The word is not visible at the ports. The
 record is also the descriptor of its blob.
 
 .. table:: Blob record and descriptor
