@@ -137,7 +137,7 @@ global_route: $(FLOW)/10_global_route.odb
 detail_route: $(FLOW)/11_detail_route.odb
 route: $(FLOW)/11_detail_route.odb
 finish: $(FLOW)/12_finish.odb
-eco: $(FLOW)/final.odb
+eco: $(FLOW)/13_eco.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
@@ -153,22 +153,34 @@ $(FLOW)/11_detail_route.odb: $(FLOW)/10_global_route.odb $(STAMPS)/detail_route
 $(FLOW)/12_finish.odb: $(FLOW)/11_detail_route.odb $(STAMPS)/finish
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW)/12_finish.log
 
-# The ECO starts from the sign-off extraction of the routed block.
-ECO_INPUT := build/signoff-eco
+# Each ECO round starts from the sign-off extraction of the routed block
+# before it. The second round repairs what the first round's own changes
+# left, since their wires were estimated, not extracted.
+ECO_ROUND1 := build/signoff-eco
+ECO_ROUND2 := build/signoff-eco2
 
-$(ECO_INPUT)/parasitics/slow_1p08V_125C.spef: $(FLOW)/12_finish.odb
-	signoff run $(SIGNOFF) -j $(THREADS) --only parasitics -D stage=12_finish --out $(ECO_INPUT)
+$(ECO_ROUND1)/parasitics/slow_1p08V_125C.spef: $(FLOW)/12_finish.odb
+	signoff run $(SIGNOFF) -j $(THREADS) --only parasitics -D stage=12_finish --out $(ECO_ROUND1)
 	test -s $@
 
-$(FLOW)/final.odb: $(FLOW)/12_finish.odb $(ECO_INPUT)/parasitics/slow_1p08V_125C.spef $(STAMPS)/eco
-	ECO_PARASITICS=$(ECO_INPUT)/parasitics $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/13_eco.log
+$(FLOW)/13_eco.odb: $(FLOW)/12_finish.odb $(ECO_ROUND1)/parasitics/slow_1p08V_125C.spef $(STAMPS)/eco
+	ECO_INPUT=12_finish ECO_OUTPUT=13_eco ECO_PARASITICS=$(ECO_ROUND1)/parasitics \
+	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/13_eco.log
+
+$(ECO_ROUND2)/parasitics/slow_1p08V_125C.spef: $(FLOW)/13_eco.odb
+	signoff run $(SIGNOFF) -j $(THREADS) --only parasitics -D stage=13_eco --out $(ECO_ROUND2)
+	test -s $@
+
+$(FLOW)/final.odb: $(FLOW)/13_eco.odb $(ECO_ROUND2)/parasitics/slow_1p08V_125C.spef $(STAMPS)/eco
+	ECO_INPUT=13_eco ECO_OUTPUT=final ECO_PARASITICS=$(ECO_ROUND2)/parasitics \
+	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/14_eco.log
 
 $(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/final.odb
 
 # The DEF is streamed with the kit's cell and SRAM GDS, read from the PDK.
 $(FLOW)/final.gds: $(FLOW)/final.odb $(STAMPS)/stream_gds
 	/usr/bin/time -f "%e s elapsed, %M kB peak" klayout -b -r flow/stream_gds.py \
-	    -rd def_file=$(FLOW)/final.def -rd gds_file=$@ 2>&1 | tee $(FLOW)/14_stream_gds.log
+	    -rd def_file=$(FLOW)/final.def -rd gds_file=$@ 2>&1 | tee $(FLOW)/15_stream_gds.log
 
 # ============================================================================
 # Scan shift and four-state simulation

@@ -4,7 +4,11 @@
 
 set ::clock_tree_built 1
 source flow/load.tcl
-load_design 12_finish.odb
+
+# A second round starts from the first round's views.
+set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "12_finish"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "final"}]
+load_design $eco_input.odb
 
 # The sign-off extraction of the routed block, read for each corner, so the
 # repair starts from the slack that sign-off measures.
@@ -12,7 +16,7 @@ set parasitics $::env(ECO_PARASITICS)
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
 
-set report $build_dir/13_eco_timing.txt
+set report $build_dir/${eco_output}_eco_timing.txt
 report_wns -max -digits 3 > $report
 report_tns -max -digits 3 >> $report
 report_worst_slack -min -digits 3 >> $report
@@ -42,6 +46,7 @@ proc net_signature {net} {
 }
 
 set block [ord::get_db_block]
+set units [$block getDbUnitsPerMicron]
 set before [dict create]
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -59,7 +64,9 @@ foreach net [$block getNets] {
 # at the typical corner on the first full pass, against 150). A register
 # whose clock slew exceeds the limit at the slow corner moves to the nearest
 # leaf net of its tree that has room under the fanout limit.
-set clock_sink_slew 0.150
+set clock_sink_slew    0.150
+set sram_output_reach  100.0
+set sram_output_buffer sg13g2_buf_4
 set leaves {}
 foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK" || ![string match "clknet_leaf_*" [$net getName]]} {
@@ -128,7 +135,47 @@ foreach {layer adjustment} $layer_adjustments {
 }
 global_route -start_incremental
 
-repair_design
+# SRAM outputs drive hold registers that the placer may leave hundreds of
+# microns away, past the macros' 64 fF limit (99 fF in sign-off on run F2).
+# Such a net gets a buffer at the macro's pin, which legalization moves to
+# the nearest free site.
+set sram_buffers 0
+foreach inst [$block getInsts] {
+    if {![string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isOutputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] found px py
+        set far 0
+        foreach load [$net getITerms] {
+            if {$load eq $iterm} {
+                continue
+            }
+            lassign [$load getAvgXY] found lx ly
+            set far [expr {max($far, abs($lx - $px) + abs($ly - $py))}]
+        }
+        if {$far > $sram_output_reach * $units} {
+            incr sram_buffers
+            insert_buffer -buffer_cell $sram_output_buffer -net [$net getName] \
+                -location [list [expr {$px / double($units)}] [expr {$py / double($units)}]] \
+                -buffer_name ${eco_output}_sram_buffer_$sram_buffers \
+                -net_name ${eco_output}_sram_net_$sram_buffers
+        }
+    }
+}
+puts "ECO: $sram_buffers SRAM outputs buffered at the macro"
+
+# Scan enable and scan mode are freed from case analysis for the
+# electrical repair, as in placement, so that the scan enable tree is
+# repaired too. The margins keep the slow corner 20% inside the limits,
+# because the SRAM inputs' limit at the typical corner (0.476 ns) is 20%
+# below the slow corner's (0.595 ns), which the flow does not load.
+unset_case_analysis [get_ports {scan_en scan_mode}]
+repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
@@ -162,16 +209,16 @@ foreach net [$block getNets] {
 }
 puts "ECO: $changed nets to route again"
 
-global_route -end_incremental -congestion_report_file $build_dir/13_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $build_dir/${eco_output}_eco_congestion.rpt
 detailed_route \
-    -output_drc            $build_dir/13_eco_drc.rpt \
+    -output_drc            $build_dir/${eco_output}_eco_drc.rpt \
     -droute_end_iter       $route_iterations \
     -verbose               1
 
-if {[check_antennas -report_file $build_dir/13_eco_antennas_routed.rpt]} {
+if {[check_antennas -report_file $build_dir/${eco_output}_eco_antennas_routed.rpt]} {
     repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
-    detailed_route -output_drc $build_dir/13_eco_antenna_drc.rpt -droute_end_iter $route_iterations -verbose 1
-    check_antennas -report_file $build_dir/13_eco_antennas.rpt
+    detailed_route -output_drc $build_dir/${eco_output}_eco_antenna_drc.rpt -droute_end_iter $route_iterations -verbose 1
+    check_antennas -report_file $build_dir/${eco_output}_eco_antennas.rpt
 }
 
 # ============================================================================
@@ -182,6 +229,6 @@ filler_placement $fill_cells
 check_placement -verbose
 global_connect
 
-write_db      $build_dir/final.odb
-write_def     $build_dir/final.def
-write_verilog $build_dir/final.v
+write_db      $build_dir/$eco_output.odb
+write_def     $build_dir/$eco_output.def
+write_verilog $build_dir/$eco_output.v
