@@ -176,6 +176,8 @@ puts "ECO: $sram_buffers SRAM outputs buffered at the macro"
 # below the slow corner's (0.595 ns), which the flow does not load.
 unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin 20 -cap_margin 20
+read_sdc $sdc_file
+
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
