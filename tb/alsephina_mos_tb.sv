@@ -1449,14 +1449,15 @@ module alsephina_mos_tb;
         $display("FIGURE frame_end_ns %0.1f", frame_last_ns);
         if (latency_beats == 0)
             fail("workload: no beat passed without a stall, latency not measured");
+        if (open_cycles == 0)
+            fail("workload: no cycle open from outside, throughput not measured");
 
-        // The two figures are judged against the specification's goals by the
-        // sign-off run, so that a miss shows there as a listed goal while the
-        // outputs of this run still take part in the mutant check.
+        // one pixel in every open cycle, class beat by the limit
         if (latency_max > LATENCY_LIMIT)
-            $display("NOTE workload: latency %0d cycles over the limit of %0d", latency_max, LATENCY_LIMIT);
+            fail($sformatf("workload: latency %0d cycles, over the limit of %0d", latency_max, LATENCY_LIMIT));
         if (throughput < 100.0)
-            $display("NOTE workload: throughput %0.2f%% while nothing stalled from outside", throughput);
+            fail($sformatf("workload: throughput %0.2f%%, %0d of %0d open cycles took no pixel",
+                           throughput, open_cycles - open_accepts, open_cycles));
     endtask
 
     task automatic run_ring();
