@@ -75,6 +75,7 @@ module alsephina_mos_tb;
 
     real  core_period_ns = 8.333;
     logic clocks_on      = 1'b0;
+    bit   core_stopped   = 1'b0;
 
     logic core_clk   = 1'b0;
     logic ring_clk   = 1'b0;
@@ -144,10 +145,14 @@ module alsephina_mos_tb;
     );
 
     // The ring clock starts at an odd offset and runs 4.8 core periods, so
-    // the phase between the clocks keeps moving.
+    // the phase between the clocks keeps moving. A stopped core clock
+    // finishes its high phase and then stays low.
     initial begin
         wait (clocks_on);
-        forever #(core_period_ns / 2.0) core_clk = ~core_clk;
+        forever begin
+            #(core_period_ns / 2.0);
+            if (core_clk || !core_stopped) core_clk = ~core_clk;
+        end
     end
 
     initial begin
@@ -1460,6 +1465,86 @@ module alsephina_mos_tb;
                            throughput, open_cycles - open_accepts, open_cycles));
     endtask
 
+    // The core clock stops at its low level while the ring runs on. The
+    // core is not in reset, so the ring FIFO keeps its entries.
+    task automatic core_clock_stop();
+        ring_drain();
+        ring_cycles(4);
+        core_stopped = 1'b1;
+        wait (!core_clk);
+        ring_cycles(2);
+    endtask
+
+    task automatic core_clock_resume();
+        core_stopped = 1'b0;
+        core_cycles(4);
+    endtask
+
+    // Ten writes to distinct weights while core_clk is stopped: the first
+    // eight fill the FIFO and take effect with their own values once the
+    // clock resumes, the last two are dropped and set FIFO_OVERRUN.
+    task automatic writes_with_core_stopped();
+        logic [9:0]  index;
+        logic [31:0] value;
+
+        core_clock_stop();
+        for (int i = 0; i < 10; i++) begin
+            index = REG_WEIGHT_0 + 20 + i;
+            ring_random = next_random(ring_random);
+            value = {ring_random[31:8], 8'(i + 1)};
+            if (value == shadow_mirror[index]) value = ~value;
+            if (i < 8)
+                ring_write(index, value);
+            else
+                ring_push_write(index, value);
+        end
+        ring_expect(REG_RING_STATUS, 32'h2, 32'h7, "ring: FIFO_OVERRUN with core_clk stopped");
+        ring_cycles(20);
+        core_clock_resume();
+
+        for (int i = 0; i < 10; i++)
+            ring_expect_shadow(REG_WEIGHT_0 + 20 + i,
+                               i < 8 ? "ring: write taken with core_clk stopped" : "ring: write dropped on a full FIFO");
+        ring_expect(REG_RING_STATUS, 32'h2, 32'h7, "ring: FIFO_OVERRUN after core_clk resumed");
+        ring_write(REG_RING_STATUS, 32'h2);
+        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, "ring: RING_STATUS after the FIFO_OVERRUN clear");
+    endtask
+
+    // A write and a read of the same weight while core_clk is stopped. The
+    // read must return the written value, so no response can come before
+    // the clock resumes. Each written value differs from the one the core
+    // read last, and two rounds meet the read return handshake in both of
+    // its phases.
+    task automatic reads_with_core_stopped();
+        logic [9:0]  index;
+        logic [31:0] value;
+        logic [31:0] previous;
+        logic        error;
+
+        previous = shadow_mirror[REG_WEIGHT_0 + 29];
+        for (int round = 0; round < 2; round++) begin
+            index = REG_WEIGHT_0 + 30 + round;
+            core_clock_stop();
+            ring_random = next_random(ring_random);
+            value = ring_random == previous ? ~ring_random : ring_random;
+            ring_write(index, value);
+            previous = value;
+            ring_reads_open++;
+            ring_push_read(index);
+            for (int i = 0; i < 12; i++) ring_push_empty();
+            ring_drain();
+            if (ring_responses.size() != 0)
+                fail($sformatf("ring: response %016h to the read of %03h while core_clk is stopped",
+                               ring_responses[0], index));
+            core_clock_resume();
+
+            ring_collect(index, value, error);
+            if (error || value != shadow_mirror[index])
+                fail($sformatf("ring: read of %03h behind its write with core_clk stopped gave error %b data %08h, expected %08h",
+                               index, error, value, shadow_mirror[index]));
+        end
+    endtask
+
     task automatic run_ring();
         logic [9:0] index;
 
@@ -1525,6 +1610,10 @@ module alsephina_mos_tb;
         ring_queue.push_back(ring_word(WORD_IDLE, 1'b0, 32'h0000_0055));
         ring_queue.push_back(ring_word(WORD_IDLE, 1'b0, 32'h0));
         ring_expect_shadow(REG_THRESHOLD, "ring: THRESHOLD after a header alone");
+
+        // core clock stopped while the ring runs
+        writes_with_core_stopped();
+        reads_with_core_stopped();
 
         // back to the reset state before the case's own writes
         for (int i = 0; i < 12; i++) ring_write(REG_COEF_0 + i, 32'h0);
