@@ -1,0 +1,39 @@
+.. ============================================================================
+.. runs.rst    Table of layout runs
+.. ============================================================================
+
+Layout runs
+===========
+
+Each run below was made by ``make`` from the commit given, with 8 threads.
+Timing is at the slow corner for setup and the fast corner for hold, from
+the stage's own report unless the column says sign-off. Placement figures
+use the placement estimate of the wires, global routing those of the
+global routes, and sign-off its own extraction of the routed block. A dash
+marks a figure that the run did not produce or that was not recorded.
+
+.. table:: Runs
+
+   =====  =========  =================  ===========  ==========  ==========  ========  ======  ============  ===================
+   Run    Commit     Stage reached      Setup WNS    Setup TNS   Hold WNS    Overflow  DRC     Cell area     Record
+   =====  =========  =================  ===========  ==========  ==========  ========  ======  ============  ===================
+   P1     d42a881    placement          -0.286 ns    -2.320 ns   -0.342 ns   --        --      --            First placement
+   P2     48df733    placement          -0.17 ns     --          --          --        --      --            First placement
+   T1-6   a86f2a0    clock tree         see record   --          --          --        --      --            Clock trees
+   G1     49e825c    global route       -0.017 ns    --          +0.037 ns   0         --      --            Clock trees
+   D1     ae47a6e    detailed route     --           --          --          0         0       --            --
+   F1     3d79b1b    sign-off           -0.384 ns    -2.666 ns   -0.005 ns   0         0       1,149,419     First full pass
+                                        (sign-off)                                             um2
+   F2     8ebac7d    global route       -0.161 ns    -0.454 ns   +0.050 ns   0         --      --            Second full pass
+   F2     8ebac7d    ECO, before        -0.391 ns    -8.507 ns   -0.112 ns   --        0       --            Second full pass
+                                        (sign-off
+                                        extraction)
+   F2     a1adffa    sign-off           -0.250 ns    -0.495 ns   +0.072 ns   0         0       1,187,661     Second full pass
+                                        (sign-off)                                             um2
+   =====  =========  =================  ===========  ==========  ==========  ========  ======  ============  ===================
+
+P1 reports hold with ideal clocks. F1 and F2 were made from an empty build
+folder. F2's layout was built from the RTL of commit 8ebac7d, and commit
+a1adffa only rewrote two lines of the label table for Icarus with the same
+function, which the sign-off ``rtl`` check compares against the routed
+netlist.

@@ -17,7 +17,14 @@ west strip and the channels, and the Metal5 and TopMetal1 supply straps.
 
 ## Status
 
-STATUS_PARAGRAPH
+The design is **not signed off**. Run F2 took the RTL with the changes made
+after the freeze for review findings R12 to R14 and the workload's
+throughput to GDS with one ECO round, and its full `signoff run` in both
+modes failed four checks: setup by 0.250 ns on four endpoints, slew and
+capacitance on scan-enable and SRAM nets, one antenna net and one unlisted
+crossing. Each is a row of signoff/pending with its figures. A second ECO
+round that answers them is scripted (flow/eco.tcl, `make gds`) and was being
+run when these figures were written; its results are not in this table.
 
 The table compares the specification's targets with measured results. Layout
 figures come from run F2, whose layout was built from commit 8ebac7d and
@@ -26,7 +33,21 @@ from `signoff run` at commit a1adffa.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-TABLE_ROWS
+| Core clock, slow corner, 5% OCV, setup uncertainty 0.25 ns | 8.333 ns | WNS -0.250 ns, 4 endpoints (open) | F2 sign-off |
+| Hold, every mode and corner | 0 ns slack | +0.072 ns | F2 sign-off |
+| Clock slew at the registers | 150 ps | 120 ps | F2 sign-off |
+| Power on the workload | -- | 42.2 mW | F2 sign-off |
+| Early SRAM clock (review R9) | about 0.8 ns | within 0.049 ns of 0.8 ns before the register mean, slow corner | F2 clock tree |
+| Throughput, sustained workload | 100% | 100% | bench, a1adffa |
+| Latency, input beat to class beat | 18 cycles | 18 cycles | bench, a1adffa |
+| Outline | 1.6:1, 56% at first floorplan | 2388.0 x 1492.5 um; 56.11% at the freeze, 56.79% with the later RTL | F2 floorplan |
+| Cells | estimate 47,000 (specification section 12) | 47,818 logic cells at LABELS 96 | F2 synthesis |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | F2 sign-off |
+| Mutants | 85% of all, 70% of control | 27 of 30, 18 of 20 in F2 sign-off; 29 of 30, 19 of 20 with the bench of 839f44a | F2 sign-off, `signoff --only mutants` |
+| Static IR drop | 3% per rail | 0.10% (1.2 mV) | F2 sign-off |
+| DRC, LVS | clean | DRC 0 violations, LVS clean | F2 sign-off |
+| Antenna | clean | 1 net at ratio 231.5 against 200 (open) | F2 sign-off |
+| Slew, capacitance | Liberty limits | 55 slew and 18 capacitance pins over (open) | F2 sign-off |
 
 Closed:
 
@@ -49,7 +70,25 @@ Closed:
 
 Open:
 
-OPEN_LIST
+- Setup, slew, capacitance, antenna and one crossing entry in run F2
+  (signoff/pending). The second ECO round and the crossing entry are the
+  next run.
+- Findings R12: a new blob at pixel (0, y+1) that finds every label taken at
+  the row end is refused, because freed labels serve from pixel (1, y+1).
+- The flow's wire estimate uses the platform's via resistance of 2 ohms
+  against the kit's 20, so placement and routing see paths as faster than
+  sign-off (0.17 ns on the worst path of run F1).
+- Commit a1adffa rewrote two lines of the label table for Icarus. Run F2's
+  layout was built from the RTL before it, and the sign-off `rtl` check
+  compared F2's routed netlist with the rewritten RTL. A rebuild from a1adffa
+  synthesizes a different, equivalent netlist, and has not been run.
+- Two mutants survive: `s1_y` of the projection and `s16_word_read` of the
+  record pipeline are never reset, and only their first use after reset
+  could differ.
+- FIFO_OVERRUN is reached only with a stopped or slow core clock, which the
+  ring run now tests.
+- The planned size was corrected from 32,000 to 47,000 cells (specification
+  section 12).
 
 ## Use
 
