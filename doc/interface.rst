@@ -61,6 +61,10 @@ the transfer. Every TREADY and TVALID that the block drives leaves a register.
   taking pixels from the buffer during a flush and while the pipeline stalls.
 * ``pri_tready`` is low while the prior skid buffer is full. A prior beat
   leaves the buffer when its row's slot is free and the refill buffer has room.
+* The current and prior streams must be offered independently of each
+  other: a source that holds current beats until prior beats are taken, or
+  the reverse, can stall the block for good, because a prior beat waits for
+  a band slot that only current pixels free.
 * After a core reset, current beats are accepted and dropped until the first
   prior beat with ``pri_tuser`` has been taken, and the next current beat with
   ``cur_tuser`` starts the first frame (specification section 10.1). The DMA
