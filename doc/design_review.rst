@@ -78,7 +78,7 @@ or run that covers it. The column "Status" gives the state of that test at the l
      - Serious
      - The SRAM clock pins are taken about 0.8 ns early at the slow corner.
      - Clock-tree timing of the first full pass, sign-off timing
-     - Open
+     - Passing: SRAM clock pins within 0.049 ns of the target in run F2, hold +0.075 ns in the sign-off of run F3
    * - R10
      - The ring domain's flops cannot be balanced within 10% with the core chains without crossing domains.
      - Minor

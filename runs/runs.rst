@@ -30,10 +30,12 @@ marks a figure that the run did not produce or that was not recorded.
                                         extraction)
    F2     a1adffa    sign-off           -0.250 ns    -0.495 ns   +0.072 ns   0         0       1,187,661     Second full pass
                                         (sign-off)                                             um2
+   F3     8b52045    sign-off           +0.200 ns    0 ns        +0.075 ns   0         0       1,191,061     Second full pass
+                                        (sign-off)                                             um2
    =====  =========  =================  ===========  ==========  ==========  ========  ======  ============  ===================
 
 P1 reports hold with ideal clocks. F1 and F2 were made from an empty build
-folder. F2's layout was built from the RTL of commit 8ebac7d, and commit
+folder. F3 is F2's routed database with a second ECO round. F2's layout was built from the RTL of commit 8ebac7d, and commit
 a1adffa only rewrote two lines of the label table for Icarus with the same
 function, which the sign-off ``rtl`` check compares against the routed
 netlist.

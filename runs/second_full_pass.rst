@@ -106,3 +106,47 @@ failed:
 * The antenna net passed the flow's ``check_antennas`` and failed
   sign-off's check.
 
+
+5. Second ECO round (run F3)
+----------------------------
+
+Run F3 is F2's routed database with a second ECO round, made with
+``flow/eco.tcl`` of commit 8b52045 on the sign-off extraction of F2
+(``ECO_INPUT=13_eco``), and then streamed and signed off in full at commit
+8b52045. A ``make gds`` from a clean checkout runs both rounds with that
+script, which was not run as one sequence.
+
+.. code-block:: text
+
+   ECO start                 wns max -0.404   tns max -2.563   worst slack min 0.046
+   ECO: 165 SRAM outputs buffered at the macro
+   repair_design             122 slew, 52 capacitance violations; 55 resized, 50 buffers in 128 nets
+   repair_timing -setup      24 endpoints, 7 resized
+   repair_timing -hold       15 endpoints, 17 hold buffers
+   ECO: 1721 nets to route again
+   detailed_route            0 violations; 18 antenna nets, repaired and routed again to 0
+
+The full run (``signoff run signoff/alsephina_mos.toml -j 8 --out
+build/signoff-f3 --record``) passed every check but one: setup (+0.200 ns)
+and hold (+0.075 ns) in both modes at every corner, crossings, antenna,
+clocks (120 ps of clock slew), DRC (0 violations), LVS, equivalence, the RTL
+comparison, bench, coverage (99.5% of lines, 98.3% of branches), mutants
+(29 of 30, 19 of 20), gate-level simulation, power (42.2 mW) and IR drop
+(0.10%). The antenna and slack rows of the pending list, which F2 left,
+had nothing under them and were removed. The electrical check failed:
+
+.. code-block:: text
+
+   OPEN  electrical slew/func/slow_1p08V_125C: 31 pins over; worst u_band.u_band_1.u_sram/A_DIN[2]
+                    1.079 ns (at most 0.5952)
+                    slew/func/typ_1p20V_25C: 6 pins over; worst u_band.u_band_1.u_sram/A_DIN[2]
+                    0.6316 ns (at most 0.476)
+
+In F2 that net was driven by ``place17462`` (``sg13g2_buf_2``) over about
+400 um. The second round's ``repair_design`` split it with ``wire29563``
+(``sg13g2_buf_1``), which drives the same distance to the macro pin. The
+repair timed the nets it made with wire-load models (EST-0027: no estimated
+parasitics), which hide the wire's resistance. The next round should
+estimate the changed nets from their global routes before the electrical
+repair, or size the drivers of the SRAM data inputs for the wire. It has not
+been run.

@@ -11,43 +11,41 @@ SRAM macros and about 48,000 logic cells.
 
 ![Routed block](runs/routed.png)
 
-The picture is the routed block of run F2 (runs/second_full_pass.rst): the
+The picture is the routed block of run F3 (runs/second_full_pass.rst): the
 SRAM macros in rows on the east side and across the middle, the logic in the
 west strip and the channels, and the Metal5 and TopMetal1 supply straps.
 
 ## Status
 
-The design is **not signed off**. Run F2 took the RTL with the changes made
-after the freeze for review findings R12 to R14 and the workload's
-throughput to GDS with one ECO round, and its full `signoff run` in both
-modes failed four checks: setup by 0.250 ns on four endpoints, slew and
-capacitance on scan-enable and SRAM nets, one antenna net and one unlisted
-crossing. Each is a row of signoff/pending with its figures. A second ECO
-round that answers them is scripted (flow/eco.tcl, `make gds`) and was being
-run when these figures were written; its results are not in this table.
+The design is **not signed off**. Run F3, the layout of run F2 with a second
+ECO round, met setup (+0.200 ns) and hold (+0.075 ns) in both modes at every
+corner, with DRC and LVS clean, in its full `signoff run` at commit 8b52045.
+One check is open: 31 SRAM data inputs exceed their slew limit, which the
+second ECO round's own repair caused (signoff/pending, runs/second_full_pass.rst).
+The verdict of that run was FAIL, because two rows of the pending list that
+F2 had left had nothing under them; they are removed here.
 
 The table compares the specification's targets with measured results. Layout
-figures come from run F2, whose layout was built from commit 8ebac7d and
-signed off at commit a1adffa (runs/second_full_pass.rst). Bench figures come
-from `signoff run` at commit a1adffa.
+figures come from run F3 (runs/second_full_pass.rst, section 5): F2's layout
+was built from commit 8ebac7d, its second ECO round and the sign-off run were
+made at commit 8b52045. Bench figures come from the same sign-off run.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, setup uncertainty 0.25 ns | 8.333 ns | WNS -0.250 ns, 4 endpoints (open) | F2 sign-off |
-| Hold, every mode and corner | 0 ns slack | +0.072 ns | F2 sign-off |
-| Clock slew at the registers | 150 ps | 120 ps | F2 sign-off |
-| Power on the workload | -- | 42.2 mW | F2 sign-off |
+| Core clock, slow corner, 5% OCV, setup uncertainty 0.25 ns | 8.333 ns | WNS +0.200 ns | F3 sign-off |
+| Hold, every mode and corner | 0 ns slack | +0.075 ns | F3 sign-off |
+| Clock slew at the registers | 150 ps | 120 ps | F3 sign-off |
 | Early SRAM clock (review R9) | about 0.8 ns | within 0.049 ns of 0.8 ns before the register mean, slow corner | F2 clock tree |
-| Throughput, sustained workload | 100% | 100% | bench, a1adffa |
-| Latency, input beat to class beat | 18 cycles | 18 cycles | bench, a1adffa |
+| Throughput, sustained workload | 100% | 100% | F3 sign-off bench |
+| Latency, input beat to class beat | 18 cycles | 18 cycles | F3 sign-off bench |
 | Outline | 1.6:1, 56% at first floorplan | 2388.0 x 1492.5 um; 56.11% at the freeze, 56.79% with the later RTL | F2 floorplan |
 | Cells | estimate 47,000 (specification section 12) | 47,818 logic cells at LABELS 96 | F2 synthesis |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | F2 sign-off |
-| Mutants | 85% of all, 70% of control | 27 of 30, 18 of 20 in F2 sign-off; 29 of 30, 19 of 20 with the bench of 839f44a | F2 sign-off, `signoff --only mutants` |
-| Static IR drop | 3% per rail | 0.10% (1.2 mV) | F2 sign-off |
-| DRC, LVS | clean | DRC 0 violations, LVS clean | F2 sign-off |
-| Antenna | clean | 1 net at ratio 231.5 against 200 (open) | F2 sign-off |
-| Slew, capacitance | Liberty limits | 55 slew and 18 capacitance pins over (open) | F2 sign-off |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | F3 sign-off |
+| Mutants | 85% of all, 70% of control | 29 of 30, 19 of 20 | F3 sign-off |
+| Static IR drop | 3% per rail | 0.10% (1.2 mV) | F3 sign-off |
+| Power on the workload | -- | 42.2 mW | F3 sign-off |
+| DRC, LVS, antenna | clean | clean | F3 sign-off |
+| Slew, capacitance | Liberty limits | 31 SRAM data inputs over the slew limit (open) | F3 sign-off |
 
 Closed:
 
@@ -66,27 +64,31 @@ Closed:
   sign-off extraction, and GDS streaming.
 - The project's own checks: floorplan and scan targets, scan shift
   simulation, four-state simulation.
-- Full sign-off runs of runs F1 and F2 with their records.
+- Full sign-off runs of runs F1, F2 and F3 with their records, and an ECO
+  stage in two rounds on the sign-off extraction.
 
 Open:
 
-- Setup, slew, capacitance, antenna and one crossing entry in run F2
-  (signoff/pending). The second ECO round and the crossing entry are the
-  next run.
-- Findings R12: a new blob at pixel (0, y+1) that finds every label taken at
+- Slew on 31 SRAM data inputs in run F3 (signoff/pending): the second ECO
+  round's electrical repair timed the nets it made with wire-load models and
+  drove long refill-data nets with weak buffers. A third round that
+  estimates those nets from their routes has not been run.
+- F3 is F2's database with a second ECO round. A `make gds` from a clean
+  checkout runs both ECO rounds with the present script, which has not been
+  run as one sequence. F2's layout was built from the RTL before commit
+  a1adffa, which rewrote two lines of the label table for Icarus with the
+  same function; sign-off's `rtl` check compared F3's routed netlist with the
+  rewritten RTL and passed. A rebuild synthesizes a different, equivalent
+  netlist.
+- Finding R12: a new blob at pixel (0, y+1) that finds every label taken at
   the row end is refused, because freed labels serve from pixel (1, y+1).
 - The flow's wire estimate uses the platform's via resistance of 2 ohms
   against the kit's 20, so placement and routing see paths as faster than
   sign-off (0.17 ns on the worst path of run F1).
-- Commit a1adffa rewrote two lines of the label table for Icarus. Run F2's
-  layout was built from the RTL before it, and the sign-off `rtl` check
-  compared F2's routed netlist with the rewritten RTL. A rebuild from a1adffa
-  synthesizes a different, equivalent netlist, and has not been run.
 - Two mutants survive: `s1_y` of the projection and `s16_word_read` of the
   record pipeline are never reset, and only their first use after reset
-  could differ.
-- FIFO_OVERRUN is reached only with a stopped or slow core clock, which the
-  ring run now tests.
+  could differ. The sign-off bench build does not evaluate the RTL's
+  assertions.
 - The planned size was corrected from 32,000 to 47,000 cells (specification
   section 12).
 
