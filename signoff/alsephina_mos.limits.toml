@@ -125,3 +125,8 @@ min    = 100
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 18
+
+# outline fixed at RTL freeze: 2388.0 x 1492.5 um, 1.6:1, 56% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max    = 3564090
