@@ -71,6 +71,9 @@ $(STAMPS)/synth: design.json $(RTL) flow/synth.tcl flow/settings.tcl flow/abc_de
 $(STAMPS)/stream_gds: flow/stream_gds.py
 	$(stamp)
 
+$(STAMPS)/detail_place: flow/detail_place.tcl flow/spare_cells.tcl $(STAGE_DEPS)
+	$(stamp)
+
 $(STAMPS)/%: flow/%.tcl $(STAGE_DEPS)
 	$(stamp)
 
@@ -230,11 +233,15 @@ four-state-bad:
 check-floorplan: $(FLOW)/placed.odb
 	$(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(FLOW)/check_floorplan.log
 
-# The check must reject a placed design with a port moved to the wrong edge.
+# The check must reject a placed design with a port moved to the wrong edge,
+# and one with a spare gate's input left open.
 check-floorplan-bad: $(FLOW)/placed.odb
 	! CHECK_CASE=tests/cases/floorplan/pin_wrong_edge.tcl $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
 	    | tee $(FLOW)/check_floorplan_bad.log
 	grep -q "cls_tvalid is on the west edge" $(FLOW)/check_floorplan_bad.log
+	! CHECK_CASE=tests/cases/floorplan/spare_untied.tcl $(OPENROAD) scripts/check_floorplan.tcl 2>&1 \
+	    | tee $(FLOW)/check_floorplan_spare.log
+	grep -q "spare_labeling_0_0/A is not tied low" $(FLOW)/check_floorplan_spare.log
 
 early: $(FLOW)/placed.odb
 	signoff run $(SIGNOFF) -j $(THREADS) --early $(FLOW)/placed.odb --out build/signoff-early

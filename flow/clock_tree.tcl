@@ -295,7 +295,7 @@ if {$worst > $sram_clock_window} {
 # Timing repair
 # ============================================================================
 
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 

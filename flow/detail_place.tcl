@@ -11,6 +11,8 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer
 repair_tie_fanout -separation 5 [join $tie_low /]
 repair_tie_fanout -separation 5 [join $tie_high /]
 
+source flow/spare_cells.tcl
+
 # Scan enable and scan mode are constants under case analysis in both
 # modes, and the resizer leaves constant nets alone. They are freed for the
 # electrical repair, because scan_en alone reaches 8,500 pins.
@@ -20,7 +22,7 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 buffer_ports
 
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 read_sdc $sdc_file
 
 repair_timing -setup

@@ -10,8 +10,18 @@ set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "12_f
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "final"}]
 load_design $eco_input.odb
 
-# The sign-off extraction of the routed block, read for each corner, so the
+# Nets that the repair makes or changes are estimated from their global
+# routes, never from wire-load models. Every other net then takes the
+# sign-off extraction of the routed block, read for each corner, so the
 # repair starts from the slack that sign-off measures.
+remove_fillers
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+estimate_parasitics -global_routing
+
 set parasitics $::env(ECO_PARASITICS)
 read_spef -corner slow $parasitics/slow_1p08V_125C.spef
 read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
@@ -128,13 +138,6 @@ puts "ECO: $moved registers moved from clock trunks to leaves"
 # Repair
 # ============================================================================
 
-remove_fillers
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-
 # SRAM outputs drive hold registers that the placer may leave hundreds of
 # microns away, past the macros' 64 fF limit (99 fF in sign-off on run F2).
 # Such a net gets a buffer at the macro's pin, which legalization moves to
@@ -171,11 +174,10 @@ puts "ECO: $sram_buffers SRAM outputs buffered at the macro"
 
 # Scan enable and scan mode are freed from case analysis for the
 # electrical repair, as in placement, so that the scan enable tree is
-# repaired too. The margins keep the slow corner 20% inside the limits,
-# because the SRAM inputs' limit at the typical corner (0.476 ns) is 20%
-# below the slow corner's (0.595 ns), which the flow does not load.
+# repaired too. The margins are twice those of the stages before, because
+# a repaired net's slew is still an estimate from its global route.
 unset_case_analysis [get_ports {scan_en scan_mode}]
-repair_design -slew_margin 20 -cap_margin 20
+repair_design -slew_margin [expr {2 * $repair_margin}] -cap_margin [expr {2 * $repair_margin}]
 read_sdc $sdc_file
 
 repair_timing -setup -repair_tns 100

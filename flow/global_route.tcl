@@ -35,7 +35,7 @@ report_stage_timing 10_global_route_before_repair global_routing
 
 # Wire loads from the routes replace the placement estimate. Moved cells
 # are routed again incrementally after each legalization.
-repair_design
+repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/10_congestion_repair_design.rpt

@@ -35,6 +35,48 @@ proc corner_libs {corner} {
     return $libs
 }
 
+# The SRAM pins' slew limits are 20% lower at the typical corner than at the
+# slow one, and the flow loads only the slow and fast corners. Placement and
+# repair read run-time copies of the SRAM views whose every max_transition
+# is at most the typical corner's, so no stage before sign-off sees the
+# looser limit.
+set sram_typical_suffix    typ_1p20V_25C
+
+proc sram_limit_copy {lib} {
+    set master [lindex [regexp -inline {(RM_IHPSG13_\w+_bist)_} [file tail $lib]] 1]
+    set typical $::kit_dir/sg13g2_sram/lib/${master}_$::sram_typical_suffix.lib
+    set pattern {(max_transition\s*:\s*"?)([0-9.eE+-]+)}
+    set handle [open $typical]
+    set limits [lmap {match prefix value} [regexp -all -inline $pattern [read $handle]] {set value}]
+    close $handle
+    set handle [open $lib]
+    set text [read $handle]
+    close $handle
+    set found [regexp -all -inline -indices $pattern $text]
+    if {[llength $found] / 3 != [llength $limits]} {
+        error "$lib has [expr {[llength $found] / 3}] max_transition values, $typical has [llength $limits]"
+    }
+    for {set index [expr {[llength $limits] - 1}]} {$index >= 0} {incr index -1} {
+        lassign [lindex $found [expr {3 * $index + 2}]] value_start value_end
+        set own [string range $text $value_start $value_end]
+        set capped [expr {min($own, [lindex $limits $index])}]
+        set text [string replace $text $value_start $value_end $capped]
+    }
+    file mkdir $::build_dir/lib
+    set copy $::build_dir/lib/[file tail $lib]
+    set handle [open $copy.new w]
+    puts -nonewline $handle $text
+    close $handle
+    file rename -force $copy.new $copy
+    return $copy
+}
+
+proc repair_libs {corner} {
+    return [lmap lib [corner_libs $corner] {
+        expr {[string match *RM_IHPSG13_* $lib] ? [sram_limit_copy $lib] : $lib}
+    }]
+}
+
 set sram_lefs              {}
 foreach master $sram_masters {
     lappend sram_lefs $kit_dir/sg13g2_sram/lef/$master.lef
@@ -127,6 +169,10 @@ set ring_chain             8
 # ============================================================================
 
 set place_density          0.65
+
+# Electrical repair keeps this share (%) inside every slew and capacitance
+# limit, since the wires are estimated until sign-off extracts them.
+set repair_margin          10
 set min_signal_layer       Metal2
 set max_signal_layer       Metal5
 

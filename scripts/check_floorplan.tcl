@@ -283,6 +283,74 @@ foreach net [$block getNets] {
 expect {$high == 0} "no signal above Metal5 and no supply on TopMetal2 ($high shapes)"
 
 # ============================================================================
+# Spare cells
+# ============================================================================
+
+# Spares are named spare_REGION_CLUSTER_CELL, with one tie cell per
+# cluster. Each lies in its region, every input is tied low, and no output
+# drives a net, so a metal-only ECO can take any of them.
+set spares [dict create west 0 fetch 0 labeling 0]
+set logic_cells 0
+set misplaced 0
+set untied 0
+set driving 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match sg13g2_fill_* [$master getName]] || [string match sg13g2_tie* [$master getName]]} {
+        continue
+    }
+    if {![regexp {^spare_(west|fetch|labeling)_[0-9]+_[0-9]+$} [$inst getName] -> region]} {
+        incr logic_cells
+        continue
+    }
+    dict incr spares $region
+    set b [$inst getBBox]
+    if {[dict size $box] == 8} {
+        set west_edge [tcl::mathfunc::min {*}[lmap role [dict keys $box] {edge $role xMin}]]
+        switch $region {
+            west     { set inside [expr {[$b xMax] <= $west_edge}] }
+            fetch    { set inside [expr {[$b xMin] >= $west_edge && [$b yMin] >= max([edge band_0 yMax], [edge band_1 yMax])
+                                         && [$b yMax] <= min([edge band_2 yMin], [edge band_3 yMin])}] }
+            labeling { set inside [expr {[$b xMin] >= $west_edge && [$b yMin] >= max([edge line yMax], [edge record_0 yMax])
+                                         && [$b yMax] <= min([edge record_1 yMin], [edge record_2 yMin])}] }
+        }
+        if {!$inside} {
+            incr misplaced
+            puts "      [$inst getName] lies outside the $region region"
+        }
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal]} {
+            set tied 0
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] {
+                    if {[$other isOutputSignal] && [string match sg13g2_tielo [[[$other getInst] getMaster] getName]]} {
+                        set tied 1
+                    }
+                }
+            }
+            if {!$tied} {
+                incr untied
+                puts "      [$inst getName]/[[$iterm getMTerm] getName] is not tied low"
+            }
+        } elseif {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] > 1} {
+            incr driving
+            puts "      [$inst getName]/[[$iterm getMTerm] getName] drives [$net getName]"
+        }
+    }
+}
+set spare_total [tcl::mathfunc::+ {*}[dict values $spares]]
+set share [expr {100.0 * $spare_total / max(1, $logic_cells)}]
+expect {$share >= 0.8 && $share <= 1.5} [format "%d spare cells, %.2f%% of %d logic cells (about 1%%)" $spare_total $share $logic_cells]
+dict for {region count} $spares {
+    expect {$count > 0} "$count spare cells in the $region region"
+}
+expect {$misplaced == 0} "every spare cell lies in its region ($misplaced outside)"
+expect {$untied == 0} "every spare input is tied low ($untied not)"
+expect {$driving == 0} "no spare output drives a load ($driving do)"
+
+# ============================================================================
 # Scan chains
 # ============================================================================
 
@@ -368,6 +436,9 @@ set flops {}
 set stitched 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[string match sg13g2_sdf* $master]} {
         lappend flops $inst
         if {[[$inst findITerm SCE] getNet] ne "NULL"} {

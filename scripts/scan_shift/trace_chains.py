@@ -386,7 +386,9 @@ def trace(graph, chains):
         results.append({"index": index, "flops": flops, "inverted": inverted,
                         "clock": clock if len(clocks) == 1 else "mixed"})
 
-    scan_flops = [name for name, (master, _) in graph.netlist.instances.items() if SCAN_FLOP.match(master)]
+    # Spare flops are on no chain until an ECO uses them.
+    scan_flops = [name for name, (master, _) in graph.netlist.instances.items()
+                  if SCAN_FLOP.match(master) and not name.startswith("spare_")]
     plain_flops = [name for name, (master, _) in graph.netlist.instances.items() if PLAIN_FLOP.match(master)]
     off_chain = [name for name in scan_flops if name not in on_chain]
     if off_chain and not failures:
