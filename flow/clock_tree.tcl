@@ -246,10 +246,19 @@ proc hang {macro buffer node where} {
 }
 
 # A macro within the window keeps its node in later rounds. Choosing all
-# of them again made a settled macro drift out while another came in.
+# of them again made a settled macro drift out while another came in. A
+# macro outside it never takes a node that it has tried, because the
+# guessed stage delay can swing between two nodes, and it falls back to
+# the best node it has measured if the rounds run out.
+proc measure {macro} {
+    return [slow_latency [sta::find_pin [[lindex [dict get $::sram_clocks $macro] 0] getName]]]
+}
+
 set stages  [dict create]
 set settled [dict create]
-foreach round {1 2 3 4 5} {
+set tried   [dict create]
+set best    [dict create]
+foreach round {1 2 3 4 5 6 7 8} {
     set taken {}
     dict for {macro entry} $stages {
         if {[dict exists $settled $macro]} {
@@ -260,18 +269,23 @@ foreach round {1 2 3 4 5} {
         if {[dict exists $settled $macro]} {
             continue
         }
-        lassign [choose_node [dict get $sram_clocks $macro] [dict get $stage_delay $macro] $taken] node miss far where
-        dict set stages $macro [list $node [hang $macro $buffer $node $where]]
+        set avoid [concat $taken [expr {[dict exists $tried $macro] ? [dict get $tried $macro] : {}}]]
+        lassign [choose_node [dict get $sram_clocks $macro] [dict get $stage_delay $macro] $avoid] node miss far where
+        dict set stages $macro [list $node [hang $macro $buffer $node $where] $where]
+        dict lappend tried $macro $node
         lappend taken $node
     }
     estimate_parasitics -placement
     worst_slack -max
     set worst 0.0
     dict for {macro buffer} $sram_buffers {
-        lassign [dict get $stages $macro] node count
+        lassign [dict get $stages $macro] node count where
         set start [dict get $node_latency [$node getName]]
-        set arrival [slow_latency [sta::find_pin [[lindex [dict get $sram_clocks $macro] 0] getName]]]
+        set arrival [measure $macro]
         set miss [expr {abs($arrival - $sram_target)}]
+        if {![dict exists $best $macro] || $miss < [lindex [dict get $best $macro] 0]} {
+            dict set best $macro [list $miss $node $where]
+        }
         if {$miss <= $sram_clock_window} {
             dict set settled $macro 1
         } else {
@@ -287,8 +301,26 @@ foreach round {1 2 3 4 5} {
         break
     }
 }
+
 if {$worst > $sram_clock_window} {
-    error [format "SRAM clock %.3f ns from the target after five rounds" $worst]
+    dict for {macro buffer} $sram_buffers {
+        if {![dict exists $settled $macro]} {
+            lassign [dict get $best $macro] miss node where
+            dict set stages $macro [list $node [hang $macro $buffer $node $where] $where]
+        }
+    }
+    estimate_parasitics -placement
+    worst_slack -max
+    set worst 0.0
+    dict for {macro buffer} $sram_buffers {
+        set arrival [measure $macro]
+        set worst [expr {max($worst, abs($arrival - $sram_target))}]
+        puts [format "  %-30s from %-40s, pins at %.3f ns" [$macro getName] [[lindex [dict get $stages $macro] 0] getName] $arrival]
+    }
+    puts [format "SRAM clock, best nodes: worst %.3f ns from the target" $worst]
+}
+if {$worst > $sram_clock_window} {
+    error [format "SRAM clock %.3f ns from the target after eight rounds" $worst]
 }
 
 # ============================================================================
