@@ -353,14 +353,17 @@ of row y (y < H-1):
   for the descriptor read, and its label is freed,
 * an absorbed label that row y does not carry is freed.
 
-The end of row y takes effect together with the step of pixel (0, y+1): the
-labels it frees can be allocated, and the records it closes can be read, from
-the step of pixel (1, y+1) on. At the end of the frame every root closes and
-every absorbed label is freed, with the first flush step.
+The end of row y takes effect together with the step of pixel (0, y+1). The
+labels it frees can be allocated by pixel (0, y+1) itself, and the records it
+closes can be read from the step of pixel (1, y+1) on. At the end of the frame
+every root closes and every absorbed label is freed, with the first flush step.
 
 A label can hold two closed records, one in each word. Allocation takes the
 lowest-numbered free label that holds at most one closed record, so a label
-with two is skipped until the step after its older record is read.
+with two is skipped until the step after its older record is read. A root that
+closes at the end of row y while its older record waits is therefore
+available to pixel (0, y+1) only when that record was read at the step of
+pixel (W-1, y) or before.
 
 8.5 Descriptor reads
 --------------------
@@ -390,8 +393,9 @@ stall results while ``dsc_tready`` is high.
 ------------
 
 Open blobs and absorbed labels still carried by the row above together use at
-most LABELS labels, so LABELS blobs can be open at once. A closed blob holds no
-label. A label that holds two closed records also counts against LABELS until
+most LABELS labels. A closed blob holds no label, and the labels freed at a row
+end serve the next row from its first pixel, so LABELS blobs can be open at
+once at every pixel of a row. A label that holds two closed records also counts against LABELS until
 the older one is read, which needs the reads to fall a whole blob lifetime
 behind the closings, as only narrow frames with many small blobs can make
 them. A new blob that finds no label is refused as in section 8.1. LABELS is

@@ -172,15 +172,17 @@ class Labeler:
         self.free_from[label] = free
         step.closed.append(label)
 
-    def _row_end(self, step: Step, effective: int) -> None:
+    # The labels that the end of row y frees serve pixel (0, y+1) itself,
+    # while the records it closes wait for the step after.
+    def _row_end(self, step: Step) -> None:
         for label in range(1, self.count + 1):
             if label in self.carried:
                 continue
             if self.state[label] == OPEN:
-                self._close(step, label, effective, effective)
+                self._close(step, label, step.index + 1, step.index)
             elif self.state[label] == ABSORBED:
                 self.state[label] = FREE
-                self.free_from[label] = effective
+                self.free_from[label] = step.index
                 step.freed.append(label)
         self.carried = set()
 
@@ -253,7 +255,7 @@ class Labeler:
         step = Step(len(self.steps), x, y)
 
         if x == 0 and y > 0:
-            self._row_end(step, step.index + 1)
+            self._row_end(step)
             if self.current_row[self.width - 1]:
                 step.transaction = ROW_END
             self.previous_row = self.current_row

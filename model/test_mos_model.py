@@ -371,13 +371,15 @@ class LabelingTest(unittest.TestCase):
         self.assertEqual(len(frame.descriptors), 1)
         self.assertEqual(frame.descriptors[0][1].count, sum(row.count("#") for row in rows))
 
-    def test_freed_label_waits_for_pixel_one(self):
+    def test_freed_label_serves_pixel_zero(self):
         frame = label_mask(["..#.#",
                             "..###",
                             "#.....#"])
         self.assertEqual(step_of(frame, 3, 1).union, (1, 2))
-        self.assertEqual(frame.labels[32], 3)
-        self.assertEqual(frame.labels[38], 2)
+        self.assertEqual(step_of(frame, 0, 2).freed, [2])
+        self.assertEqual(step_of(frame, 0, 2).allocated, 2)
+        self.assertEqual(frame.labels[32], 2)
+        self.assertEqual(frame.labels[38], 3)
 
     def test_row_end_transaction(self):
         frame = label_mask(["...............#",
@@ -415,10 +417,16 @@ class LabelingTest(unittest.TestCase):
                             "",
                             "#...#...#...#"], labels=4)
         self.assertEqual(frame.labels[0:12:2], [1, 2, 3, 4, 0, 0])
-        self.assertEqual(frame.refused, 2 + 1)
-        self.assertEqual(step_of(frame, 1, 2).read, 1)
-        self.assertEqual(frame.labels[32:45:4], [0, 1, 2, 3])
-        self.assertEqual([label for label, _ in frame.descriptors], [1, 2, 3, 4, 1, 2, 3])
+        self.assertEqual(frame.refused, 2)
+
+        # every label closes at the end of row 1 and serves row 2 at once,
+        # while the reads of the row-0 records follow the run ends
+        self.assertEqual(frame.labels[32:45:4], [1, 2, 3, 4])
+        self.assertEqual([step.word for step in frame.steps if step.y == 2 and step.allocated],
+                         [1, 1, 1, 1])
+        self.assertEqual([(step.x, step.read) for step in frame.steps if step.y == 2 and step.read],
+                         [(2, 1), (6, 2), (10, 3), (14, 4)])
+        self.assertEqual([label for label, _ in frame.descriptors], [1, 2, 3, 4, 1, 2, 3, 4])
         self.assertEqual(frame.peak_in_use, 4)
 
     def test_random_masks_match_flood_fill(self):
@@ -508,10 +516,56 @@ class ClosedRecordTest(unittest.TestCase):
                    for label, record in frame.descriptors if record.ymin == 2]
         self.assertEqual(row_two, [(1, 1, 1)])
 
-    def test_closed_label_waits_for_pixel_one(self):
+    def test_closed_label_serves_pixel_zero(self):
+        # every label is taken when row 1 ends, and every blob closes there
         frame = self.wide_frame([isolated_row(self.WIDTH, self.LABELS, 0), "", "#.#"])
-        self.assertTrue(step_of(frame, 0, 2).refused)
-        self.assertEqual(frame.labels[2 * self.WIDTH + 2], 1)
+        start = step_of(frame, 0, 2)
+        self.assertEqual(start.closed, list(range(1, self.LABELS + 1)))
+        self.assertFalse(start.refused)
+        self.assertEqual((start.allocated, start.word), (1, 1))
+        self.assertEqual(frame.labels[2 * self.WIDTH:2 * self.WIDTH + 3], [1, 0, 2])
+        self.assertEqual(frame.refused, 0)
+
+        # the records closed there are read from pixel (1, 2) on
+        self.assertEqual(start.read, 0)
+        self.assertEqual(step_of(frame, 1, 2).transaction, RUN_END)
+        self.assertEqual(step_of(frame, 2, 2).read, 1)
+
+    def test_read_at_row_end_pixel_releases_closing_label(self):
+        labeler = self.held_record(ready=15)
+        for x in range(16):
+            labeler.pixel(x, 0, False, 10, 32)
+        labeler.pixel(0, 1, True, 10, 32)
+        last, start = labeler.steps[15], labeler.steps[16]
+
+        # the older record leaves at pixel (15, 0), so the closing blob's
+        # record is the only one that label 1 holds at pixel (0, 1)
+        self.assertEqual((last.read, last.read_word), (1, 0))
+        self.assertEqual(start.closed, [1])
+        self.assertEqual((start.allocated, start.word, start.skipped), (1, 0, []))
+
+    def test_closing_label_with_older_record_is_skipped(self):
+        labeler = self.held_record(ready=16)
+        for x in range(16):
+            labeler.pixel(x, 0, False, 10, 32)
+        labeler.pixel(0, 1, True, 10, 32)
+        start = labeler.steps[16]
+
+        # the older record is read at pixel (0, 1) itself, after allocation
+        self.assertEqual(start.closed, [1])
+        self.assertEqual((start.allocated, start.skipped), (2, [1]))
+        self.assertEqual((start.read, start.read_word), (1, 0))
+
+    @staticmethod
+    def held_record(ready):
+        """Label 1 open in word 1, its older record waiting in word 0 from step ready."""
+        labeler = Labeler(16, 12, 3)
+        labeler.state[1] = OPEN
+        labeler.parent[1] = 1
+        labeler.word[1] = 1
+        labeler.records[1] = Record.of_pixel(7, 0, 10, 32)
+        labeler.waiting[1] = [Waiting(Record.of_pixel(3, 0, 10, 32), 0, ready)]
+        return labeler
 
     def test_label_with_two_records_is_skipped(self):
         # The state is set up directly, because no frame tried brings an

@@ -616,9 +616,8 @@ def case_exhaust(labels):
     build.add_frame(active, mask_scene(width, height, active, canvas))
 
     # Every label closes at the end of row 1 with no blob open. Pixel (0, 2)
-    # comes before the closed labels can be allocated, pixel (1, 2) takes
-    # label 1 in its second word, and the rest of row 2 takes every label
-    # again. The unions of row 3 hold reads back, so the highest labels hold
+    # takes label 1 again in its second word, and the rest of row 2 takes
+    # every label again. The unions of row 3 hold reads back, so the highest labels hold
     # two records at the end of row 3. Rows 9 to 11 leave about 1.5 x LABELS
     # records for the flush.
     rows = ["#." * labels,
@@ -643,7 +642,9 @@ def case_exhaust(labels):
     def reused(result):
         frame = result.frames[1].labels
         start = 2 * width
-        if frame.labels[start:start + 2] != [0, 1] or frame.steps[start + 1].word != 1:
+        first = frame.steps[start]
+        if len(first.closed) != labels or (first.allocated, first.word) != (1, 1) \
+                or frame.labels[start:start + 2] != [1, 1]:
             raise AssertionError(f"exhaust: row 2 starts with labels {frame.labels[start:start + 2]}")
         if most_waiting(frame) != 2:
             raise AssertionError("exhaust: no label holds two closed records")
