@@ -20,6 +20,11 @@ module label_table #(
     input  logic       read_step,
     input  logic       row_start,
     input  logic       row_end,
+    input  logic       row_last,
+    input  logic       last_north,
+    input  logic [7:0] north_label,
+    input  logic       last_north_west,
+    input  logic [7:0] north_west_label,
     input  logic       frame_end,
     input  logic       previous_labeled,
     input  logic [7:0] previous_label,
@@ -52,11 +57,13 @@ module label_table #(
     logic [LABELS:1] taken_mark;
     logic [LABELS:1] read_mark;
     logic [LABELS:1] previous_mark;
+    logic [LABELS:1] last_mark;
     logic [LABELS:1] candidate_mark;
 
     logic [LABELS:1] carried_now;
     logic [LABELS:1] leaving;
     logic [LABELS:1] closing;
+    logic [LABELS:1] releasing;
     logic [LABELS:1] available;
     logic [LABELS:1] pending;
 
@@ -84,6 +91,8 @@ module label_table #(
     assign taken_mark     = allocate ? candidate_mark : '0;
     assign read_mark      = read_step ? decode(waiting_label) : '0;
     assign previous_mark  = previous_labeled ? decode(previous_label) : '0;
+    assign last_mark      = (last_north ? decode(north_label) : '0)
+                          | (last_north_west ? decode(north_west_label) : '0);
 
     // ========================================================================
     // Parent table
@@ -201,13 +210,20 @@ module label_table #(
     // flags only, not on the root compare, so the mask is early. A read at
     // this step that leaves one of two records waiting joins through the
     // final compare.
+    //
+    // The carried set is final at the step of the row's last pixel, which
+    // has no union, so the labels that the row end will free join here and
+    // pixel (0, y+1) can allocate them.
     logic       lowest_found;
     logic [7:0] lowest_label;
     logic       waiting_twice;
+    logic       closing_read;
     logic       read_release;
     logic       read_first;
 
-    assign available = ((~linked & ~waiting_both) | (leaving & ~(is_root & waiting_other))) & ~taken_mark;
+    assign releasing = linked & (({LABELS{row_end | row_last}} & ~(carried_now | last_mark))
+                                 | {LABELS{frame_end}});
+    assign available = ((~linked & ~waiting_both) | (releasing & ~(is_root & waiting_other))) & ~taken_mark;
 
     priority_encoder #(
         .WIDTH      (LABELS + 1),
@@ -218,8 +234,15 @@ module label_table #(
         .index   (lowest_label)
     );
 
+    // A root that the row end will close, read here for its older record,
+    // holds one record at pixel (0, y+1). It joins like a label read for the
+    // older of two, with its own compares kept off the encoder's path.
     assign waiting_twice = pick(waiting_both, waiting_label);
-    assign read_release  = read_step & waiting_twice;
+    assign closing_read  = row_last & pick(linked & ~carried & is_root & waiting_other, waiting_label)
+                         & ~(previous_labeled && previous_label == waiting_label)
+                         & ~(last_north && north_label == waiting_label)
+                         & ~(last_north_west && north_west_label == waiting_label);
+    assign read_release  = read_step & (waiting_twice | closing_read);
     assign read_first    = read_release & (!lowest_found || (waiting_label < lowest_label));
 
     // ========================================================================

@@ -215,6 +215,9 @@ module labeling #(
     logic       labeled;
     logic [7:0] label;
     logic       fresh;
+    logic       row_last;
+    logic       last_north;
+    logic       last_north_west;
 
     assign moving             = s13_valid & (s13_class == CLASS_MOVING);
     assign west_labeled       = s14_labeled & ~s13_first_column;
@@ -249,6 +252,13 @@ module labeling #(
             end
         end
     end
+
+    // The last pixel of a row has no north-east neighbor, and its labeled
+    // neighbors share one root, so the labels that it carries besides the
+    // west one follow from the registered roots without the label mux.
+    assign row_last        = s13_valid & s13_row_end;
+    assign last_north      = row_last & moving & north_labeled;
+    assign last_north_west = row_last & moving & north_west_labeled;
 
     // A run whose root was allocated within the run has no stored record yet
     assign fresh = allocate | (labeled & west_labeled & s14_fresh);
@@ -325,6 +335,11 @@ module labeling #(
         .read_step        (read_step),
         .row_start        (row_start),
         .row_end          (row_end),
+        .row_last         (row_last),
+        .last_north       (last_north),
+        .north_label      (north_root),
+        .last_north_west  (last_north_west),
+        .north_west_label (north_west_root),
         .frame_end        (frame_end),
         .previous_labeled (s14_labeled),
         .previous_label   (s14_label),
