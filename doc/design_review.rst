@@ -94,9 +94,9 @@ or run that covers it. The column "Status" gives the state of that test at the l
    * - R12
      - With 96 labels, 96 one-pixel blobs in row 0 close at the end of row 1 and wait for their reads, so a mover at the start of row 2 finds no label although no blob is open.
      - Serious
-     - Each label has two record words. A closed record waits in its word and its label is free at the row end, and a label with two waiting records is skipped by allocation (specification 8.2, 8.4 to 8.6).
+     - Each label has two record words. A closed record waits in its word and its label is free at the row end, and a label with two waiting records is skipped by allocation. The labels that the end of row y frees enter allocation at the step of pixel (W-1, y), so pixel (0, y+1) can take them (specification 8.2, 8.4 to 8.6).
      - Bench run ``exhaust``, model tests
-     - Passing. A mover at pixel (0, y+1) that finds every label taken at the row end is still refused, because freed labels serve from pixel (1, y+1); open
+     - Passing; closed. The mover at pixel (0, 2) of the exhaust case takes label 1, and the RTL before the fix failed the exhaust run there and seven other runs on the changed labels
    * - R13
      - A commit is sampled at pixel (0, 0) and the pipeline then stalls, so the swap cannot finish while the ring keeps writing, and the held write FIFO overflows.
      - Serious

@@ -900,7 +900,7 @@ so that it can join the specification's limits as a goal on the die area.
    Utilization at floorplan  56.11%
    ========================  ======================
 
-The RTL changed twice after the freeze, each time for the reason given
+The RTL changed three times after the freeze, each time for the reason given
 below. The outline stayed as it was.
 
 .. table:: RTL changes after the freeze
@@ -912,9 +912,19 @@ below. The outline stayed as it was.
    after a core reset, refill without stalls       throughput of 99.83% and latency of 19 cycles
                                                    in run F1
    Two record words per label                      Review finding R12                                47,818
+   Labels freed at a row end join allocation at    Review finding R12: a new blob at pixel (0, y+1)  48,723
+   the row's last pixel (section 8.4)              was refused when every label was taken at the
+                                                   end of row y, although no blob was open
    ==============================================  ================================================  ===========
 
 The cell counts are logic cells after synthesis without the buffers that the
-flow removes, against 46,024 at the freeze. With both changes the same outline
-is 56.79% utilized at the first floorplan. The record address of two words per
-label limits LABELS to 127.
+flow removes, against 46,024 at the freeze. With the first two changes the same
+outline is 56.79% utilized at the first floorplan, and 57.11% with all three.
+The record address of two words per label limits LABELS to 127.
+
+The third change leaves the allocation path as long as it was. The labels that
+the row end frees are known at the step of pixel (W-1, y), which has no union,
+so they enter the allocation candidate there, beside the labels that leave at
+a step. Synthesized alone at the slow corner without wires, the labeling unit's
+allocation path arrives 4.60 ns after the clock, against 4.54 ns before the
+change.

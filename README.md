@@ -56,7 +56,7 @@ Closed:
   is 96, set from the first synthesis (specification section 12).
 - Self-checking top-level testbench with twelve runs, including directed
   tests for findings R12 to R16, with coverage and mutants in CI.
-- RTL freeze, and the two changes made after it with their reasons
+- RTL freeze, and the three changes made after it with their reasons
   (specification section 19).
 - Constraints for modes `func` and `shift`, and the flow from synthesis to
   GDS: floorplan, scan chains, placement, clock trees with the early SRAM
@@ -80,8 +80,10 @@ Open:
   same function; sign-off's `rtl` check compared F3's routed netlist with the
   rewritten RTL and passed. A rebuild synthesizes a different, equivalent
   netlist.
-- Finding R12: a new blob at pixel (0, y+1) that finds every label taken at
-  the row end is refused, because freed labels serve from pixel (1, y+1).
+- The third RTL change after the freeze (finding R12: labels freed at a row
+  end serve pixel (0, y+1)) passes the bench, but no layout has been built
+  from it. Its synthesis gives 48,723 logic cells and 57.11% at the first
+  floorplan, and the runs in the table above predate it.
 - The flow's wire estimate uses the platform's via resistance of 2 ohms
   against the kit's 20, so placement and routing see paths as faster than
   sign-off (0.17 ns on the worst path of run F1).
