@@ -922,9 +922,8 @@ flow removes, against 46,024 at the freeze. With the first two changes the same
 outline is 56.79% utilized at the first floorplan, and 57.11% with all three.
 The record address of two words per label limits LABELS to 127.
 
-The third change leaves the allocation path as long as it was. The labels that
-the row end frees are known at the step of pixel (W-1, y), which has no union,
-so they enter the allocation candidate there, beside the labels that leave at
-a step. Synthesized alone at the slow corner without wires, the labeling unit's
+The third change adds little to the allocation path. The labels that the row
+end frees are known at the step of pixel (W-1, y), which has no union, so they
+enter the allocation candidate there, beside the labels that leave at a step. Synthesized alone at the slow corner without wires, the labeling unit's
 allocation path arrives 4.60 ns after the clock, against 4.54 ns before the
 change.
