@@ -353,14 +353,17 @@ of row y (y < H-1):
   for the descriptor read, and its label is freed,
 * an absorbed label that row y does not carry is freed.
 
-The end of row y takes effect together with the step of pixel (0, y+1): the
-labels it frees can be allocated, and the records it closes can be read, from
-the step of pixel (1, y+1) on. At the end of the frame every root closes and
-every absorbed label is freed, with the first flush step.
+The end of row y takes effect together with the step of pixel (0, y+1). The
+labels it frees can be allocated by pixel (0, y+1) itself, and the records it
+closes can be read from the step of pixel (1, y+1) on. At the end of the frame
+every root closes and every absorbed label is freed, with the first flush step.
 
 A label can hold two closed records, one in each word. Allocation takes the
 lowest-numbered free label that holds at most one closed record, so a label
-with two is skipped until the step after its older record is read.
+with two is skipped until the step after its older record is read. A root that
+closes at the end of row y while its older record waits is therefore
+available to pixel (0, y+1) only when that record was read at the step of
+pixel (W-1, y) or before.
 
 8.5 Descriptor reads
 --------------------
@@ -390,8 +393,9 @@ stall results while ``dsc_tready`` is high.
 ------------
 
 Open blobs and absorbed labels still carried by the row above together use at
-most LABELS labels, so LABELS blobs can be open at once. A closed blob holds no
-label. A label that holds two closed records also counts against LABELS until
+most LABELS labels. A closed blob holds no label, and the labels freed at a row
+end serve the next row from its first pixel, so LABELS blobs can be open at
+once at every pixel of a row. A label that holds two closed records also counts against LABELS until
 the older one is read, which needs the reads to fall a whole blob lifetime
 behind the closings, as only narrow frames with many small blobs can make
 them. A new blob that finds no label is refused as in section 8.1. LABELS is
@@ -896,7 +900,7 @@ so that it can join the specification's limits as a goal on the die area.
    Utilization at floorplan  56.11%
    ========================  ======================
 
-The RTL changed twice after the freeze, each time for the reason given
+The RTL changed three times after the freeze, each time for the reason given
 below. The outline stayed as it was.
 
 .. table:: RTL changes after the freeze
@@ -908,9 +912,18 @@ below. The outline stayed as it was.
    after a core reset, refill without stalls       throughput of 99.83% and latency of 19 cycles
                                                    in run F1
    Two record words per label                      Review finding R12                                47,818
+   Labels freed at a row end join allocation at    Review finding R12: a new blob at pixel (0, y+1)  48,723
+   the row's last pixel (section 8.4)              was refused when every label was taken at the
+                                                   end of row y, although no blob was open
    ==============================================  ================================================  ===========
 
 The cell counts are logic cells after synthesis without the buffers that the
-flow removes, against 46,024 at the freeze. With both changes the same outline
-is 56.79% utilized at the first floorplan. The record address of two words per
-label limits LABELS to 127.
+flow removes, against 46,024 at the freeze. With the first two changes the same
+outline is 56.79% utilized at the first floorplan, and 57.11% with all three.
+The record address of two words per label limits LABELS to 127.
+
+The third change adds little to the allocation path. The labels that the row
+end frees are known at the step of pixel (W-1, y), which has no union, so they
+enter the allocation candidate there, beside the labels that leave at a step. Synthesized alone at the slow corner without wires, the labeling unit's
+allocation path arrives 4.60 ns after the clock, against 4.54 ns before the
+change.
