@@ -822,6 +822,36 @@ straps that carry the block's VDD and VSS pins. TopMetal2 belongs to the top
 level. The static IR drop on each rail is at most 3% of the supply, and it is
 shared with the top level's own drop.
 
+17.5 Spare cells
+----------------
+
+Spare gates and flops are placed so that a fault found after release can be
+fixed by changing metal and via masks only. They make up about 1% of the
+logic cells, in clusters of ten spread on a grid over the west strip, the
+fetch region and the labeling region, where most of the control logic lies.
+The table lists one cluster.
+
+.. table:: Spare cluster
+
+   =====================  ======  ==========================================
+   Cell                   Count   Use
+   =====================  ======  ==========================================
+   ``sg13g2_nand2_1``     2       Gating and small functions
+   ``sg13g2_nor2_1``      2       Gating and small functions
+   ``sg13g2_inv_2``       1       Inversion
+   ``sg13g2_mux2_1``      1       Selection, a held value
+   ``sg13g2_a21oi_1``     1       AND-OR terms
+   ``sg13g2_buf_4``       1       A long or heavily loaded net
+   ``sg13g2_sdfrbpq_1``   2       A register, with the functional flops' reset
+   ``sg13g2_tielo``       1       Holds every input of the cluster low
+   =====================  ======  ==========================================
+
+Every input of a spare cell, the flops' clock and reset included, is tied
+low by the cluster's tie cell, and no output drives a net. The spare flops
+are on no scan chain. The cells are named ``spare_REGION_CLUSTER_CELL`` (for
+example ``spare_fetch_4_9``), so a query for ``spare_*`` finds them all. The
+timing and electrical repairs of the flow leave the spare gates alone.
+
 18. Budgets
 ===========
 
