@@ -20,7 +20,7 @@ STAGE_DEPS := flow/load.tcl flow/settings.tcl $(SDC)
 .PHONY: ci synth floorplan place clock_tree route final gds signoff
 .PHONY: macro_place pin_place scan_replace power_grid global_place scan_stitch detail_place
 .PHONY: global_route detail_route finish eco
-.PHONY: check-floorplan check-floorplan-bad early image
+.PHONY: check-floorplan check-floorplan-bad early image correlation
 
 # ============================================================================
 # Continuous integration
@@ -245,6 +245,19 @@ check-floorplan-bad: $(FLOW)/placed.odb
 
 early: $(FLOW)/placed.odb
 	signoff run $(SIGNOFF) -j $(THREADS) --early $(FLOW)/placed.odb --out build/signoff-early
+
+# ============================================================================
+# Correlation of the wire estimate with sign-off extraction
+# ============================================================================
+
+# The worst endpoints at sign-off, and a sample of nets, timed on the global
+# routes with the flow's estimate and on the routed block with the sign-off
+# extraction that the first ECO round reads.
+correlation: $(FLOW)/10_global_route.odb $(FLOW)/12_finish.odb $(ECO_ROUND1)/parasitics/slow_1p08V_125C.spef
+	PHASE=routed SIGNOFF_SPEF=$(ECO_ROUND1)/parasitics/slow_1p08V_125C.spef CORRELATION_OUT=$(FLOW)/correlation \
+	    $(OPENROAD) scripts/correlation.tcl 2>&1 | tee $(FLOW)/correlation_routed.log
+	PHASE=estimate SIGNOFF_SPEF=$(ECO_ROUND1)/parasitics/slow_1p08V_125C.spef CORRELATION_OUT=$(FLOW)/correlation \
+	    $(OPENROAD) scripts/correlation.tcl 2>&1 | tee $(FLOW)/correlation_estimate.log
 
 # ============================================================================
 # Layout picture
