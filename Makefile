@@ -26,7 +26,7 @@ STAGE_DEPS := flow/load.tcl flow/settings.tcl $(SDC)
 # Continuous integration
 # ============================================================================
 
-ci: model-test vectors-check four-state four-state-bad function place check-floorplan check-floorplan-bad early scan-sim scan-sim-bad
+ci: model-test vectors-check four-state four-state-bad assert-bench assert-bench-bad function place check-floorplan check-floorplan-bad early scan-sim scan-sim-bad
 
 # ============================================================================
 # Model, cases and bench
@@ -222,6 +222,30 @@ four-state-bad:
 	! python3 scripts/four_state/four_state.py --case tests/cases/band --work $(OWN)/four_state_bad \
 	    --fault tests/cases/four_state_bad/dsc_tlast_unknown.sv 2>&1 | tee $(OWN)/four_state_bad.log
 	grep -q "FOURSTATE FAIL dsc_tlast unknown" $(OWN)/four_state_bad.log
+
+# ============================================================================
+# Bench with RTL assertions
+# ============================================================================
+
+# The sign-off bench is built without --assert, so the RTL's assertions are
+# evaluated only here, in every run of design.json.
+assert-bench:
+	mkdir -p $(OWN)
+	python3 scripts/assert_bench/assert_bench.py --work $(OWN)/assert_bench 2>&1 | tee $(OWN)/assert_bench.log
+
+# The check must reject a copy of the RTL with the descriptor queue's
+# assertion inverted.
+ASSERT_BAD := $(OWN)/assert_bad
+
+assert-bench-bad:
+	rm -rf $(ASSERT_BAD)
+	mkdir -p $(ASSERT_BAD)/source
+	cp -r rtl $(ASSERT_BAD)/source/
+	python3 tests/cases/assert_bad/invert_assertion.py $(ASSERT_BAD)/source/rtl/descriptor_queue.sv
+	! python3 scripts/assert_bench/assert_bench.py --rtl-root $(ASSERT_BAD)/source --only test=shapes \
+	    --work $(ASSERT_BAD)/bench 2>&1 | tee $(ASSERT_BAD).log
+	grep -q "ASSERTBENCH FAIL test=shapes: assertion failed at descriptor_queue.sv:[0-9]* in .*u_labeling.u_queue" \
+	    $(ASSERT_BAD).log
 
 # ============================================================================
 # Floorplan and early sign-off checks

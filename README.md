@@ -63,7 +63,8 @@ Closed:
   clock, global and detailed routing, the finish stage, an ECO stage on the
   sign-off extraction, and GDS streaming.
 - The project's own checks: floorplan and scan targets, scan shift
-  simulation, four-state simulation.
+  simulation, four-state simulation, and the twelve bench runs with the
+  RTL's assertions enabled (all pass).
 - Full sign-off runs of runs F1, F2 and F3 with their records, and an ECO
   stage in two rounds on the sign-off extraction.
 
@@ -88,7 +89,7 @@ Open:
 - Two mutants survive: `s1_y` of the projection and `s16_word_read` of the
   record pipeline are never reset, and only their first use after reset
   could differ. The sign-off bench build does not evaluate the RTL's
-  assertions.
+  assertions, so `make assert-bench` builds the bench again with them.
 - The planned size was corrected from 32,000 to 47,000 cells (specification
   section 12).
 
@@ -100,8 +101,9 @@ and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Test command: model tests, case check, four-state check, bench, coverage, mutants and goals through `signoff`, flow through placement, floorplan check, early sign-off, scan shift simulation |
+| `make ci` | Test command: model tests, case check, four-state check, bench with assertions, bench, coverage, mutants and goals through `signoff`, flow through placement, floorplan check, early sign-off, scan shift simulation |
 | `make function` | Bench, coverage, mutants and goals through `signoff` |
+| `make assert-bench` | Every bench run of design.json with the RTL's assertions enabled |
 | `make gds` | Whole flow to GDS, with the ECO stage on the sign-off extraction |
 | `make signoff` | `make gds`, the project's own checks and the full `signoff` run, recorded in runs/signoff.csv |
 | `make place` | Synthesis, floorplan, power grid, placement and scan stitching |
