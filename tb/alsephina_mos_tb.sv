@@ -1909,6 +1909,26 @@ module alsephina_mos_tb;
         subject   = "";
     endtask
 
+    // Two registers have a reset value that no output shows, valid or not,
+    // so their lost-reset mutants pass every run. No run can catch them,
+    // and they are left in the mutant draw as survivors.
+    //
+    // - s1_y of the projection feeds only the S2 products. The gated
+    //   pipeline clocks run while the core is in reset, so s1_y takes row 0
+    //   at the first core_clk edge of any reset. Without an edge (a pulse
+    //   between edges in scan mode), or if it kept its value through the
+    //   reset, the stale value belongs to the item in S1 at the release.
+    //   That item is the reset bubble, whose valid bit in the pixel delay
+    //   is reset. Its products travel with it to S8, and every later use
+    //   needs valid (the weight swap, the moving test at S13, the class push
+    //   at S15). The pixel delay's own copy of y has no reset at all.
+    // - s16_word_read of the record pipeline is used only to pop the hold
+    //   registers. Its first use after a reset is the first advance. Until
+    //   then the S14 read bit stays reset, so word_pending and both full
+    //   flags are 0 at that edge, and a stale pop leaves every hold
+    //   register as it is. The RTL's assertion that a pop finds a full hold
+    //   register is the only observer, and it is evaluated in the assertion
+    //   build alone.
     task automatic run_core_reset();
         logic [31:0] value;
         logic        error;

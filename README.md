@@ -87,9 +87,10 @@ Open:
   against the kit's 20, so placement and routing see paths as faster than
   sign-off (0.17 ns on the worst path of run F1).
 - Two mutants survive: `s1_y` of the projection and `s16_word_read` of the
-  record pipeline are never reset, and only their first use after reset
-  could differ. The sign-off bench build does not evaluate the RTL's
-  assertions, so `make assert-bench` builds the bench again with them.
+  record pipeline are never reset. Neither changes an output, as the
+  testbench's notes on the core reset run show, so no bench run can catch
+  them. The sign-off bench build does not evaluate the RTL's assertions, so
+  `make assert-bench` builds the bench again with them.
 - The planned size was corrected from 32,000 to 47,000 cells (specification
   section 12).
 
