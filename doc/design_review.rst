@@ -96,7 +96,7 @@ or run that covers it. The column "Status" gives the state of that test at the l
      - Serious
      - Each label has two record words. A closed record waits in its word and its label is free at the row end, and a label with two waiting records is skipped by allocation (specification 8.2, 8.4 to 8.6).
      - Bench run ``exhaust``, model tests
-     - Passing. A mover at pixel (0, y+1) that finds every label taken at the row end is still refused, because freed labels serve from pixel (1, y+1); open
+     - Failing. Bench run ``exhaust`` requires the mover at pixel (0, 2) to take label 1 with its own descriptor, and a mover at pixel (0, y+1) that finds every label taken at the row end is still refused, because freed labels serve from pixel (1, y+1); open
    * - R13
      - A commit is sampled at pixel (0, 0) and the pipeline then stalls, so the swap cannot finish while the ring keeps writing, and the held write FIFO overflows.
      - Serious

@@ -1361,14 +1361,13 @@ module alsephina_mos_tb;
     // R12: the frame of the exhaust case that fills every label in row 0,
     // leaves row 1 empty and starts row 2 with a mover. The blobs of row 0
     // close at the end of row 1 and free their labels at once, so the mover
-    // takes label 1 within the first two pixels of row 2 and gets its own
-    // descriptor. The frame is found in the case's expected beats.
+    // at pixel (0, 2) takes label 1 and gets its own descriptor (xmin 0,
+    // ymin 2). The frame is found in the case's expected beats.
     function automatic int closing_frame();
         int base;
         int movers;
         int quiet;
         int first;
-        int x;
         for (int frame = 0; frame < frame_total; frame++) begin
             base   = frame * frame_pixels;
             movers = 0;
@@ -1377,12 +1376,10 @@ module alsephina_mos_tb;
                 movers += cls_mem[base + column][9:8] == 2'd1 && cls_mem[base + column][7:0] != 0;
                 quiet  &= cls_mem[base + frame_width + column][9:8] != 2'd1;
             end
-            x = cls_mem[base + 2 * frame_width][7:0] != 0 ? 0 : 1;
-            if (movers == labels && quiet && cls_mem[base + 2 * frame_width][9:8] == 2'd1 &&
-                cls_mem[base + 2 * frame_width + x][9:0] == {2'd1, 8'd1}) begin
+            if (movers == labels && quiet && cls_mem[base + 2 * frame_width][9:0] == {2'd1, 8'd1}) begin
                 first = descriptor_beats_before(frame);
                 for (int beat = first; beat < first + 3 * frame_blobs(frame); beat += 3)
-                    if (dsc_mem[beat][10:0] == x && dsc_mem[beat][31:22] == 2) return frame;
+                    if (dsc_mem[beat][10:0] == 0 && dsc_mem[beat][31:22] == 2) return frame;
             end
         end
         return -1;
@@ -1398,7 +1395,7 @@ module alsephina_mos_tb;
         subject_labels = 1'b1;
         frame = closing_frame();
         if (frame < 0)
-            fail($sformatf("closed label: no frame of case %s has %0d movers in row 0, row 1 empty and row 2 starting with a mover that takes label 1 and its own descriptor",
+            fail($sformatf("closed label: no frame of case %s has %0d movers in row 0, row 1 empty and a mover at (0, 2) with label 1 and its own descriptor (xmin 0, ymin 2)",
                            case_name, labels));
         else begin
             mover = frame * frame_pixels + 2 * frame_width;

@@ -83,6 +83,8 @@ Open:
   netlist.
 - Finding R12: a new blob at pixel (0, y+1) that finds every label taken at
   the row end is refused, because freed labels serve from pixel (1, y+1).
+  The bench's exhaust run requires that blob at (0, 2) with label 1 and
+  fails until the labeling serves it (signoff/pending).
 - The flow's wire estimate uses the platform's via resistance of 2 ohms
   against the kit's 20, so placement and routing see paths as faster than
   sign-off (0.17 ns on the worst path of run F1).
