@@ -10,21 +10,14 @@ set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "12_f
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "final"}]
 load_design $eco_input.odb
 
-# Nets that the repair makes or changes are estimated from their global
-# routes, never from wire-load models. Every other net then takes the
-# sign-off extraction of the routed block, read for each corner, so the
+# The sign-off extraction of the routed block, read for each corner, so the
 # repair starts from the slack that sign-off measures.
-remove_fillers
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
-foreach {layer adjustment} $layer_adjustments {
-    set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
-estimate_parasitics -global_routing
-
 set parasitics $::env(ECO_PARASITICS)
-read_spef -corner slow $parasitics/slow_1p08V_125C.spef
-read_spef -corner fast $parasitics/fast_1p32V_m40C.spef
+proc read_signoff_parasitics {} {
+    read_spef -corner slow $::parasitics/slow_1p08V_125C.spef
+    read_spef -corner fast $::parasitics/fast_1p32V_m40C.spef
+}
+read_signoff_parasitics
 
 set report $build_dir/${eco_output}_eco_timing.txt
 report_wns -max -digits 3 > $report
@@ -137,6 +130,23 @@ puts "ECO: $moved registers moved from clock trunks to leaves"
 # ============================================================================
 # Repair
 # ============================================================================
+
+# Nets that the repair makes or changes are estimated from their global
+# routes, never from wire-load models, and every other net keeps the
+# sign-off extraction. The estimate comes after the register moves above,
+# because the estimator stops (EST-0104) on nets edited behind its back.
+remove_fillers
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+foreach {layer adjustment} $layer_adjustments {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+global_route -start_incremental
+estimate_parasitics -global_routing
+read_signoff_parasitics
+report_parasitic_annotation
+puts "ECO on the estimate for changed nets"
+report_wns -max -digits 3
+report_tns -max -digits 3
 
 # SRAM outputs drive hold registers that the placer may leave hundreds of
 # microns away, past the macros' 64 fF limit (99 fF in sign-off on run F2).
