@@ -6,6 +6,7 @@
 # the flow's estimate, and on the routed database with the sign-off
 # extraction. Writes one line per endpoint and a summary.
 
+set ::clock_tree_built 1
 source flow/load.tcl
 
 set estimate_db  [expr {[info exists ::env(ESTIMATE_DB)] ? $::env(ESTIMATE_DB) : "10_global_route.odb"}]
