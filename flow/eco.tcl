@@ -148,6 +148,11 @@ puts "ECO on the estimate for changed nets"
 report_wns -max -digits 3
 report_tns -max -digits 3
 
+# The placer's grid is built before buffers are inserted, because insert_buffer
+# legalizes each new buffer on it and stopped on a division by zero
+# (pointOffMacro) without it. Every cell is legal already, so nothing moves.
+detailed_placement
+
 # SRAM outputs drive hold registers that the placer may leave hundreds of
 # microns away, past the macros' 64 fF limit (99 fF in sign-off on run F2).
 # Such a net gets a buffer at the macro's pin, which legalization moves to
