@@ -21,6 +21,7 @@ STAGE_DEPS := flow/load.tcl flow/settings.tcl $(SDC)
 .PHONY: macro_place pin_place scan_replace power_grid global_place scan_stitch detail_place
 .PHONY: global_route detail_route finish eco
 .PHONY: check-floorplan check-floorplan-bad early image
+.PHONY: views views-check views-check-bad
 
 # ============================================================================
 # Continuous integration
@@ -257,6 +258,79 @@ runs/placed.png: $(FLOW)/placed.odb flow/layout_image.py
 
 runs/routed.png: $(FLOW)/final.def flow/layout_image.py
 	klayout -b -r flow/layout_image.py -rd def_file=$(FLOW)/final.def -rd image_file=$@ -rd width=1200
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+TOP              := $(shell python3 -c "import json; print(json.load(open('design.json'))['top'])" 2>/dev/null)
+VIEWS            := build/views
+VIEWS_DB         ?= $(FLOW)/final.odb
+VIEWS_PARASITICS ?= build/signoff/parasitics
+VIEW_CORNERS     := slow fast
+export VIEWS_DB VIEWS_PARASITICS
+
+# The views are written from the routed database that build/flow holds,
+# whether the flow made it or it was copied in, so this target starts no
+# stage of the flow. The SDC of each mode comes before the Liberty, which
+# is written from the functional one, and the slews at the inputs before
+# each corner's Liberty.
+views:
+	test -s $(VIEWS_DB)
+	test -s $(FLOW)/final.gds
+	mkdir -p $(VIEWS)
+	cp $(FLOW)/final.gds $(VIEWS)/$(TOP).gds
+	$(OPENROAD) flow/views/lef.tcl 2>&1 | tee $(VIEWS)/lef.log
+	$(OPENROAD) flow/views/netlist.tcl 2>&1 | tee $(VIEWS)/netlist.log
+	$(OPENROAD) flow/views/spef.tcl 2>&1 | tee $(VIEWS)/spef.log
+	for mode in func shift; do \
+	    MODE=$$mode $(OPENROAD) flow/views/sdc.tcl 2>&1 | tee $(VIEWS)/sdc_$$mode.log || exit 1; \
+	done
+	for corner in $(VIEW_CORNERS); do \
+	    CORNER=$$corner $(OPENROAD) flow/views/input_slews.tcl 2>&1 | tee $(VIEWS)/input_slews_$$corner.log || exit 1; \
+	    CORNER=$$corner $(OPENROAD) flow/views/liberty.tcl 2>&1 | tee $(VIEWS)/liberty_$$corner.log || exit 1; \
+	done
+	for model in $(VIEWS)/$(TOP)_*.lib.raw; do \
+	    python3 flow/views/liberty_finish.py $${model%.raw} || exit 1; \
+	done
+
+# ============================================================================
+# View check
+# ============================================================================
+
+# The abstract and the timing model, in a wrapper, against the routed block
+# with its parasitics, port by port at both corners. Each table is redone
+# when the views of its corner are written again.
+VIEW_CHECK  := build/view_check
+VIEW_TABLES := $(foreach corner,$(VIEW_CORNERS),$(VIEW_CHECK)/block_$(corner).tsv $(VIEW_CHECK)/model_$(corner).tsv)
+
+.SECONDEXPANSION:
+$(VIEW_CHECK)/block_%.tsv: $$(wildcard $(VIEWS)/$(TOP)_$$*_*.spef) scripts/view_check/port_timing.tcl scripts/view_check/ports.sdc
+	mkdir -p $(VIEW_CHECK)
+	VIEW_SIDE=block CORNER=$* VIEW_TABLE=$@ $(OPENROAD) scripts/view_check/port_timing.tcl 2>&1 | tee $(VIEW_CHECK)/block_$*.log
+
+$(VIEW_CHECK)/model_%.tsv: $(VIEWS)/$(TOP).lef $$(wildcard $(VIEWS)/$(TOP)_$$*_*.lib) scripts/view_check/port_timing.tcl scripts/view_check/ports.sdc
+	mkdir -p $(VIEW_CHECK)
+	VIEW_SIDE=model CORNER=$* VIEW_TABLE=$@ $(OPENROAD) scripts/view_check/port_timing.tcl 2>&1 | tee $(VIEW_CHECK)/model_$*.log
+
+views-check: $(VIEW_TABLES)
+	python3 scripts/view_check/compare.py $(VIEW_TABLES) 2>&1 | tee $(VIEW_CHECK)/compare.log
+
+# The check must reject a slow-corner model whose clock-to-output of
+# cls_tvalid is 30 ps longer than the block's, and the LEF step an
+# abstract with that pin on TopMetal2.
+views-check-bad: $(VIEW_CHECK)/block_slow.tsv
+	mkdir -p $(VIEW_CHECK)/bad
+	! LEF_CASE=tests/cases/views_bad/lef_pin_moved.tcl $(OPENROAD) flow/views/lef.tcl 2>&1 \
+	    | tee $(VIEW_CHECK)/bad/lef.log
+	grep -q "LEF FAIL cls_tvalid is on TopMetal2" $(VIEW_CHECK)/bad/lef.log
+	python3 tests/cases/views_bad/edit_liberty.py $(VIEWS)/$(TOP)_slow_1p08V_125C.lib $(VIEW_CHECK)/bad/$(TOP)_slow_1p08V_125C.lib
+	VIEW_SIDE=model CORNER=slow VIEW_TABLE=$(VIEW_CHECK)/bad/model_slow.tsv \
+	    VIEW_LIBERTY=$(VIEW_CHECK)/bad/$(TOP)_slow_1p08V_125C.lib \
+	    $(OPENROAD) scripts/view_check/port_timing.tcl 2>&1 | tee $(VIEW_CHECK)/bad/model_slow.log
+	! python3 scripts/view_check/compare.py $(VIEW_CHECK)/block_slow.tsv $(VIEW_CHECK)/bad/model_slow.tsv 2>&1 \
+	    | tee $(VIEW_CHECK)/bad/compare.log
+	grep -q "VIEWS FAIL slow_1p08V_125C cls_tvalid clock-to-output max" $(VIEW_CHECK)/bad/compare.log
 
 # ============================================================================
 # Sign-off
