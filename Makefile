@@ -337,7 +337,12 @@ views-check-bad: $(VIEW_CHECK)/block_slow.tsv
 # ============================================================================
 
 # The routed block is built from the checkout, the project's own checks run
-# on it, and then every check of the sign-off tool in both modes.
+# on it, and then every check of the sign-off tool in both modes. The views
+# are written from the sign-off extraction of the same layout before the
+# full run, whose rebuilt check compares them with the committed ones.
 signoff: $(FLOW)/final.gds check-floorplan four-state
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW)/final.v
+	signoff run $(SIGNOFF) -j $(THREADS) --only parasitics --out build/signoff-views
+	$(MAKE) views VIEWS_PARASITICS=build/signoff-views/parasitics
+	$(MAKE) views-check views-check-bad
 	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff --record

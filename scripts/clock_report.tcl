@@ -9,9 +9,14 @@ set database [expr {[info exists ::env(CLOCK_DB)] ? $::env(CLOCK_DB) : "9_clock_
 set report   [expr {[info exists ::env(CLOCK_REPORT)] ? $::env(CLOCK_REPORT) : "$build_dir/clock_report.txt"}]
 load_design $database
 
-# Extracted parasitics when a SPEF is given, else an estimate from the
-# placement or, with PARASITICS=global_routing, from the global routes
-if {[info exists ::env(SPEF)]} {
+# Extracted parasitics when a SPEF is given, for both corners or one for
+# each (SPEF_SLOW and SPEF_FAST), else an estimate from the placement or,
+# with PARASITICS=global_routing, from the global routes
+if {[info exists ::env(SPEF_SLOW)] && [info exists ::env(SPEF_FAST)]} {
+    read_spef -corner slow $::env(SPEF_SLOW)
+    read_spef -corner fast $::env(SPEF_FAST)
+    set parasitics "SPEF $::env(SPEF_SLOW) and $::env(SPEF_FAST)"
+} elseif {[info exists ::env(SPEF)]} {
     foreach corner {slow fast} {
         read_spef -corner $corner $::env(SPEF)
     }
