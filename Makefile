@@ -317,13 +317,14 @@ views-check: $(VIEW_TABLES)
 	python3 scripts/view_check/compare.py $(VIEW_TABLES) 2>&1 | tee $(VIEW_CHECK)/compare.log
 
 # The check must reject a slow-corner model whose clock-to-output of
-# cls_tvalid is 30 ps longer than the block's, and the LEF step an
+# cls_tvalid is 100 ps longer than the block's, and the LEF step an
 # abstract with that pin on TopMetal2.
 views-check-bad: $(VIEW_CHECK)/block_slow.tsv
 	mkdir -p $(VIEW_CHECK)/bad
 	! LEF_CASE=tests/cases/views_bad/lef_pin_moved.tcl $(OPENROAD) flow/views/lef.tcl 2>&1 \
 	    | tee $(VIEW_CHECK)/bad/lef.log
 	grep -q "LEF FAIL cls_tvalid is on TopMetal2" $(VIEW_CHECK)/bad/lef.log
+	rm -f $(VIEWS)/$(TOP).lef.new
 	python3 tests/cases/views_bad/edit_liberty.py $(VIEWS)/$(TOP)_slow_1p08V_125C.lib $(VIEW_CHECK)/bad/$(TOP)_slow_1p08V_125C.lib
 	VIEW_SIDE=model CORNER=slow VIEW_TABLE=$(VIEW_CHECK)/bad/model_slow.tsv \
 	    VIEW_LIBERTY=$(VIEW_CHECK)/bad/$(TOP)_slow_1p08V_125C.lib \

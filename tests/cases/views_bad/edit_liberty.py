@@ -4,7 +4,7 @@
 
 """Usage: edit_liberty.py IN OUT
 
-Adds 30 ps to every delay of the clock-to-output arc of cls_tvalid, and
+Adds 100 ps to every delay of the clock-to-output arc of cls_tvalid, and
 leaves the rest of the model as it is.
 """
 
@@ -12,7 +12,7 @@ import re
 import sys
 
 PIN = "cls_tvalid"
-EXTRA_NS = 0.030
+EXTRA_NS = 0.100
 
 
 def slower(match):
