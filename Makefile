@@ -266,6 +266,7 @@ runs/routed.png: $(FLOW)/final.def flow/layout_image.py
 TOP              := $(shell python3 -c "import json; print(json.load(open('design.json'))['top'])" 2>/dev/null)
 VIEWS            := build/views
 VIEWS_DB         ?= $(FLOW)/final.odb
+VIEWS_GDS        ?= $(FLOW)/final.gds
 VIEWS_PARASITICS ?= build/signoff/parasitics
 VIEW_CORNERS     := slow fast
 export VIEWS_DB VIEWS_PARASITICS
@@ -277,9 +278,9 @@ export VIEWS_DB VIEWS_PARASITICS
 # each corner's Liberty.
 views:
 	test -s $(VIEWS_DB)
-	test -s $(FLOW)/final.gds
+	test -s $(VIEWS_GDS)
 	mkdir -p $(VIEWS)
-	cp $(FLOW)/final.gds $(VIEWS)/$(TOP).gds
+	cp $(VIEWS_GDS) $(VIEWS)/$(TOP).gds
 	$(OPENROAD) flow/views/lef.tcl 2>&1 | tee $(VIEWS)/lef.log
 	$(OPENROAD) flow/views/netlist.tcl 2>&1 | tee $(VIEWS)/netlist.log
 	$(OPENROAD) flow/views/spef.tcl 2>&1 | tee $(VIEWS)/spef.log

@@ -160,3 +160,21 @@ from   = ["ring_rst_n"]
 to     = ["u_ring_reset.first_stage", "u_ring_reset.second_stage", "u_ring.u_ring_reset_seen.first_stage", "u_ring.u_ring_reset_seen.second_stage"]
 modes  = ["func"]
 reason = "the ring reset is asserted asynchronously and released through a two-stage synchronizer in each domain (specification section 10)"
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The committed abstract and timing models must equal those that make views
+# writes from the layout under sign-off.
+[[rebuilt]]
+committed = "views/alsephina_mos.lef"
+built     = "build/views/alsephina_mos.lef"
+
+[[rebuilt]]
+committed = "views/alsephina_mos_slow_1p08V_125C.lib"
+built     = "build/views/alsephina_mos_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/alsephina_mos_fast_1p32V_m40C.lib"
+built     = "build/views/alsephina_mos_fast_1p32V_m40C.lib"

@@ -103,8 +103,10 @@ and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make ci` | Test command: model tests, case check, four-state check, bench, coverage, mutants and goals through `signoff`, flow through placement, floorplan check, early sign-off, scan shift simulation |
 | `make function` | Bench, coverage, mutants and goals through `signoff` |
 | `make gds` | Whole flow to GDS, with the ECO stage on the sign-off extraction |
-| `make signoff` | `make gds`, the project's own checks and the full `signoff` run, recorded in runs/signoff.csv |
+| `make signoff` | `make gds`, the project's own checks, the views and their check, and the full `signoff` run, recorded in runs/signoff.csv |
 | `make place` | Synthesis, floorplan, power grid, placement and scan stitching |
+| `make views` | Hand-off views of the routed database in build/flow: GDS, LEF, Liberty at both corners, netlists, SPEF, SDC of each mode |
+| `make views-check` | The LEF and Liberty in a wrapper, timed against the routed block at both corners |
 | `make vectors` | Regenerates tests/cases from the model |
 
 Build results go to build/, which may be a link to a cache folder. Each
@@ -114,7 +116,7 @@ stage is redone when the content of its inputs changes.
 
 | Folder | Contents |
 |---|---|
-| doc/ | Specification, interface specification, review table |
+| doc/ | Specification, interface specification, review table, integration datasheet |
 | rtl/ | SystemVerilog RTL, one module per file |
 | tb/ | Top-level testbench |
 | model/ | Bit-exact Python reference model and its unit tests |
@@ -123,4 +125,5 @@ stage is redone when the content of its inputs changes.
 | flow/ | Yosys and OpenROAD scripts, one per stage |
 | scripts/ | The project's own checks |
 | signoff/ | Sign-off configuration, locked limits and pending list |
+| views/ | Committed abstract and timing models of the block, written by `make views` |
 | runs/ | Table of runs, run records, layout pictures and recorded sign-off figures |
