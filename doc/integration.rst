@@ -1,0 +1,540 @@
+.. ============================================================================
+.. integration.rst    Hard macro integration at the top level
+.. ============================================================================
+
+======================================
+Alsephina-MOS integration datasheet
+======================================
+
+1. Block
+========
+
+``alsephina_mos`` is one flat hard macro on IHP SG13G2, 2388.0 um wide and
+1492.5 um high, with eight SRAM macros inside. The core clock
+``core_clk`` runs at 120 MHz (8.333 ns) and the register ring's clock
+``ring_clk`` at 25 MHz (40 ns), asynchronous to each other. The block's
+function, ports and registers are given in the Alsephina-MOS block
+specification and the Alsephina-MOS interface specification. This datasheet
+gives what the top level needs to place, connect, time and test the macro.
+
+Every figure below comes from run C1 unless its row names another run. Run C1
+is the flow from an empty build folder at commit ade0fb7. It reached the
+routed and filled database of the finish stage (12_finish), and its first ECO
+round stopped with EST-0104 (inconsistent parasitics state), so it has no
+final database. The views of run C1 are written from its finish-stage
+database. Run F3 is the last run with a full sign-off
+(runs/second_full_pass.rst). The views and the figures of run C1 will be
+replaced by those of the next signed-off run.
+
+2. Views
+========
+
+``make views`` writes the views below into build/views from the routed
+database build/flow/final.odb and its GDS. It starts no stage of the flow, so
+a routed database copied into build/flow serves as well as one that the flow
+made. The abstract and the two timing models are committed under views/ with
+a header line that names their generator, and sign-off's ``rebuilt`` check
+compares them with the ones that ``make signoff`` writes. The other views are
+built and never committed.
+
+.. table:: Views
+
+   ===========  =======================================  ========================================
+   View         File                                     Content
+   ===========  =======================================  ========================================
+   Layout       build/views/alsephina_mos.gds            The streamed layout that sign-off checks
+   Abstract     views/alsephina_mos.lef                  Pins, supply straps and obstructions
+   Timing       views/alsephina_mos_slow_1p08V_125C.lib  Model at the slow corner, mode ``func``
+   Timing       views/alsephina_mos_fast_1p32V_m40C.lib  Model at the fast corner, mode ``func``
+   Netlist      build/views/alsephina_mos.v              Final netlist
+   Netlist      build/views/alsephina_mos.pg.v           Final netlist with VDD and VSS
+   Parasitics   build/views/alsephina_mos_CORNER.spef    Routed parasitics at each corner
+   Constraints  build/views/alsephina_mos.MODE.sdc       Constraints of ``func`` and ``shift``
+   ===========  =======================================  ========================================
+
+The parasitics are sign-off's extraction of the same layout when it is present
+and newer than the database (``make signoff`` makes it first). Otherwise the
+block is extracted in the session with the platform's nominal rules, and both
+corners get that one extraction. build/views/parasitics.txt says which was
+used. The views of run C1 were written by ``make views
+VIEWS_DB=build/flow/12_finish.odb VIEWS_GDS=build/flow/12_finish.gds`` from
+sign-off's extraction of the finish-stage database (``signoff run --only
+parasitics -D stage=12_finish``), with the GDS streamed from that database by
+flow/stream_gds.py.
+
+The constraints of each mode are the block's own, read in a session with both
+corners and their parasitics and written out whole. The port budgets then
+name the register that stands for the mean clock arrival (section 8), and the
+clock ports have no driver, because the top drives them from its own tree.
+
+2.1 Timing models
+-----------------
+
+Each model is written by OpenSTA's ``write_timing_model`` in a session of its
+own with only its corner loaded, on the routed parasitics and the functional
+constraints. With both corners loaded, the fast model would take the slow
+corner's clock-to-output. No port has a driver while the model is written,
+so setup and hold carry no driver delay and the insertion delay counts from
+the clock pin. Each data input keeps the slew that the specification's
+driver (``sg13g2_buf_2``) gives it in sign-off, and the first gates inside
+are timed at that slew.
+
+A model holds, for each input, one setup and one hold value against its
+clock, and for each output a clock-to-output table over the output load.
+OpenSTA writes the latest clock-to-output only, so each output has a second
+arc with the shortest one, marked with an always-true ``sdf_cond`` so that
+OpenSTA keeps both. Timing takes the later arc for setup and the earlier one
+for hold. Each clock pin carries the minimum and maximum insertion delay of
+its tree as ``min_clock_tree_path`` and ``max_clock_tree_path``. VDD and VSS
+are ``pg_pin`` groups on the library's voltage map. The models hold no
+derate and no clock uncertainty, which the top applies.
+
+The resets have recovery arcs only. The block's constraints leave removal
+unchecked, because the synchronizers decide the release edge, so the models
+have no removal arc.
+There is no model of mode ``shift``. A top that times scan shift uses the
+netlist, the parasitics and the ``shift`` constraints.
+
+2.2 View check
+--------------
+
+``make views-check`` reads the abstract and each model back, checks that
+their pins and directions agree, and times a wrapper that holds only the
+macro. The same port budgets, drivers and loads are applied to the routed
+block with its parasitics, and port by port the setup and hold of each input
+and the longest and shortest clock-to-output of each output must agree within
+1% or 5 ps. The budgets of the check count from the edge at the clock pin,
+because that is the only reference that a model has. ``make views-check-bad``
+must see the check reject a model whose clock-to-output of ``cls_tvalid`` is
+100 ps longer, and the abstract step reject a pin moved to TopMetal2. Both
+targets run in ``make signoff``.
+
+The view check of run C1 gave the figures below.
+
+.. table:: View check of run C1
+
+   ===============  =======  =====================  ==================  ======================
+   Corner           Figures  Untimed on both sides  Largest difference  Port and figure
+   ===============  =======  =====================  ==================  ======================
+   slow_1p08V_125C  486      8                      2.5 ps              ring_in_data[31], hold
+   fast_1p32V_m40C  486      8                      1.4 ps              ring_in_data[31], hold
+   ===============  =======  =====================  ==================  ======================
+
+Every one of the 972 figures lies within its bound. The eight untimed figures
+at each corner are setup and hold of ``cur_tdata[31:30]``, which nothing
+reads (block specification, section 2), and the removal of each reset
+against each clock.
+
+3. Pins
+=======
+
+Every signal pin lies on the die edge, on Metal3 on the west and east edges
+and on Metal4 on the north and south edges, each on a routing track. The
+tables are written from views/alsephina_mos.lef by doc/pin_table.py, which
+rewrites them between the marker lines below.
+
+.. pin tables begin
+
+.. Written by doc/pin_table.py from views/alsephina_mos.lef.
+
+The west edge holds 106 pins, each 1.00 x 0.20 um (x by y). Positions are the
+pin centres in y, from the block's lower left corner.
+
+.. table:: Pins on the west edge
+
+   ===============  =========  ======  ================  ==========
+   Pins             Direction  Layer   Position (um)     Pitch (um)
+   ===============  =========  ======  ================  ==========
+   pri_tvalid       input      Metal3  247.38            --
+   pri_tready       output     Metal3  249.90            --
+   pri_tdata[63:0]  input      Metal3  252.42 to 411.18  2.52
+   pri_tuser        input      Metal3  413.70            --
+   pri_tlast        input      Metal3  416.22            --
+   core_rst_n       input      Metal3  684.18            --
+   core_clk         input      Metal3  689.22            --
+   cur_tvalid       input      Metal3  762.30            --
+   cur_tready       output     Metal3  764.82            --
+   cur_tdata[31:0]  input      Metal3  767.34 to 845.46  2.52
+   cur_tuser        input      Metal3  847.98            --
+   cur_tlast        input      Metal3  850.50            --
+   ===============  =========  ======  ================  ==========
+
+The north edge holds 103 pins, each 0.20 x 1.00 um (x by y). Positions are the
+pin centres in x, from the block's lower left corner.
+
+.. table:: Pins on the north edge
+
+   ===================  =========  ======  ================  ==========
+   Pins                 Direction  Layer   Position (um)     Pitch (um)
+   ===================  =========  ======  ================  ==========
+   ring_clk             input      Metal4  169.44            --
+   ring_rst_n           input      Metal4  172.32            --
+   ring_in_valid        input      Metal4  175.20            --
+   ring_in_data[31:0]   input      Metal4  178.08 to 267.36  2.88
+   ring_out_valid       output     Metal4  270.24            --
+   ring_out_data[31:0]  output     Metal4  273.12 to 362.40  2.88
+   dsc_tvalid           output     Metal4  542.88            --
+   dsc_tready           input      Metal4  545.76            --
+   dsc_tdata[31:0]      output     Metal4  548.64 to 637.92  2.88
+   dsc_tlast            output     Metal4  640.80            --
+   ===================  =========  ======  ================  ==========
+
+The east edge holds 20 pins, each 1.00 x 0.20 um (x by y). Positions are the
+pin centres in y, from the block's lower left corner.
+
+.. table:: Pins on the east edge
+
+   ===============  =========  ======  ==================  ==========
+   Pins             Direction  Layer   Position (um)       Pitch (um)
+   ===============  =========  ======  ==================  ==========
+   cls_tvalid       output     Metal3  1085.70             --
+   cls_tready       input      Metal3  1088.22             --
+   cls_tdata[15:0]  output     Metal3  1090.74 to 1128.54  2.52
+   cls_tuser        output     Metal3  1131.06             --
+   cls_tlast        output     Metal3  1133.58             --
+   ===============  =========  ======  ==================  ==========
+
+The south edge holds 20 pins, each 0.20 x 1.00 um (x by y). Positions are the
+pin centres in x, from the block's lower left corner.
+
+.. table:: Pins on the south edge
+
+   =============  =========  ======  ================  ==========
+   Pins           Direction  Layer   Position (um)     Pitch (um)
+   =============  =========  ======  ================  ==========
+   scan_en        input      Metal4  319.68            --
+   scan_mode      input      Metal4  325.44            --
+   scan_in[8:0]   input      Metal4  331.20 to 377.28  5.76
+   scan_out[8:0]  output     Metal4  383.04 to 429.12  5.76
+   =============  =========  ======  ================  ==========
+
+.. pin tables end
+
+4. Supplies and grid
+====================
+
+The block has one supply, VDD at 1.2 V nominal, and its ground VSS. Both are
+pins on TopMetal1 straps that run across the core from south to north. Inside
+the block, Metal1 rails under every row reach the TopMetal1 straps through
+stacked vias, Metal5 straps run east to west over the whole core and join
+TopMetal1 at every crossing, and a Metal5 grid over each SRAM crosses the
+macros' Metal4 supply pins (VDD!, VDDARRAY! and VSS!, all on VDD or VSS).
+
+.. table:: Supply straps
+
+   =====================  ======================================================
+   Item                   Value
+   =====================  ======================================================
+   Pin layer              TopMetal1
+   Straps                 31 of VDD and 31 of VSS, in pairs, VSS to the west
+   Strap width            2.2 um
+   Pitch of a pair        75.6 um
+   Gap VSS to VDD         4.0 um
+   Extent                 About y 14.9 to 1478.2 um
+   First pair             VSS at x 43.74 um, VDD at x 49.94 um (west edges)
+   Metal5 core straps     1.2 um wide, every 14 rows (52.92 um)
+   Metal5 SRAM grid       2.0 um wide at 15 um pitch over each macro
+   =====================  ======================================================
+
+The top must connect every TopMetal1 strap of both nets from TopMetal2 by
+TopVia2, at crossings spread along each strap. Sign-off fed the block at all
+of its TopMetal1 pins when it measured the block's drop, so a strap that the
+top leaves open, or feeds at one end only, adds drop that section 6 does not
+count.
+
+5. Layers
+=========
+
+The abstract obstructs Metal1 to Metal5 and TopMetal1 over the whole block,
+so the top routes no signal and no supply across it on those layers.
+TopMetal2 carries nothing of the block and is free over its whole area for
+the top's supply grid and its routes. The pins on TopMetal1 lie inside the
+TopMetal1 obstruction, so the top reaches them only by TopVia2 from above.
+
+The abstract holds no antenna data. A net that the top routes to an input
+pin ends on a gate inside the block that the top's antenna check cannot see,
+so the top must put an antenna diode (``sg13g2_antennanp``) beside every
+input pin of the block and beside every gate that an output pin drives.
+
+6. Static IR drop
+=================
+
+The static IR drop on each rail is at most 3% of the supply from the top's
+supply to every cell, and the block and the top share it (specification
+section 17.4). The table gives the block's share from its pins inward and
+what is left for the top from its supply to the block's TopMetal1 pins.
+
+.. table:: IR drop budget at 1.2 V
+
+   ==============================  ==============  ===========
+   Share                           Drop            Run
+   ==============================  ==============  ===========
+   Limit, each rail                3%, 36 mV       --
+   Block, pins to cells            0.10%, 1.2 mV   F3 sign-off
+   Top, supply to block pins       2.90%, 34.8 mV  F3 sign-off
+   ==============================  ==============  ===========
+
+The block's figure is that of run F3's sign-off, on the workload's power of
+42.2 mW. Run C1 has not been signed off, and its figure will replace this
+one.
+
+7. Clocks
+=========
+
+Each clock pin drives a balanced tree inside the block. The core tree takes
+the SRAM clock pins about 0.8 ns ahead of the registers at the slow corner
+(specification section 15.2). The table gives the insertion delay from the
+clock pin to the registers at each corner, as scripts/clock_report.tcl
+measures it on run C1's routed database with sign-off's extraction of each
+corner. The latency of a register is taken midway between early and late,
+with the
+sign-off driver (``sg13g2_buf_8``) at the pin and the 5% derates. Spread is
+the latest register less the earliest, and port registers are those that
+take data from or give data to a stream or ring port.
+
+.. table:: Clock insertion and skew of run C1
+
+   ========  ===============  =======  =======  =======  =======  ================  ==============
+   Clock     Corner           Mean     Min      Max      Spread   Port registers    SRAM pins
+   ========  ===============  =======  =======  =======  =======  ================  ==============
+   core_clk  slow_1p08V_125C  2.648    2.312    2.991    0.679    within 0.178      -0.921 to
+                                                                                    -0.447
+   core_clk  fast_1p32V_m40C  1.182    1.035    1.378    0.343    within 0.082      -0.391 to
+                                                                                    -0.208
+   ring_clk  slow_1p08V_125C  0.909    0.884    0.932    0.048    within 0.024      --
+   ring_clk  fast_1p32V_m40C  0.399    0.385    0.414    0.029    within 0.015      --
+   ========  ===============  =======  =======  =======  =======  ================  ==============
+
+Times are in ns. The port registers lie within the given distance of the mean
+of all registers, and the SRAM clock pins are given as their offset from that
+mean. In run C1 the band macros' clock pins are 0.447 ns (band 0), 0.646 ns
+(band 3) and 0.921 ns (band 2) ahead at the slow corner, against the 0.8 ns of
+section 15.2 of the block specification, which the clock-tree stage had met
+to within 0.032 ns before routing.
+
+The timing models give the insertion delay without the driver and without
+derates, as their clock tree path arcs.
+
+.. table:: Insertion delay in the timing models of run C1
+
+   ========  ===============  ===================  ===================
+   Clock     Corner           Minimum, rise/fall   Maximum, rise/fall
+   ========  ===============  ===================  ===================
+   core_clk  slow_1p08V_125C  1.554 / 1.616        2.865 / 2.979
+   core_clk  fast_1p32V_m40C  0.737 / 0.771        1.353 / 1.413
+   ring_clk  slow_1p08V_125C  0.793 / 0.778        0.874 / 0.923
+   ring_clk  fast_1p32V_m40C  0.352 / 0.344        0.402 / 0.418
+   ========  ===============  ===================  ===================
+
+Times are in ns. The minimum of ``core_clk`` is that of the early SRAM clock
+pins.
+
+The top's tree must reach each clock pin early enough that the block's
+registers are clocked together with the top's registers at its interfaces,
+that is, by the mean insertion delay ahead of them.
+
+8. Port budgets
+===============
+
+The block is built to the specification's port budgets (specification
+section 18.1), which leave the outside delay below to the top at the slow
+corner.
+
+.. table:: Port budgets in ``func``
+
+   ==============================  ==========  ==============
+   Ports                           Clock       Outside delay
+   ==============================  ==========  ==============
+   cur_* (stream in)               core_clk    3.3 ns
+   pri_* (stream in)               core_clk    4.2 ns
+   cls_* (stream out)              core_clk    3.3 ns
+   dsc_* (stream out)              core_clk    4.5 ns
+   ring_in_*, ring_out_*           ring_clk    16 ns
+   scan_in[7:0], scan_out[7:0]     core_clk    3.333 ns
+   scan_in[8], scan_out[8]         ring_clk    16 ns
+   ==============================  ==========  ==============
+
+The outside delay of an input is the latest arrival after the clock edge, and
+that of an output the time that the top needs before the next edge. Both count
+from the mean clock arrival at the block's registers, not from the clock pin,
+and the earliest arrival is 0 ns from that reference. In the constraints of
+build/views the reference is the clock pin of the register nearest the mean
+at both corners, given as ``-reference_pin``. In run C1 these are
+``u_labeling.u_buffer.current_word[17]`` for ``core_clk`` and
+``u_ring.u_fifo.g_entry[5].word[12]`` for ``ring_clk``. Counted from the edge at the
+block's clock pin, as a timing model is, an input's outside delay is its
+budget plus the mean insertion delay of section 7, and an output's required
+time moves later by the same amount. In mode ``shift`` the scan ports take
+16 ns, and the other ports keep their functional budgets.
+
+The drivers and loads below are those of the block's sign-off.
+
+.. table:: Drivers and loads
+
+   ==============================  ==================  ==========
+   Ports                           Driver              Load
+   ==============================  ==================  ==========
+   Data and reset inputs           sg13g2_buf_2        --
+   Clock inputs                    sg13g2_buf_8        --
+   cur_tready, cls_*               --                  10 fF
+   pri_tready, dsc_*               --                  30 fF
+   ring_out_*                      --                  20 fF
+   scan_out[8:0]                   --                  10 fF
+   ==============================  ==================  ==========
+
+9. Resets and restart
+=====================
+
+``core_rst_n`` and ``ring_rst_n`` are active low and independent. Each is
+asserted asynchronously, however short, and released through a two-stage
+synchronizer on its own clock, so each clock must run for the release to
+take effect. Each domain sees the other's reset through a synchronizer of its
+own (specification section 10). The resets may be asserted and released in
+either order. Inside the block, the path from each reset pin to its
+synchronizers is bounded to one core period (8.333 ns).
+
+After a core reset, ``cur_tready`` and ``pri_tready`` are low until the third
+``core_clk`` edge after the release. The two input streams then follow the
+restart contract of the interface specification, section 2, and of the block
+specification, section 10.1.
+
+* The current and prior streams must be offered independently of each other.
+  A source that holds one stream until the other is taken can stall the block
+  for good.
+* The prior stream's beats are dropped until its first beat with
+  ``pri_tuser``, which starts prior frame 0.
+* Current beats are accepted and dropped until that prior beat has been
+  taken. The next current beat with ``cur_tuser`` starts frame 0.
+* The DMA must offer the start of each prior frame before the start of the
+  current frame that uses it.
+
+A ring reset alone leaves the core running with its registers. Writes and
+reads in flight on the ring are lost in either case.
+
+10. Registers
+=============
+
+The registers are reached over the register ring. The register map, the ring
+packets and the outcome of conflicting requests are given in the Alsephina-MOS
+interface specification, sections 3 to 5.
+
+11. Scan
+========
+
+Every flop of the block is a scan flop on one of nine chains, stitched by
+placement. The SRAM macros and the spare flops are on no chain.
+
+.. table:: Scan chains of run C1
+
+   =======  ==========  ==========  ===========  ============
+   Chain    Clock       Flops       Input        Output
+   =======  ==========  ==========  ===========  ============
+   0        core_clk    1,006       scan_in[0]   scan_out[0]
+   1        core_clk    1,006       scan_in[1]   scan_out[1]
+   2        core_clk    1,006       scan_in[2]   scan_out[2]
+   3        core_clk    1,006       scan_in[3]   scan_out[3]
+   4        core_clk    1,006       scan_in[4]   scan_out[4]
+   5        core_clk    1,006       scan_in[5]   scan_out[5]
+   6        core_clk    1,006       scan_in[6]   scan_out[6]
+   7        core_clk    1,006       scan_in[7]   scan_out[7]
+   8        ring_clk    463         scan_in[8]   scan_out[8]
+   =======  ==========  ==========  ===========  ============
+
+In mode ``shift`` both clocks run at 40 ns, ``scan_en`` and ``scan_mode``
+are held at 1, every clock gate is open, and the reset synchronizers are
+bypassed, so each reset pin controls its domain's flops directly and must be
+held released while a pattern shifts. In mode ``func`` both pins are held at
+0. The scan ports take 16 ns outside delay in ``shift`` (section 8). No chain
+starts or ends on the first stage of a synchronizer. The scan shift
+simulation (``make scan-sim``) passed a pattern through every chain of run
+C1's finish-stage netlist.
+
+12. SRAM test pins
+==================
+
+The SRAM macros have built-in test inputs that the block does not use. The
+wrappers tie them as the table gives, so the top has no access to them, and
+``A_DLY`` and ``B_DLY`` are tied to 1, as the kit's datasheet requires.
+
+.. table:: SRAM pins tied in the wrappers
+
+   ====================================  ==========================================  ==============================
+   Pins                                  Tie                                         Wrappers
+   ====================================  ==========================================  ==============================
+   A_BIST_*, B_BIST_*                    0 (BIST clock, enables, address, data)      All
+   A_DLY, B_DLY                          1                                           All
+   A_BM                                  All ones                                    sram_band
+   A_BM, A_WEN, A_DIN                    0 (port A reads only)                       sram_line, sram_record
+   B_REN                                 0 (port B writes only)                      sram_line, sram_record
+   B_BM                                  All ones                                    sram_record
+   B_DOUT                                Open                                        sram_line, sram_record
+   ====================================  ==========================================  ==============================
+
+13. Spare cells
+===============
+
+Spare gates and flops for metal-only changes lie in clusters on a grid in
+three regions, the west strip (``west``), the fetch region between the band
+macros (``fetch``) and the labeling region (``labeling``). Each cluster has
+ten cells and a tie cell of its own, which ties every input of the cluster
+low. The gates are ``dont_touch``, and the flops are left free because the
+tree builder stops on a ``dont_touch`` flop. Their clock pins are tied low
+with the rest.
+
+A spare cell is named ``spare_<region>_<cluster>_<cell>``, its tie cell
+``spare_<region>_<cluster>_tie`` and the tie net
+``spare_<region>_<cluster>_low``. ``get_cells spare_*`` finds them all
+(flow/spare_cells.tcl).
+
+.. table:: Cells of a spare cluster
+
+   =======  ==================
+   Cell     Master
+   =======  ==================
+   0, 1     sg13g2_nand2_1
+   2, 3     sg13g2_nor2_1
+   4        sg13g2_inv_2
+   5        sg13g2_mux2_1
+   6        sg13g2_a21oi_1
+   7        sg13g2_buf_4
+   8, 9     sg13g2_sdfrbpq_1
+   tie      sg13g2_tielo
+   =======  ==================
+
+Run C1 holds 18 clusters in each region, 54 in all, with 540 spare cells and
+54 tie cells.
+
+14. Open items
+==============
+
+The items below are open at the hand-off of run C1's views.
+
+.. table:: Open items
+
+   ==============================  ==========================================================
+   Item                            State and figures
+   ==============================  ==========================================================
+   Views from a signed-off run     The views come from run C1's finish-stage database, before
+                                   the ECO rounds, with setup at -0.168 ns (TNS -2.245 ns)
+                                   and hold at -0.022 ns on the sign-off extraction. They
+                                   must be written again from the next signed-off run and
+                                   committed, or the ``rebuilt`` check fails.
+   GDS not checked                 Run C1's GDS has had no DRC or LVS.
+   IR drop                         The block's share is run F3's (0.10%, 1.2 mV). Run C1 has
+                                   no power or IR figure.
+   Early SRAM clock                Band macros 0.447 to 0.921 ns ahead in run C1, against
+                                   0.8 ns (section 7).
+   No model of ``shift``           Scan shift at the top is timed from the netlist, the
+                                   parasitics and the ``shift`` constraints only.
+   Setup and hold at one slew      Each input's setup and hold values apply at the slew of
+                                   its sign-off driver only (section 2.1).
+   Early arcs                      The second clock-to-output arc of each output carries an
+                                   always-true ``sdf_cond`` for OpenSTA. How other tools
+                                   read it was not tried.
+   Antenna data                    The abstract has none, and the top must place diodes
+                                   (section 5).
+   Pins inside the obstruction     The supply pins lie inside the TopMetal1 obstruction. A
+                                   top-level grid that reaches them by TopVia2 was not built.
+   ==============================  ==========================================================
+
+The open checks of the block's own sign-off are listed in signoff/pending.
