@@ -32,10 +32,16 @@ marks a figure that the run did not produce or that was not recorded.
                                         (sign-off)                                             um2
    F3     8b52045    sign-off           +0.200 ns    0 ns        +0.075 ns   0         0       1,191,061     Second full pass
                                         (sign-off)                                             um2
+   C1a    b9c6a26    clock tree         --           --          --          --        --      --            Trial run C1
+   C1     ade0fb7    global route       -0.117 ns    -0.293 ns   +0.043 ns   0         --      --            Trial run C1
+   C1     ade0fb7    ECO, before        -0.168 ns    -2.245 ns   -0.022 ns   --        0       --            Trial run C1
+                                        (sign-off
+                                        extraction)
    =====  =========  =================  ===========  ==========  ==========  ========  ======  ============  ===================
 
-P1 reports hold with ideal clocks. F1 and F2 were made from an empty build
-folder. F3 is F2's routed database with a second ECO round. F2's layout was built from the RTL of commit 8ebac7d, and commit
+P1 reports hold with ideal clocks. F1, F2, C1 and C2 were made from an empty build
+folder. C1a stopped in the clock tree stage, and C1 went on from there with
+the stage's fix; its ECO stopped at once (trial run C1). F3 is F2's routed database with a second ECO round. F2's layout was built from the RTL of commit 8ebac7d, and commit
 a1adffa only rewrote two lines of the label table for Icarus with the same
 function, which the sign-off ``rtl`` check compares against the routed
 netlist.
