@@ -50,8 +50,10 @@ vectors-check:
 bench:
 	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench --out build/signoff-bench
 
+# The goals are judged by the full run only, since the outline goal needs a
+# layout. The bench itself fails below the throughput and latency limits.
 function:
-	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants,goals --out build/signoff-function
+	signoff run $(SIGNOFF) -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # ============================================================================
 # Content stamps

@@ -104,8 +104,8 @@ and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Test command: model tests, case check, four-state check, bench with assertions, bench, coverage, mutants and goals through `signoff`, flow through placement, floorplan check, early sign-off, scan shift simulation |
-| `make function` | Bench, coverage, mutants and goals through `signoff` |
+| `make ci` | Test command: model tests, case check, four-state check, bench with assertions, bench, coverage and mutants through `signoff`, flow through placement, floorplan check, early sign-off, scan shift simulation |
+| `make function` | Bench, coverage and mutants through `signoff` (the goals need the full run) |
 | `make assert-bench` | Every bench run of design.json with the RTL's assertions enabled |
 | `make gds` | Whole flow to GDS, with the ECO stage on the sign-off extraction |
 | `make signoff` | `make gds`, the project's own checks, the views and their check, and the full `signoff` run, recorded in runs/signoff.csv |
