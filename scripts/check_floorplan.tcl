@@ -50,7 +50,14 @@ foreach inst [$block getInsts] {
 }
 set core [$block getCoreArea]
 set utilization [expr {100.0 * $area / (double([$core dx]) * [$core dy])}]
-expect {abs($utilization - 56.0) <= 1.0} [format "utilization at the first floorplan %.2f%% is 56%% +- 1" $utilization]
+# The outline was sized for 56% at RTL freeze and is fixed since. The
+# changes after the freeze raised the figure (57.11% in specification
+# section 19), and growth of more than about a point beyond that must be
+# planned again.
+set die [$block getDieArea]
+expect {abs([$die dx] - round($die_width * $units)) == 0 && abs([$die dy] - round($die_height * $units)) == 0} \
+    [format "die %.2f x %.2f um is the outline fixed at freeze" [expr {[$die dx] / double($units)}] [expr {[$die dy] / double($units)}]]
+expect {$utilization >= 55.0 && $utilization <= 58.0} [format "utilization at the first floorplan %.2f%% lies within 55%% to 58%%" $utilization]
 
 # ============================================================================
 # Placed design
@@ -340,7 +347,7 @@ foreach inst [$block getInsts] {
         }
     }
 }
-set spare_total [tcl::mathfunc::+ {*}[dict values $spares]]
+set spare_total [tcl::mathop::+ {*}[dict values $spares]]
 set share [expr {100.0 * $spare_total / max(1, $logic_cells)}]
 expect {$share >= 0.8 && $share <= 1.5} [format "%d spare cells, %.2f%% of %d logic cells (about 1%%)" $spare_total $share $logic_cells]
 dict for {region count} $spares {

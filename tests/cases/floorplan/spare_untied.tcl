@@ -2,9 +2,8 @@
 # spare_untied.tcl    Frees one input of a spare gate from its tie
 # ============================================================================
 
-foreach inst [$block getInsts] {
-    if {[string match spare_labeling_*_0 [$inst getName]]} {
-        [$inst findITerm A] disconnect
-        break
-    }
-}
+set inst [$block findInst spare_labeling_0_0]
+set iterm [$inst findITerm A]
+$inst setDoNotTouch 0
+[$iterm getNet] setDoNotTouch 0
+$iterm disconnect
