@@ -135,13 +135,18 @@ puts "ECO: $moved registers moved from clock trunks to leaves"
 # routes, never from wire-load models, and every other net keeps the
 # sign-off extraction. The estimate comes after the register moves above,
 # because the estimator stops (EST-0104) on nets edited behind its back.
+# Only the first round has the flow's own global routes. The nets that an
+# ECO round routed again keep guides that miss some of their pins
+# (RSZ-0074 in the second round of run C2), so later rounds estimate
+# changed nets from their placement.
+set estimate [expr {$eco_input eq "12_finish" ? "global_routing" : "placement"}]
 remove_fillers
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
-estimate_parasitics -global_routing
+estimate_parasitics -$estimate
 read_signoff_parasitics
 report_parasitic_annotation
 puts "ECO on the estimate for changed nets"
