@@ -161,7 +161,8 @@ detailed_placement
 # SRAM outputs drive hold registers that the placer may leave hundreds of
 # microns away, past the macros' 64 fF limit (99 fF in sign-off on run F2).
 # Such a net gets a buffer at the macro's pin, which legalization moves to
-# the nearest free site.
+# the nearest free site. Its name must not start with the round's number,
+# which write_verilog leaves unescaped.
 set sram_buffers 0
 foreach inst [$block getInsts] {
     if {![string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} {
@@ -185,8 +186,8 @@ foreach inst [$block getInsts] {
             incr sram_buffers
             insert_buffer -buffer_cell $sram_output_buffer -net [$net getName] \
                 -location [list [expr {$px / double($units)}] [expr {$py / double($units)}]] \
-                -buffer_name ${eco_output}_sram_buffer_$sram_buffers \
-                -net_name ${eco_output}_sram_net_$sram_buffers
+                -buffer_name sram_buffer_${eco_output}_$sram_buffers \
+                -net_name sram_net_${eco_output}_$sram_buffers
         }
     }
 }

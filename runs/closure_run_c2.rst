@@ -1,0 +1,130 @@
+.. ============================================================================
+.. closure_run_c2.rst    Run C2, the final RTL to sign-off
+.. ============================================================================
+
+Closure run C2
+==============
+
+1. Run
+------
+
+Run C2 took the RTL with all three changes after the freeze (specification,
+section 19) and the flow of trial run C1 from an empty build folder through
+``make signoff THREADS=8`` at commit ce2b5f1. The ECO stage then stopped
+three times, and each stop was fixed in flow/eco.tcl and the stage started
+again on the same database:
+
+.. table:: Stops of the ECO stage in run C2
+
+   =======  ==============================================  ==============================================
+   Commit   Stop                                            Fix
+   =======  ==============================================  ==============================================
+   ce2b5f1  Round 1: EST-0104 (inconsistent parasitics      Estimate made after the trunk register moves,
+            state) at the first SRAM output buffer          sign-off extraction read again over it
+   11a3d3f  Round 1: SIGFPE in pointOffMacro, inside        Detailed placement once before the buffers,
+            insert_buffer's legalization                    to build the placer's grid
+   e1a7b2e  Round 2: RSZ-0074, a net whose guides reach     Rounds after the first estimate changed nets
+            one of its two pins after round 1's routing     from placement
+   =======  ==============================================  ==============================================
+
+The stages before the ECO did not change, so their databases stand for
+every later commit. The first two stops came before the round changed the
+database, and round 1 ran to its end at commit e1a7b2e. The third fix
+changes only what later rounds do, so round 1 was not run again: round 2 was
+started by hand with the Makefile's command line on round 1's database,
+and the GDS, the project's checks, the views and the sign-off run followed
+by hand with the commands of ``make signoff``. Run C2 is therefore not one
+``make signoff`` from an empty folder at one commit, which is still to be
+done.
+
+.. table:: Stages of run C2
+
+   ==================  ==========  ================================================
+   Stage               Time        Result
+   ==================  ==========  ================================================
+   Synthesis           2 min       48,723 logic cells
+   Placement           10 min      570 spare cells, WNS 0, hold -0.271 ns (ideal)
+   Clock tree          5 min       SRAM clock 0.044 ns from its target, WNS -0.081 ns
+   Global route        7 min       no overflow, WNS -0.022 ns, hold +0.048 ns
+   Detailed route      49 min      0 violations after 7 iterations
+   Finish              25 min      antenna repair (8 nets), fill; WNS -0.467 ns on
+                                   the flow's extraction
+   Sign-off            10 min      extraction for round 1
+   extraction
+   ECO round 1         59 min      see section 3
+   Sign-off            10 min      extraction for round 2
+   extraction
+   ECO round 2         --          see section 3
+   ==================  ==========  ================================================
+
+2. Correlation
+--------------
+
+Global routing saw the block 22 ps short of the clock. Sign-off's
+extraction of the routed block found it 925 ps short, on the label table's
+allocation loop. ``make correlation`` on the same build shows where the two
+part:
+
+.. code-block:: text
+
+   endpoints compared           1200
+   slack, estimate minus sign-off: mean -0.018 ns, median -0.058 ns, min -0.641, max 0.969
+   WNS estimate -0.022 ns, sign-off -0.924 ns
+   nets compared 3863, wire capacitance sign-off / estimate: median 0.718, 10% 0.304, 90% 1.154
+
+Seventy of the endpoints whose slack the estimate put more than 0.3 ns too
+high lie in the label table (``u_labeling.u_table``), up to 0.969 ns on
+``waiting[140]`` and ``free_label[6]``. On the worst path, three nets of the
+allocation loop have twice the wire capacitance in the extraction that the
+estimate gave them:
+
+.. table:: Wire capacitance on the worst path of run C2
+
+   =========================  ==========  ===========
+   Driver                     Estimate    Sign-off
+   =========================  ==========  ===========
+   ``_091528_/Y`` (nor2_1)    36.9 fF     71.2 fF
+   ``_092561_/Y`` (nor2_2)    54.4 fF     95.8 fF
+   ``_095830_/Y`` (o21ai_1)   23.2 fF     44.2 fF
+   =========================  ==========  ===========
+
+The nor2_1 then drove its six loads with a slew of 1.144 ns, and that stage
+alone took 0.98 ns. Elsewhere the estimate gives a typical net more
+capacitance than extraction does (median 0.72), as in run C1. The label
+table holds 96 parents, 96 record flags and the allocation's priority
+encoder in the labeling region, whose wires run densely on Metal2 and
+Metal3, so coupling to neighbours adds what a per-length estimate cannot
+see. The row-end change added 905 cells to that region since run C1, whose
+label table paths were 0.77 ns apart at most and not the worst. A layer
+scale would not close this gap without making the rest of the block
+pessimistic, so the next fix is to spread the label table (a placement
+density or padding of its cells) and to judge it at global route with this
+comparison.
+
+3. ECO
+------
+
+Round 1 read the extraction (WNS -0.925 ns, TNS -11.649 ns, hold -0.061 ns).
+Electrical repair resized 55 cells and added 13 buffers, which took the
+worst slack to -0.617 ns, and timing repair closed it on the estimate:
+
+.. code-block:: text
+
+   ECO: 2 registers moved from clock trunks to leaves
+   ECO: 152 SRAM outputs buffered at the macro
+   repair_design             Resized 55 instances, Inserted 13 buffers in 36 nets
+   repair_timing -setup      -0.617 ns to +0.003 ns, 45 resized, 24 buffers, 22 pin swaps
+   repair_timing -hold       -0.059 ns to +0.047 ns
+   ECO: 2352 nets to route again
+   detailed_route            0 violations after 9 iterations
+   repair_antennas           12 diodes, 0 violations
+
+Round 2 read the extraction of round 1's block (WNS -0.194 ns, TNS -1.101
+ns, hold +0.038 ns), still on the label table's allocation loop:
+
+.. code-block:: text
+
+   repair_design             Resized 5 instances, Inserted 8 buffers in 9 nets
+   repair_timing -setup      -0.194 ns to +0.025 ns, 8 resized, 5 buffers, 10 pin swaps
+   repair_timing -hold       +0.042 ns to +0.050 ns, 3 buffers
+   ECO: 192 nets to route again
