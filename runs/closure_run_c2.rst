@@ -54,7 +54,7 @@ done.
    ECO round 1         59 min      see section 3
    Sign-off            10 min      extraction for round 2
    extraction
-   ECO round 2         --          see section 3
+   ECO round 2         49 min      see section 3
    ==================  ==========  ================================================
 
 2. Correlation
@@ -116,7 +116,7 @@ worst slack to -0.617 ns, and timing repair closed it on the estimate:
    repair_timing -setup      -0.617 ns to +0.003 ns, 45 resized, 24 buffers, 22 pin swaps
    repair_timing -hold       -0.059 ns to +0.047 ns
    ECO: 2352 nets to route again
-   detailed_route            0 violations after 9 iterations
+   detailed_route            0 violations
    repair_antennas           12 diodes, 0 violations
 
 Round 2 read the extraction of round 1's block (WNS -0.194 ns, TNS -1.101
@@ -128,3 +128,27 @@ ns, hold +0.038 ns), still on the label table's allocation loop:
    repair_timing -setup      -0.194 ns to +0.025 ns, 8 resized, 5 buffers, 10 pin swaps
    repair_timing -hold       +0.042 ns to +0.050 ns, 3 buffers
    ECO: 192 nets to route again
+   detailed_route            0 violations
+   repair_antennas           1 net, 0 violations
+
+Round 1 had named its 152 SRAM output buffers and their nets after the
+round (``13_eco_sram_buffer_N``), and write_verilog wrote these names
+unescaped, which no Verilog reader takes. The scan shift simulation stopped
+on the first of them. eco.tcl now names them ``sram_buffer_13_eco_N``
+(commit 4924e28). Round 1 was not run again for this: the 304 instances and
+nets of C2's final database were renamed to those names with the commands
+below, and the database, DEF and netlist written again. Nothing else
+changed.
+
+.. code-block:: tcl
+
+   foreach inst [$block getInsts] {
+       if {[regexp {^13_eco_sram_buffer_(\d+)$} [$inst getName] -> suffix]} {
+           $inst rename sram_buffer_13_eco_$suffix
+       }
+   }
+   foreach net [$block getNets] {
+       if {[regexp {^13_eco_sram_net_(\d+)$} [$net getName] -> suffix]} {
+           $net rename sram_net_13_eco_$suffix
+       }
+   }
