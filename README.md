@@ -11,90 +11,91 @@ SRAM macros and about 48,000 logic cells.
 
 ![Routed block](runs/routed.png)
 
-The picture is the routed block of run F3 (runs/second_full_pass.rst): the
+The picture is the routed block of run C2 (runs/closure_run_c2.rst): the
 SRAM macros in rows on the east side and across the middle, the logic in the
 west strip and the channels, and the Metal5 and TopMetal1 supply straps.
 
 ## Status
 
-The design is **not signed off**. Run F3, the layout of run F2 with a second
-ECO round, met setup (+0.200 ns) and hold (+0.075 ns) in both modes at every
-corner, with DRC and LVS clean, in its full `signoff run` at commit 8b52045.
-One check is open: 31 SRAM data inputs exceed their slew limit, which the
-second ECO round's own repair caused (signoff/pending, runs/second_full_pass.rst).
-The verdict of that run was FAIL, because two rows of the pending list that
-F2 had left had nothing under them; they are removed here.
+The design is **not signed off**. Run C2 built the final RTL (all three
+changes after the freeze, specification section 19) from an empty build
+folder with the flow of this checkout, through two ECO rounds on the
+sign-off extraction. Its ECO stage stopped three times and was fixed and
+started again on the same database, so C2 is not yet one `make signoff` at
+one commit (runs/closure_run_c2.rst). A partial sign-off run of C2's final
+database (parasitics, corners, slack, clocks, electrical) at commit 4924e28
+met setup and hold in both modes at every corner and found no pin over its
+slew or capacitance limit. The full sign-off run of C2 was started at commit
+d2de443 and has not finished at this commit.
 
-The table compares the specification's targets with measured results. Layout
-figures come from run F3 (runs/second_full_pass.rst, section 5): F2's layout
-was built from commit 8ebac7d, its second ECO round and the sign-off run were
-made at commit 8b52045. Bench figures come from the same sign-off run.
+The table compares the specification's targets with measured results of run
+C2. Timing comes from the partial sign-off run at commit 4924e28, clock
+figures from scripts/clock_report.tcl on C2's final database with sign-off's
+extraction, and the floorplan figure from scripts/check_floorplan.tcl. Bench,
+coverage and mutant figures come from the clean CI run at commit 6334685.
 
-| Target | Limit | Measured | Run |
+| Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, setup uncertainty 0.25 ns | 8.333 ns | WNS +0.200 ns | F3 sign-off |
-| Hold, every mode and corner | 0 ns slack | +0.075 ns | F3 sign-off |
-| Clock slew at the registers | 150 ps | 120 ps | F3 sign-off |
-| Early SRAM clock (review R9) | about 0.8 ns | within 0.049 ns of 0.8 ns before the register mean, slow corner | F2 clock tree |
-| Throughput, sustained workload | 100% | 100% | F3 sign-off bench |
-| Latency, input beat to class beat | 18 cycles | 18 cycles | F3 sign-off bench |
-| Outline | 1.6:1, 56% at first floorplan | 2388.0 x 1492.5 um; 56.11% at the freeze, 56.79% with the later RTL | F2 floorplan |
-| Cells | estimate 47,000 (specification section 12) | 47,818 logic cells at LABELS 96 | F2 synthesis |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | F3 sign-off |
-| Mutants | 85% of all, 70% of control | 29 of 30, 19 of 20 | F3 sign-off |
-| Static IR drop | 3% per rail | 0.10% (1.2 mV) | F3 sign-off |
-| Power on the workload | -- | 42.2 mW | F3 sign-off |
-| DRC, LVS, antenna | clean | clean | F3 sign-off |
-| Slew, capacitance | Liberty limits | 31 SRAM data inputs over the slew limit (open) | F3 sign-off |
+| Core clock, slow corner, 5% OCV, setup uncertainty 0.25 ns | 8.333 ns | WNS +0.063 ns | C2 partial sign-off |
+| Hold, every mode and corner | 0 ns slack | +0.075 ns | C2 partial sign-off |
+| Slew and capacitance, every corner | Liberty limits | no pin over its limit | C2 partial sign-off |
+| Clock insertion, core_clk registers | -- | 2.734 ns mean (slow), 1.221 ns (fast) | C2 clock report |
+| Clock spread, core_clk registers | -- | 1.005 ns (slow), 0.411 ns (fast); timed with it | C2 clock report |
+| Early SRAM clock (review R9) | about 0.8 ns | 0.64 to 0.92 ns before the register mean, slow corner | C2 clock report |
+| Throughput, sustained workload | 100% | 100% | CI bench |
+| Latency, input beat to class beat | 18 cycles | 18 cycles | CI bench |
+| Outline | fixed at freeze, 3,564,090 um2 at most | 2388.0 x 1492.5 um, 57.11% at the first floorplan | C2 floorplan check |
+| Cells | estimate 47,000 (specification section 12) | 48,723 logic cells at LABELS 96, 570 spare cells | C2 synthesis |
+| Coverage | 90% of lines and branches | passed (figures in the full run) | CI |
+| Mutants | 85% of all, 70% of control | passed, two survivors that change no output | CI |
+| DRC, LVS, antenna, IR drop, power | -- | in the full run | -- |
 
 Closed:
 
-- Specification, interface specification and review table with findings R1
-  to R16 (doc/).
+- Specification, interface specification, review table with findings R1
+  to R16 (R12 closed: labels freed at a row end serve pixel (0, y+1)), and
+  the integration datasheet (doc/).
 - Bit-exact reference model and its generated test cases (model/, tests/cases/).
 - Full-size RTL with every unit and eight SRAM macros behind wrappers. LABELS
   is 96, set from the first synthesis (specification section 12).
 - Self-checking top-level testbench with twelve runs, including directed
-  tests for findings R12 to R16, with coverage and mutants in CI.
+  tests for findings R12 to R16, with coverage and mutants in CI, and the
+  same runs built with the RTL's assertions enabled in CI.
 - RTL freeze, and the three changes made after it with their reasons
   (specification section 19).
 - Constraints for modes `func` and `shift`, and the flow from synthesis to
-  GDS: floorplan, scan chains, placement, clock trees with the early SRAM
-  clock, global and detailed routing, the finish stage, an ECO stage on the
-  sign-off extraction, and GDS streaming.
-- The project's own checks: floorplan and scan targets, scan shift
-  simulation, four-state simulation, and the twelve bench runs with the
-  RTL's assertions enabled (all pass).
-- Full sign-off runs of runs F1, F2 and F3 with their records, and an ECO
-  stage in two rounds on the sign-off extraction.
+  GDS: floorplan, scan chains, spare cells (specification section 17.5),
+  placement, clock trees with the early SRAM clock, global and detailed
+  routing, the finish stage, an ECO stage in two rounds on the sign-off
+  extraction, and GDS streaming. Every repair stage sees the SRAM inputs'
+  typical-corner slew limits, and the wire estimate takes the kit's via
+  resistance.
+- The project's own checks: floorplan, scan and spare-cell targets, scan
+  shift simulation, four-state simulation, the assertion build, and the
+  correlation of the wire estimate with sign-off's extraction.
+- Hand-off views (`make views`) and their check, from run C2.
 
 Open:
 
-- Slew on 31 SRAM data inputs in run F3 (signoff/pending): the second ECO
-  round's electrical repair timed the nets it made with wire-load models and
-  drove long refill-data nets with weak buffers. A third round that
-  estimates those nets from their routes has not been run.
-- F3 is F2's database with a second ECO round. A `make gds` from a clean
-  checkout runs both ECO rounds with the present script, which has not been
-  run as one sequence. F2's layout was built from the RTL before commit
-  a1adffa, which rewrote two lines of the label table for Icarus with the
-  same function; sign-off's `rtl` check compared F3's routed netlist with the
-  rewritten RTL and passed. A rebuild synthesizes a different, equivalent
-  netlist.
-- The third RTL change after the freeze (finding R12: labels freed at a row
-  end serve pixel (0, y+1)) passes the bench, but no layout has been built
-  from it. Its synthesis gives 48,723 logic cells and 57.11% at the first
-  floorplan, and the runs in the table above predate it.
-- The flow's wire estimate uses the platform's via resistance of 2 ohms
-  against the kit's 20, so placement and routing see paths as faster than
-  sign-off (0.17 ns on the worst path of run F1).
+- One `make signoff` from an empty build folder at one
+  commit has not been run with the present ECO stage (runs/closure_run_c2.rst).
+- The full sign-off run of C2 (started at commit d2de443).
+- Correlation: on C2 the global-route estimate saw the label table's
+  allocation loop 0.9 ns faster than sign-off's extraction, because those
+  dense nets have twice the estimated capacitance there. Two ECO rounds
+  closed it. The next fix is to spread the label table's cells and judge it
+  at global route (runs/closure_run_c2.rst, section 2).
+- The allocation path that skips a label holding two waiting records is
+  covered by model unit tests only. No frame was found that makes
+  allocation meet such a label (searches at widths 16 to 200), so no bench
+  case exercises it.
 - Two mutants survive: `s1_y` of the projection and `s16_word_read` of the
   record pipeline are never reset. Neither changes an output, as the
   testbench's notes on the core reset run show, so no bench run can catch
-  them. The sign-off bench build does not evaluate the RTL's assertions, so
-  `make assert-bench` builds the bench again with them.
+  them.
+- Release 1.0 has not been made.
 - The planned size was corrected from 32,000 to 47,000 cells (specification
-  section 12).
+  section 12); the present RTL has 48,723 logic cells.
 
 ## Use
 
