@@ -37,11 +37,22 @@ marks a figure that the run did not produce or that was not recorded.
    C1     ade0fb7    ECO, before        -0.168 ns    -2.245 ns   -0.022 ns   --        0       --            Trial run C1
                                         (sign-off
                                         extraction)
+   C2     ce2b5f1    global route       -0.022 ns    -0.025 ns   +0.048 ns   0         --      --            Closure run C2
+   C2     ce2b5f1    ECO round 1,       -0.925 ns    -11.649 ns  -0.061 ns   --        0       --            Closure run C2
+                     before (sign-off
+                     extraction)
+   C2     e1a7b2e    ECO round 2,       -0.194 ns    -1.101 ns   +0.038 ns   --        0       --            Closure run C2
+                     before (sign-off
+                     extraction)
+   C2     4924e28    partial sign-off   +0.063 ns    0 ns        +0.075 ns   --        --      --            Closure run C2
    =====  =========  =================  ===========  ==========  ==========  ========  ======  ============  ===================
 
 P1 reports hold with ideal clocks. F1, F2, C1 and C2 were made from an empty build
 folder. C1a stopped in the clock tree stage, and C1 went on from there with
-the stage's fix; its ECO stopped at once (trial run C1). F3 is F2's routed database with a second ECO round. F2's layout was built from the RTL of commit 8ebac7d, and commit
+the stage's fix; its ECO stopped at once (trial run C1). C2's ECO stage
+stopped three times and was started again on the same database after each
+fix, and its partial sign-off judged timing, clocks and electrical rules only
+(closure run C2). F3 is F2's routed database with a second ECO round. F2's layout was built from the RTL of commit 8ebac7d, and commit
 a1adffa only rewrote two lines of the label table for Icarus with the same
 function, which the sign-off ``rtl`` check compares against the routed
 netlist.
