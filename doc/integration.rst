@@ -17,14 +17,39 @@ function, ports and registers are given in the Alsephina-MOS block
 specification and the Alsephina-MOS interface specification. This datasheet
 gives what the top level needs to place, connect, time and test the macro.
 
-Every figure below comes from run C1 unless its row names another run. Run C1
-is the flow from an empty build folder at commit ade0fb7. It reached the
-routed and filled database of the finish stage (12_finish), and its first ECO
-round stopped with EST-0104 (inconsistent parasitics state), so it has no
-final database. The views of run C1 are written from its finish-stage
-database. Run F3 is the last run with a full sign-off
-(runs/second_full_pass.rst). The views and the figures of run C1 will be
-replaced by those of the next signed-off run.
+Every figure below comes from run C2 unless its row or sentence names
+another run. Run C2 built the final RTL from an empty build folder at commit
+ce2b5f1 and ran two ECO rounds on sign-off's extraction. Its ECO stage
+stopped three times, and each stop was fixed and the stage started again on
+the same database, so the second round, the GDS, the project's checks and
+the views were run by hand with the commands of ``make signoff`` (record of
+closure run C2, section 1). The final database is that of the second round,
+in which the SRAM output buffers of the first round were renamed at commit
+4924e28 because no Verilog reader took their names. The views of run C2 are
+written from that database.
+
+A partial sign-off run of run C2's final database at commit 4924e28 ran the
+extraction and the corner, slack, clock and electrical checks, with the
+results below.
+
+.. table:: Partial sign-off of run C2
+
+   ============  ===============  =====================================================
+   Check         Corner           Result
+   ============  ===============  =====================================================
+   Setup, func   slow_1p08V_125C  +0.063 ns, at ``u_labeling.u_table.free_label[6]``
+   Setup, shift  slow_1p08V_125C  +0.955 ns
+   Hold, func    fast_1p32V_m40C  +0.075 ns
+   Hold, shift   fast_1p32V_m40C  +0.075 ns
+   Electrical    Every corner     No pin over its slew, capacitance or fanout limit
+   Clocks        Every corner     Pass, clock slew 92.7 ps at the typical corner
+   ============  ===============  =====================================================
+
+Run C2's full sign-off run, which also checks its GDS (DRC and LVS) and
+gives its power and IR drop, had not finished when this datasheet was
+written. The IR drop and power figures are therefore still those of run F3,
+the last run with a full sign-off (record of the second full pass, section
+5), and the full sign-off of run C2 will replace them.
 
 2. Views
 ========
@@ -56,11 +81,12 @@ The parasitics are sign-off's extraction of the same layout when it is present
 and newer than the database (``make signoff`` makes it first). Otherwise the
 block is extracted in the session with the platform's nominal rules, and both
 corners get that one extraction. build/views/parasitics.txt says which was
-used. The views of run C1 were written by ``make views
-VIEWS_DB=build/flow/12_finish.odb VIEWS_GDS=build/flow/12_finish.gds`` from
-sign-off's extraction of the finish-stage database (``signoff run --only
-parasitics -D stage=12_finish``), with the GDS streamed from that database by
-flow/stream_gds.py.
+used. The views of run C2 were written by ``make views
+VIEWS_PARASITICS=build/signoff-views/parasitics`` from the final database and
+its GDS, on sign-off's extraction of that database (``signoff run --only
+parasitics --out build/signoff-views``), the two steps that ``make signoff``
+takes before its full run. Of the committed views, the two timing models
+changed from run C1 and the abstract did not.
 
 The constraints of each mode are the block's own, read in a session with both
 corners and their parasitics and written out whole. The port budgets then
@@ -109,18 +135,21 @@ must see the check reject a model whose clock-to-output of ``cls_tvalid`` is
 100 ps longer, and the abstract step reject a pin moved to TopMetal2. Both
 targets run in ``make signoff``.
 
-The view check of run C1 gave the figures below.
+The view check of run C2 gave the figures below.
 
-.. table:: View check of run C1
+.. table:: View check of run C2
 
    ===============  =======  =====================  ==================  ======================
    Corner           Figures  Untimed on both sides  Largest difference  Port and figure
    ===============  =======  =====================  ==================  ======================
-   slow_1p08V_125C  486      8                      2.5 ps              ring_in_data[31], hold
-   fast_1p32V_m40C  486      8                      1.4 ps              ring_in_data[31], hold
+   slow_1p08V_125C  486      8                      3.0 ps              ring_in_data[31], hold
+   fast_1p32V_m40C  486      8                      1.6 ps              ring_in_data[31], hold
    ===============  =======  =====================  ==================  ======================
 
-Every one of the 972 figures lies within its bound. The eight untimed figures
+Every one of the 972 figures lies within its bound, and both failing cases
+were rejected. The model with the longer ``cls_tvalid`` differed from the
+block by 99.7 ps at the slow corner, against at most 33.1 ps, and the
+abstract step found ``cls_tvalid`` on TopMetal2. The eight untimed figures
 at each corner are setup and hold of ``cur_tdata[31:30]``, which nothing
 reads (block specification, section 2), and the removal of each reset
 against each clock.
@@ -275,8 +304,8 @@ what is left for the top from its supply to the block's TopMetal1 pins.
    ==============================  ==============  ===========
 
 The block's figure is that of run F3's sign-off, on the workload's power of
-42.2 mW. Run C1 has not been signed off, and its figure will replace this
-one.
+42.2 mW. Run C2 has no power or IR drop figure yet, because its full sign-off
+run has not finished, and that run's figures will replace these.
 
 7. Clocks
 =========
@@ -285,45 +314,67 @@ Each clock pin drives a balanced tree inside the block. The core tree takes
 the SRAM clock pins about 0.8 ns ahead of the registers at the slow corner
 (specification section 15.2). The table gives the insertion delay from the
 clock pin to the registers at each corner, as scripts/clock_report.tcl
-measures it on run C1's routed database with sign-off's extraction of each
+measures it on run C2's final database with sign-off's extraction of each
 corner. The latency of a register is taken midway between early and late,
-with the
-sign-off driver (``sg13g2_buf_8``) at the pin and the 5% derates. Spread is
-the latest register less the earliest, and port registers are those that
-take data from or give data to a stream or ring port.
+with the sign-off driver (``sg13g2_buf_8``) at the pin and the 5% derates.
+Spread is the latest register less the earliest, and port registers are
+those that take data from or give data to a stream or ring port.
 
-.. table:: Clock insertion and skew of run C1
+.. table:: Clock insertion and skew of run C2
 
    ========  ===============  =======  =======  =======  =======  ================  ==============
    Clock     Corner           Mean     Min      Max      Spread   Port registers    SRAM pins
    ========  ===============  =======  =======  =======  =======  ================  ==============
-   core_clk  slow_1p08V_125C  2.648    2.312    2.991    0.679    within 0.178      -0.921 to
-                                                                                    -0.447
-   core_clk  fast_1p32V_m40C  1.182    1.035    1.378    0.343    within 0.082      -0.391 to
-                                                                                    -0.208
-   ring_clk  slow_1p08V_125C  0.909    0.884    0.932    0.048    within 0.024      --
-   ring_clk  fast_1p32V_m40C  0.399    0.385    0.414    0.029    within 0.015      --
+   core_clk  slow_1p08V_125C  2.734    2.292    3.298    1.005    within 0.227      -0.920 to
+                                                                                    -0.638
+   core_clk  fast_1p32V_m40C  1.221    1.042    1.453    0.411    within 0.093      -0.401 to
+                                                                                    -0.254
+   ring_clk  slow_1p08V_125C  0.899    0.876    0.930    0.054    within 0.027      --
+   ring_clk  fast_1p32V_m40C  0.394    0.377    0.410    0.033    within 0.016      --
    ========  ===============  =======  =======  =======  =======  ================  ==============
 
 Times are in ns. The port registers lie within the given distance of the mean
 of all registers, and the SRAM clock pins are given as their offset from that
-mean. In run C1 the band macros' clock pins are 0.447 ns (band 0), 0.646 ns
-(band 3) and 0.921 ns (band 2) ahead at the slow corner, against the 0.8 ns of
-section 15.2 of the block specification, which the clock-tree stage had met
-to within 0.032 ns before routing.
+mean. Sign-off's clock check counts the registers at the scan ports as port
+registers too, and finds the last flop of chain 5 0.414 ns ahead of the mean
+of ``core_clk`` at the slow corner, within its limit of 0.5 ns.
+
+The offset of each SRAM macro's clock pins from the register mean is given
+below. The A and B clock pins of a two-port macro lie within 1 ps of each
+other.
+
+.. table:: SRAM clock pins of run C2
+
+   ================================  ============  ===============  ===============
+   Macro                             Clock pins    slow_1p08V_125C  fast_1p32V_m40C
+   ================================  ============  ===============  ===============
+   ``u_band.u_band_0.u_sram``        A_CLK         -0.638           -0.254
+   ``u_band.u_band_1.u_sram``        A_CLK         -0.753           -0.344
+   ``u_band.u_band_2.u_sram``        A_CLK         -0.712           -0.325
+   ``u_band.u_band_3.u_sram``        A_CLK         -0.692           -0.303
+   ``u_labeling.u_line.u_sram``      A_CLK, B_CLK  -0.669           -0.316
+   ``u_labeling.u_record_0.u_sram``  A_CLK, B_CLK  -0.819           -0.364
+   ``u_labeling.u_record_1.u_sram``  A_CLK, B_CLK  -0.920           -0.401
+   ``u_labeling.u_record_2.u_sram``  A_CLK, B_CLK  -0.820           -0.361
+   ================================  ============  ===============  ===============
+
+Times are in ns. At the slow corner the SRAM clock pins are 0.64 to 0.92 ns
+ahead of the register mean, against the 0.8 ns of section 15.2 of the block
+specification, which the clock-tree stage had met to within 0.044 ns before
+routing.
 
 The timing models give the insertion delay without the driver and without
 derates, as their clock tree path arcs.
 
-.. table:: Insertion delay in the timing models of run C1
+.. table:: Insertion delay in the timing models of run C2
 
    ========  ===============  ===================  ===================
    Clock     Corner           Minimum, rise/fall   Maximum, rise/fall
    ========  ===============  ===================  ===================
-   core_clk  slow_1p08V_125C  1.554 / 1.616        2.865 / 2.979
-   core_clk  fast_1p32V_m40C  0.737 / 0.771        1.353 / 1.413
-   ring_clk  slow_1p08V_125C  0.793 / 0.778        0.874 / 0.923
-   ring_clk  fast_1p32V_m40C  0.352 / 0.344        0.402 / 0.418
+   core_clk  slow_1p08V_125C  1.641 / 1.725        3.172 / 3.211
+   core_clk  fast_1p32V_m40C  0.766 / 0.803        1.432 / 1.460
+   ring_clk  slow_1p08V_125C  0.789 / 0.777        0.876 / 0.921
+   ring_clk  fast_1p32V_m40C  0.346 / 0.339        0.398 / 0.415
    ========  ===============  ===================  ===================
 
 Times are in ns. The minimum of ``core_clk`` is that of the early SRAM clock
@@ -359,9 +410,9 @@ that of an output the time that the top needs before the next edge. Both count
 from the mean clock arrival at the block's registers, not from the clock pin,
 and the earliest arrival is 0 ns from that reference. In the constraints of
 build/views the reference is the clock pin of the register nearest the mean
-at both corners, given as ``-reference_pin``. In run C1 these are
-``u_labeling.u_buffer.current_word[17]`` for ``core_clk`` and
-``u_ring.u_fifo.g_entry[5].word[12]`` for ``ring_clk``. Counted from the edge at the
+at both corners, given as ``-reference_pin``. In run C2 these are
+``u_labeling.u_records.captured_record[47]`` for ``core_clk`` and
+``u_ring.u_fifo.g_entry[5].word[25]`` for ``ring_clk``. Counted from the edge at the
 block's clock pin, as a timing model is, an input's outside delay is its
 budget plus the mean insertion delay of section 7, and an output's required
 time moves later by the same amount. In mode ``shift`` the scan ports take
@@ -424,7 +475,7 @@ interface specification, sections 3 to 5.
 Every flop of the block is a scan flop on one of nine chains, stitched by
 placement. The SRAM macros and the spare flops are on no chain.
 
-.. table:: Scan chains of run C1
+.. table:: Scan chains of run C2
 
    =======  ==========  ==========  ===========  ============
    Chain    Clock       Flops       Input        Output
@@ -447,7 +498,7 @@ held released while a pattern shifts. In mode ``func`` both pins are held at
 0. The scan ports take 16 ns outside delay in ``shift`` (section 8). No chain
 starts or ends on the first stage of a synchronizer. The scan shift
 simulation (``make scan-sim``) passed a pattern through every chain of run
-C1's finish-stage netlist.
+C2's final netlist, 8,511 flops in all, with no mismatch.
 
 12. SRAM test pins
 ==================
@@ -501,29 +552,33 @@ A spare cell is named ``spare_<region>_<cluster>_<cell>``, its tie cell
    tie      sg13g2_tielo
    =======  ==================
 
-Run C1 holds 18 clusters in each region, 54 in all, with 540 spare cells and
-54 tie cells.
+Run C2 holds 19 clusters in each region, 57 in all, with 570 spare cells and
+57 tie cells.
 
 14. Open items
 ==============
 
-The items below are open at the hand-off of run C1's views.
+The items below are open at the hand-off of run C2's views.
 
 .. table:: Open items
 
    ==============================  ==========================================================
    Item                            State and figures
    ==============================  ==========================================================
-   Views from a signed-off run     The views come from run C1's finish-stage database, before
-                                   the ECO rounds, with setup at -0.168 ns (TNS -2.245 ns)
-                                   and hold at -0.022 ns on the sign-off extraction. They
-                                   must be written again from the next signed-off run and
-                                   committed, or the ``rebuilt`` check fails.
-   GDS not checked                 Run C1's GDS has had no DRC or LVS.
-   IR drop                         The block's share is run F3's (0.10%, 1.2 mV). Run C1 has
-                                   no power or IR figure.
-   Early SRAM clock                Band macros 0.447 to 0.921 ns ahead in run C1, against
-                                   0.8 ns (section 7).
+   Views from a signed-off run     The views come from run C2's final database, which met
+                                   setup (+0.063 ns) and hold (+0.075 ns) with no electrical
+                                   violation in a partial sign-off run. Its full sign-off
+                                   run, whose ``rebuilt`` check compares the views that it
+                                   writes with the committed ones, has not finished.
+   One run at one commit           Run C2's ECO stage was fixed and started again on the
+                                   same database, so no single ``make signoff`` from an empty
+                                   build folder has made these views.
+   GDS being checked               Run C2 has a final database and GDS, and its full
+                                   sign-off run is checking the GDS (DRC and LVS).
+   IR drop and power               The block's share is run F3's (0.10%, 1.2 mV, on
+                                   42.2 mW). The full sign-off of run C2 will replace it.
+   Early SRAM clock                SRAM clock pins 0.64 to 0.92 ns ahead of the register mean
+                                   at the slow corner in run C2, against 0.8 ns (section 7).
    No model of ``shift``           Scan shift at the top is timed from the netlist, the
                                    parasitics and the ``shift`` constraints only.
    Setup and hold at one slew      Each input's setup and hold values apply at the slew of
@@ -537,4 +592,6 @@ The items below are open at the hand-off of run C1's views.
                                    top-level grid that reaches them by TopVia2 was not built.
    ==============================  ==========================================================
 
-The open checks of the block's own sign-off are listed in signoff/pending.
+No check of the block's own sign-off is held as pending. The last pending
+row, run F3's slew at the SRAM data inputs, was removed when run C2's
+electrical check passed at every corner.
