@@ -110,6 +110,21 @@ dict for {region box} $spare_regions {
 }
 puts "spare cells: $spare_count in [expr {3 * $clusters_per_region}] clusters, for $logic_cells logic cells"
 
+# Supplies are joined here, because global_connect passes over dont_touch
+# cells and left every spare gate's VDD and VSS open in run C2.
+set supply_nets [dict create POWER [$block findNet VDD] GROUND [$block findNet VSS]]
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {[dict exists $supply_nets $type]} {
+            $iterm connect [dict get $supply_nets $type]
+        }
+    }
+}
+
 # Repair leaves the spares alone. Spare flops stay free, because the tree
 # builder stops on a dont_touch flop.
 foreach inst [$block getInsts] {

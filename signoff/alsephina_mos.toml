@@ -127,8 +127,8 @@ reason = "bits 31:30 of the current pixel beat are ignored by the specification 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.u_fifo.read_gray", "u_ring.u_fifo.write_gray", "u_ring.u_fifo.write_binary", "u_ring.u_response.acknowledge", "u_ring.u_response.request"]
-reason = "the write FIFO's Gray-coded pointers and the read return's request and acknowledge toggles, each through a two-stage synchronizer (specification section 15.1); synthesis keeps one register for the equal top bits of the binary write count and its Gray code, so that bit leaves write_binary"
+from   = ["u_ring.u_fifo.read_gray", "u_ring.u_fifo.write_gray", "u_ring.u_response.acknowledge", "u_ring.u_response.request"]
+reason = "the write FIFO's Gray-coded pointers and the read return's request and acknowledge toggles, each through a two-stage synchronizer (specification section 15.1); in the netlist of run C2 every pointer bit crosses from write_gray"
 
 [[crossing]]
 scheme = "qualified"
