@@ -152,3 +152,54 @@ changed.
            $net rename sram_net_13_eco_$suffix
        }
    }
+
+4. Sign-off
+-----------
+
+A partial run (``signoff run ... --only parasitics,slack,electrical,clocks,corners``)
+on the renamed final database at commit 4924e28 met setup and hold in both
+modes at every corner, passed the clock checks, and found no pin over its
+slew, capacitance or fanout limit. Its electrical check failed only on run
+F3's pending row, which had nothing under it and was removed.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   FAIL  electrical   19 of 20 items passed
+         fail pending/*: nothing fails under the pending row alsephina_mos:electrical: remove the row
+   figures: period_ns=8.333 setup_slack_ns=0.062958 hold_slack_ns=0.075164
+
+.. table:: Slack of run C2 by mode and corner (partial run)
+
+   =====  ====================  ============  ============
+   Mode   Corner                Setup         Hold
+   =====  ====================  ============  ============
+   func   slow_1p08V_125C       +0.063 ns     +0.203 ns
+   func   typ_1p20V_25C         +1.749 ns     +0.129 ns
+   func   fast_1p32V_m40C       +2.400 ns     +0.075 ns
+   shift  slow_1p08V_125C       +0.955 ns     +0.203 ns
+   shift  typ_1p20V_25C         +3.847 ns     +0.129 ns
+   shift  fast_1p32V_m40C       +5.518 ns     +0.075 ns
+   =====  ====================  ============  ============
+
+The first full run, at commit d2de443, was stopped after two checks had
+failed, because both needed a change before the verdict could stand:
+
+.. code-block:: text
+
+   FAIL  grid       fail pins: 1026 supply pins are on no net of their kind (global_connect
+                    ties cells that were added late): spare_labeling_18_7/VDD, ...
+   FAIL  crossings  fail synchroniser/u_ring.u_fifo.read_gray: u_ring.u_fifo.write_binary:
+                    matches no crossing that an earlier entry has not taken
+
+global_connect passes over dont_touch cells, so the 513 spare gates and tie
+cells kept open VDD and VSS pins in the database, while their rails touch
+the grid in the layout. The spare-cell step now joins them when it makes
+the cells (commit 1af09c6), and C2's final database had them joined by the
+same loop with each cell's dont_touch cleared for the call, then its DEF,
+netlist and GDS written again. The crossing entry named the binary write
+count, whose top bit synthesis had merged with the Gray count's in run F2's
+netlist; in C2's netlist every pointer bit crosses from the Gray count, and
+the name was removed. The views, written again from a new extraction of the
+changed database, came out identical to those committed at d2de443.
