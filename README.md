@@ -25,8 +25,10 @@ started again on the same database, so C2 is not yet one `make signoff` at
 one commit (runs/closure_run_c2.rst). A partial sign-off run of C2's final
 database (parasitics, corners, slack, clocks, electrical) at commit 4924e28
 met setup and hold in both modes at every corner and found no pin over its
-slew or capacitance limit. The full sign-off run of C2 was started at commit
-d2de443 and has not finished at this commit.
+slew or capacitance limit. The first full sign-off run of C2 was stopped when its grid
+and crossing checks failed (spare cells' supply pins left open in the
+database, and a stale synchronizer name); both were fixed, and the full run
+was started again at commit 1af09c6. It has not finished at this commit.
 
 The table compares the specification's targets with measured results of run
 C2. Timing comes from the partial sign-off run at commit 4924e28, clock
@@ -79,7 +81,7 @@ Open:
 
 - One `make signoff` from an empty build folder at one
   commit has not been run with the present ECO stage (runs/closure_run_c2.rst).
-- The full sign-off run of C2 (started at commit d2de443).
+- The full sign-off run of C2 (started at commit 1af09c6).
 - Correlation: on C2 the global-route estimate saw the label table's
   allocation loop 0.9 ns faster than sign-off's extraction, because those
   dense nets have twice the estimated capacitance there. Two ECO rounds
