@@ -45,11 +45,9 @@ results below.
    Clocks        Every corner     Pass, clock slew 92.7 ps at the typical corner
    ============  ===============  =====================================================
 
-Run C2's full sign-off run, which also checks its GDS (DRC and LVS) and
-gives its power and IR drop, had not finished when this datasheet was
-written. The IR drop and power figures are therefore still those of run F3,
-the last run with a full sign-off (record of the second full pass, section
-5), and the full sign-off of run C2 will replace them.
+Run C2's full sign-off run at commit 1af09c6 gave the same slack, passed
+DRC and LVS on its GDS, and gave the power and IR drop below. Its verdict
+was SIGNOFF PASS.
 
 2. Views
 ========
@@ -299,13 +297,13 @@ what is left for the top from its supply to the block's TopMetal1 pins.
    Share                           Drop            Run
    ==============================  ==============  ===========
    Limit, each rail                3%, 36 mV       --
-   Block, pins to cells            0.10%, 1.2 mV   F3 sign-off
-   Top, supply to block pins       2.90%, 34.8 mV  F3 sign-off
+   Block, pins to cells            0.09%, 1.1 mV   C2 sign-off
+   Top, supply to block pins       2.91%, 34.9 mV  C2 sign-off
    ==============================  ==============  ===========
 
-The block's figure is that of run F3's sign-off, on the workload's power of
-42.2 mW. Run C2 has no power or IR drop figure yet, because its full sign-off
-run has not finished, and that run's figures will replace these.
+The block's figure is that of run C2's sign-off (0.091%, 1.09 mV, static,
+on each rail fed over its 31 TopMetal1 pin shapes), on the workload's power
+of 42.1 mW.
 
 7. Clocks
 =========
@@ -565,18 +563,9 @@ The items below are open at the hand-off of run C2's views.
    ==============================  ==========================================================
    Item                            State and figures
    ==============================  ==========================================================
-   Views from a signed-off run     The views come from run C2's final database, which met
-                                   setup (+0.063 ns) and hold (+0.075 ns) with no electrical
-                                   violation in a partial sign-off run. Its full sign-off
-                                   run, whose ``rebuilt`` check compares the views that it
-                                   writes with the committed ones, has not finished.
    One run at one commit           Run C2's ECO stage was fixed and started again on the
                                    same database, so no single ``make signoff`` from an empty
                                    build folder has made these views.
-   GDS being checked               Run C2 has a final database and GDS, and its full
-                                   sign-off run is checking the GDS (DRC and LVS).
-   IR drop and power               The block's share is run F3's (0.10%, 1.2 mV, on
-                                   42.2 mW). The full sign-off of run C2 will replace it.
    Early SRAM clock                SRAM clock pins 0.64 to 0.92 ns ahead of the register mean
                                    at the slow corner in run C2, against 0.8 ns (section 7).
    No model of ``shift``           Scan shift at the top is timed from the netlist, the

@@ -203,3 +203,46 @@ count, whose top bit synthesis had merged with the Gray count's in run F2's
 netlist; in C2's netlist every pointer bit crosses from the Gray count, and
 the name was removed. The views, written again from a new extraction of the
 changed database, came out identical to those committed at d2de443.
+
+The full run at commit 1af09c6 (``signoff run signoff/alsephina_mos.toml
+-j 8 --out build/signoff --record``, 98 minutes, with DRC done at 94) gave
+SIGNOFF PASS:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed
+   PASS  structure    7 of 7 items passed
+   PASS  grid         7 of 7 items passed
+   PASS  antenna      1 of 1 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  crossings    8 of 8 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  rtl          7 of 7 items passed
+           note: not a full proof: 3 of 28186 compare points rest on 20000 random cycles
+   PASS  lvs          12 of 12 items passed
+   PASS  drc          3 of 3 items passed
+           note: density was not checked
+   PASS  goals        3 of 3 items passed
+   SIGNOFF PASS alsephina_mos: 30 passed; not applicable: frozen, levels, faults, record
+
+.. table:: Run C2 against run F3, by class
+
+   ==========================  =====================================  =====================
+   Class                       F3 (F2 with a second ECO round)        C2
+   ==========================  =====================================  =====================
+   Setup, slow corner          +0.200 ns                              +0.063 ns
+   Hold, fast corner           +0.075 ns                              +0.075 ns
+   SRAM pins over slew limit   31 at slow, 6 at typical               0
+   Clock slew at registers     120 ps                                 93 ps
+   IR drop                     0.10% (1.2 mV)                         0.091% (1.09 mV)
+   Power on the workload       42.2 mW                                42.1 mW
+   Cell area                   1,191,061 um2                          1,221,376 um2
+   DRC, LVS, antenna           clean                                  clean
+   Verdict                     FAIL (electrical, stale pending rows)  PASS
+   ==========================  =====================================  =====================
+
+DRC read the SRAM macros as black boxes and did not check density. The
+``rtl`` check rests three of its 28,186 compare points on random cycles.

@@ -45,6 +45,8 @@ marks a figure that the run did not produce or that was not recorded.
                      before (sign-off
                      extraction)
    C2     4924e28    partial sign-off   +0.063 ns    0 ns        +0.075 ns   --        --      --            Closure run C2
+   C2     1af09c6    sign-off           +0.063 ns    0 ns        +0.075 ns   0         0       1,221,376     Closure run C2
+                                        (sign-off)                                             um2
    =====  =========  =================  ===========  ==========  ==========  ========  ======  ============  ===================
 
 P1 reports hold with ideal clocks. F1, F2, C1 and C2 were made from an empty build

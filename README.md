@@ -17,40 +17,43 @@ west strip and the channels, and the Metal5 and TopMetal1 supply straps.
 
 ## Status
 
-The design is **not signed off**. Run C2 built the final RTL (all three
-changes after the freeze, specification section 19) from an empty build
-folder with the flow of this checkout, through two ECO rounds on the
-sign-off extraction. Its ECO stage stopped three times and was fixed and
-started again on the same database, so C2 is not yet one `make signoff` at
-one commit (runs/closure_run_c2.rst). A partial sign-off run of C2's final
-database (parasitics, corners, slack, clocks, electrical) at commit 4924e28
-met setup and hold in both modes at every corner and found no pin over its
-slew or capacitance limit. The first full sign-off run of C2 was stopped when its grid
-and crossing checks failed (spare cells' supply pins left open in the
-database, and a stale synchronizer name); both were fixed, and the full run
-was started again at commit 1af09c6. It has not finished at this commit.
+Run C2 is **signed off**: its full `signoff run` at commit 1af09c6 gave
+SIGNOFF PASS (30 checks passed; frozen, levels, faults and record not
+applicable), in both modes at every corner, with DRC and LVS clean. C2 built
+the final RTL (all three changes after the freeze, specification section 19)
+from an empty build folder with the flow of this checkout, through two ECO
+rounds on the sign-off extraction. It is not yet one `make signoff` at one
+commit: the ECO stage stopped three times and was fixed and started again on
+the same database, the steps after it were run by hand with the commands of
+`make signoff`, and the final database had two edits by hand (legal names
+for round 1's SRAM buffers, and supply pins joined on the spare cells),
+which the fixed scripts now make themselves (runs/closure_run_c2.rst). No
+sign-off check is pending.
 
 The table compares the specification's targets with measured results of run
-C2. Timing comes from the partial sign-off run at commit 4924e28, clock
-figures from scripts/clock_report.tcl on C2's final database with sign-off's
-extraction, and the floorplan figure from scripts/check_floorplan.tcl. Bench,
-coverage and mutant figures come from the clean CI run at commit 6334685.
+C2. Figures come from its full sign-off run at commit 1af09c6
+(runs/signoff.csv), clock insertion and spread from scripts/clock_report.tcl
+on C2's final database with sign-off's extraction, and the first-floorplan
+figure from scripts/check_floorplan.tcl on the same build.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, setup uncertainty 0.25 ns | 8.333 ns | WNS +0.063 ns | C2 partial sign-off |
-| Hold, every mode and corner | 0 ns slack | +0.075 ns | C2 partial sign-off |
-| Slew and capacitance, every corner | Liberty limits | no pin over its limit | C2 partial sign-off |
+| Core clock, slow corner, 5% OCV, setup uncertainty 0.25 ns | 8.333 ns | WNS +0.063 ns | C2 sign-off |
+| Hold, every mode and corner | 0 ns slack | +0.075 ns | C2 sign-off |
+| Clock slew at the registers | 150 ps | 93 ps | C2 sign-off |
+| Slew and capacitance, every corner | Liberty limits | no pin over its limit | C2 sign-off |
 | Clock insertion, core_clk registers | -- | 2.734 ns mean (slow), 1.221 ns (fast) | C2 clock report |
 | Clock spread, core_clk registers | -- | 1.005 ns (slow), 0.411 ns (fast); timed with it | C2 clock report |
 | Early SRAM clock (review R9) | about 0.8 ns | 0.64 to 0.92 ns before the register mean, slow corner | C2 clock report |
-| Throughput, sustained workload | 100% | 100% | CI bench |
-| Latency, input beat to class beat | 18 cycles | 18 cycles | CI bench |
-| Outline | fixed at freeze, 3,564,090 um2 at most | 2388.0 x 1492.5 um, 57.11% at the first floorplan | C2 floorplan check |
-| Cells | estimate 47,000 (specification section 12) | 48,723 logic cells at LABELS 96, 570 spare cells | C2 synthesis |
-| Coverage | 90% of lines and branches | passed (figures in the full run) | CI |
-| Mutants | 85% of all, 70% of control | passed, two survivors that change no output | CI |
-| DRC, LVS, antenna, IR drop, power | -- | in the full run | -- |
+| Throughput, sustained workload | 100% | 100% | C2 sign-off bench |
+| Latency, input beat to class beat | 18 cycles | 18 cycles | C2 sign-off bench |
+| Outline | fixed at freeze, 3,564,090 um2 at most | 2388.0 x 1492.5 um (3,564,090 um2); 57.11% at the first floorplan, 65.4% placed | C2 floorplan check, sign-off |
+| Cells | estimate 47,000 (specification section 12) | 48,723 logic cells at LABELS 96, 570 spare cells | C2 sign-off |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | C2 sign-off |
+| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 (95%) | C2 sign-off |
+| Static IR drop | 3% per rail | 0.091% (1.09 mV) | C2 sign-off |
+| Power on the workload | -- | 42.1 mW | C2 sign-off |
+| DRC, LVS, antenna | clean | clean | C2 sign-off |
 
 Closed:
 
@@ -75,18 +78,21 @@ Closed:
 - The project's own checks: floorplan, scan and spare-cell targets, scan
   shift simulation, four-state simulation, the assertion build, and the
   correlation of the wire estimate with sign-off's extraction.
-- Hand-off views (`make views`) and their check, from run C2.
+- Hand-off views (`make views`) and their check, from run C2, and the
+  full sign-off of run C2 (SIGNOFF PASS at commit 1af09c6).
 
 Open:
 
-- One `make signoff` from an empty build folder at one
-  commit has not been run with the present ECO stage (runs/closure_run_c2.rst).
-- The full sign-off run of C2 (started at commit 1af09c6).
+- One `make signoff` from an empty build folder at one commit has not been
+  run with the present flow (runs/closure_run_c2.rst). It takes about five
+  hours at 8 threads.
 - Correlation: on C2 the global-route estimate saw the label table's
   allocation loop 0.9 ns faster than sign-off's extraction, because those
-  dense nets have twice the estimated capacitance there. Two ECO rounds
-  closed it. The next fix is to spread the label table's cells and judge it
-  at global route (runs/closure_run_c2.rst, section 2).
+  dense nets have twice the estimated capacitance there, and two ECO rounds
+  were needed to close it. The next fix is to spread the label table's cells
+  and judge it at global route (runs/closure_run_c2.rst, section 2).
+- The early SRAM clock drifts in routing to 0.64 to 0.92 ns ahead of the
+  register mean (0.8 ns targeted, met to 0.044 ns at the clock tree).
 - The allocation path that skips a label holding two waiting records is
   covered by model unit tests only. No frame was found that makes
   allocation meet such a label (searches at widths 16 to 200), so no bench
@@ -95,7 +101,8 @@ Open:
   record pipeline are never reset. Neither changes an output, as the
   testbench's notes on the core reset run show, so no bench run can catch
   them.
-- Release 1.0 has not been made.
+- Release 1.0 has not been made, and `signoff run --release` has not been
+  run.
 - The planned size was corrected from 32,000 to 47,000 cells (specification
   section 12); the present RTL has 48,723 logic cells.
 
