@@ -21,7 +21,7 @@ Run C2 is **signed off**: its full `signoff run` at commit 1af09c6 gave
 SIGNOFF PASS (30 checks passed; frozen, levels, faults and record not
 applicable), in both modes at every corner, with DRC and LVS clean. C2 built
 the final RTL (all three changes after the freeze, specification section 19)
-from an empty build folder with the flow of this checkout, through two ECO
+from an empty build folder with the flow of commit ce2b5f1, through two ECO
 rounds on the sign-off extraction. It is not yet one `make signoff` at one
 commit: the ECO stage stopped three times and was fixed and started again on
 the same database, the steps after it were run by hand with the commands of
