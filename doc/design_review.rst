@@ -96,7 +96,7 @@ or run that covers it. The column "Status" gives the state of that test at the l
      - Serious
      - Each label has two record words. A closed record waits in its word and its label is free at the row end, and a label with two waiting records is skipped by allocation. The labels that the end of row y frees enter allocation at the step of pixel (W-1, y), so pixel (0, y+1) can take them (specification 8.2, 8.4 to 8.6).
      - Bench run ``exhaust``, model tests
-     - Passing; closed. The exhaust run requires the mover at pixel (0, 2) to take label 1 with its own descriptor, and the RTL before the fix failed the exhaust run there and seven other runs on the changed labels
+     - Passing; closed. The exhaust run requires the mover at pixel (0, 2) to take label 1 with its own descriptor, and the RTL before the fix failed the exhaust run there and seven other runs on the changed labels. Allocation past a label with two records is covered by the model tests only, because no frame found brings allocation to such a label (reference model, section 6)
    * - R13
      - A commit is sampled at pixel (0, 0) and the pipeline then stalls, so the swap cannot finish while the ring keeps writing, and the held write FIFO overflows.
      - Serious

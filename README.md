@@ -95,8 +95,10 @@ Open:
   register mean (0.8 ns targeted, met to 0.044 ns at the clock tree).
 - The allocation path that skips a label holding two waiting records is
   covered by model unit tests only. No frame was found that makes
-  allocation meet such a label (searches at widths 16 to 200), so no bench
-  case exercises it.
+  allocation meet such a label (annealing over masks at widths 16 to 40,
+  periodic row patterns, and directed layouts at widths 24 to 208), so no
+  bench case exercises it. The reference model description, section 6,
+  gives the balance of reads and records that stands against such frames.
 - Two mutants survive: `s1_y` of the projection and `s16_word_read` of the
   record pipeline are never reset. Neither changes an output, as the
   testbench's notes on the core reset run show, so no bench run can catch
