@@ -17,37 +17,31 @@ function, ports and registers are given in the Alsephina-MOS block
 specification and the Alsephina-MOS interface specification. This datasheet
 gives what the top level needs to place, connect, time and test the macro.
 
-Every figure below comes from run C2 unless its row or sentence names
-another run. Run C2 built the final RTL from an empty build folder at commit
-ce2b5f1 and ran two ECO rounds on sign-off's extraction. Its ECO stage
-stopped three times, and each stop was fixed and the stage started again on
-the same database, so the second round, the GDS, the project's checks and
-the views were run by hand with the commands of ``make signoff`` (record of
-closure run C2, section 1). The final database is that of the second round,
-in which the SRAM output buffers of the first round were renamed at commit
-4924e28 because no Verilog reader took their names. The views of run C2 are
-written from that database.
+Every figure below comes from run C3 unless its row or sentence names
+another run. Run C3 is ``make signoff THREADS=8`` at commit 255ceed, the
+commit of release 1.0, from an empty build folder: the layout with two ECO
+rounds on sign-off's extraction, the project's own checks, the views, the
+view check and the full sign-off run, with nothing run by hand. Its full
+sign-off run and ``signoff run --release`` on the same build both gave
+SIGNOFF PASS, with the slack below.
 
-A partial sign-off run of run C2's final database at commit 4924e28 ran the
-extraction and the corner, slack, clock and electrical checks, with the
-results below.
+.. table:: Slack of run C3 by mode and corner
 
-.. table:: Partial sign-off of run C2
+   =====  ===============  ============  ============
+   Mode   Corner           Setup         Hold
+   =====  ===============  ============  ============
+   func   slow_1p08V_125C  +0.063 ns     +0.203 ns
+   func   typ_1p20V_25C    +1.749 ns     +0.129 ns
+   func   fast_1p32V_m40C  +2.400 ns     +0.075 ns
+   shift  slow_1p08V_125C  +0.955 ns     +0.203 ns
+   shift  typ_1p20V_25C    +3.847 ns     +0.129 ns
+   shift  fast_1p32V_m40C  +5.518 ns     +0.075 ns
+   =====  ===============  ============  ============
 
-   ============  ===============  =====================================================
-   Check         Corner           Result
-   ============  ===============  =====================================================
-   Setup, func   slow_1p08V_125C  +0.063 ns, at ``u_labeling.u_table.free_label[6]``
-   Setup, shift  slow_1p08V_125C  +0.955 ns
-   Hold, func    fast_1p32V_m40C  +0.075 ns
-   Hold, shift   fast_1p32V_m40C  +0.075 ns
-   Electrical    Every corner     No pin over its slew, capacitance or fanout limit
-   Clocks        Every corner     Pass, clock slew 92.7 ps at the typical corner
-   ============  ===============  =====================================================
-
-Run C2's full sign-off run at commit 1af09c6 gave the same slack, passed
-DRC and LVS on its GDS, and gave the power and IR drop below. Its verdict
-was SIGNOFF PASS.
+The worst setup path ends at ``u_labeling.u_table.free_label[6]``. No pin is
+over its slew, capacitance or fanout limit at any corner, and the clock slew
+at the registers is 92.7 ps at most. DRC, LVS and the antenna check passed on
+the GDS of section 2.
 
 2. Views
 ========
@@ -79,12 +73,12 @@ The parasitics are sign-off's extraction of the same layout when it is present
 and newer than the database (``make signoff`` makes it first). Otherwise the
 block is extracted in the session with the platform's nominal rules, and both
 corners get that one extraction. build/views/parasitics.txt says which was
-used. The views of run C2 were written by ``make views
+used. The views of run C3 were written by ``make views
 VIEWS_PARASITICS=build/signoff-views/parasitics`` from the final database and
 its GDS, on sign-off's extraction of that database (``signoff run --only
 parasitics --out build/signoff-views``), the two steps that ``make signoff``
-takes before its full run. Of the committed views, the two timing models
-changed from run C1 and the abstract did not.
+takes before its full run. They are identical to those that run C2 wrote and
+that were committed before run C3.
 
 The constraints of each mode are the block's own, read in a session with both
 corners and their parasitics and written out whole. The port budgets then
@@ -133,9 +127,9 @@ must see the check reject a model whose clock-to-output of ``cls_tvalid`` is
 100 ps longer, and the abstract step reject a pin moved to TopMetal2. Both
 targets run in ``make signoff``.
 
-The view check of run C2 gave the figures below.
+The view check of run C3 gave the figures below.
 
-.. table:: View check of run C2
+.. table:: View check of run C3
 
    ===============  =======  =====================  ==================  ======================
    Corner           Figures  Untimed on both sides  Largest difference  Port and figure
@@ -297,11 +291,11 @@ what is left for the top from its supply to the block's TopMetal1 pins.
    Share                           Drop            Run
    ==============================  ==============  ===========
    Limit, each rail                3%, 36 mV       --
-   Block, pins to cells            0.09%, 1.1 mV   C2 sign-off
-   Top, supply to block pins       2.91%, 34.9 mV  C2 sign-off
+   Block, pins to cells            0.09%, 1.1 mV   C3 sign-off
+   Top, supply to block pins       2.91%, 34.9 mV  C3 sign-off
    ==============================  ==============  ===========
 
-The block's figure is that of run C2's sign-off (0.091%, 1.09 mV, static,
+The block's figure is that of run C3's sign-off (0.091%, 1.09 mV, static,
 on each rail fed over its 31 TopMetal1 pin shapes), on the workload's power
 of 42.1 mW.
 
@@ -312,13 +306,13 @@ Each clock pin drives a balanced tree inside the block. The core tree takes
 the SRAM clock pins about 0.8 ns ahead of the registers at the slow corner
 (specification section 15.2). The table gives the insertion delay from the
 clock pin to the registers at each corner, as scripts/clock_report.tcl
-measures it on run C2's final database with sign-off's extraction of each
+measures it on run C3's final database with sign-off's extraction of each
 corner. The latency of a register is taken midway between early and late,
 with the sign-off driver (``sg13g2_buf_8``) at the pin and the 5% derates.
 Spread is the latest register less the earliest, and port registers are
 those that take data from or give data to a stream or ring port.
 
-.. table:: Clock insertion and skew of run C2
+.. table:: Clock insertion and skew of run C3
 
    ========  ===============  =======  =======  =======  =======  ================  ==============
    Clock     Corner           Mean     Min      Max      Spread   Port registers    SRAM pins
@@ -341,7 +335,7 @@ The offset of each SRAM macro's clock pins from the register mean is given
 below. The A and B clock pins of a two-port macro lie within 1 ps of each
 other.
 
-.. table:: SRAM clock pins of run C2
+.. table:: SRAM clock pins of run C3
 
    ================================  ============  ===============  ===============
    Macro                             Clock pins    slow_1p08V_125C  fast_1p32V_m40C
@@ -364,7 +358,7 @@ routing.
 The timing models give the insertion delay without the driver and without
 derates, as their clock tree path arcs.
 
-.. table:: Insertion delay in the timing models of run C2
+.. table:: Insertion delay in the timing models of run C3
 
    ========  ===============  ===================  ===================
    Clock     Corner           Minimum, rise/fall   Maximum, rise/fall
@@ -408,7 +402,7 @@ that of an output the time that the top needs before the next edge. Both count
 from the mean clock arrival at the block's registers, not from the clock pin,
 and the earliest arrival is 0 ns from that reference. In the constraints of
 build/views the reference is the clock pin of the register nearest the mean
-at both corners, given as ``-reference_pin``. In run C2 these are
+at both corners, given as ``-reference_pin``. In run C3 these are
 ``u_labeling.u_records.captured_record[47]`` for ``core_clk`` and
 ``u_ring.u_fifo.g_entry[5].word[25]`` for ``ring_clk``. Counted from the edge at the
 block's clock pin, as a timing model is, an input's outside delay is its
@@ -473,7 +467,7 @@ interface specification, sections 3 to 5.
 Every flop of the block is a scan flop on one of nine chains, stitched by
 placement. The SRAM macros and the spare flops are on no chain.
 
-.. table:: Scan chains of run C2
+.. table:: Scan chains of run C3
 
    =======  ==========  ==========  ===========  ============
    Chain    Clock       Flops       Input        Output
@@ -496,7 +490,7 @@ held released while a pattern shifts. In mode ``func`` both pins are held at
 0. The scan ports take 16 ns outside delay in ``shift`` (section 8). No chain
 starts or ends on the first stage of a synchronizer. The scan shift
 simulation (``make scan-sim``) passed a pattern through every chain of run
-C2's final netlist, 8,511 flops in all, with no mismatch.
+C3's final netlist, 8,511 flops in all, with no mismatch.
 
 12. SRAM test pins
 ==================
@@ -550,24 +544,21 @@ A spare cell is named ``spare_<region>_<cluster>_<cell>``, its tie cell
    tie      sg13g2_tielo
    =======  ==================
 
-Run C2 holds 19 clusters in each region, 57 in all, with 570 spare cells and
+Run C3 holds 19 clusters in each region, 57 in all, with 570 spare cells and
 57 tie cells.
 
 14. Open items
 ==============
 
-The items below are open at the hand-off of run C2's views.
+The items below are open at release 1.0, whose views run C3 wrote.
 
 .. table:: Open items
 
    ==============================  ==========================================================
    Item                            State and figures
    ==============================  ==========================================================
-   One run at one commit           Run C2's ECO stage was fixed and started again on the
-                                   same database, so no single ``make signoff`` from an empty
-                                   build folder has made these views.
    Early SRAM clock                SRAM clock pins 0.64 to 0.92 ns ahead of the register mean
-                                   at the slow corner in run C2, against 0.8 ns (section 7).
+                                   at the slow corner in run C3, against 0.8 ns (section 7).
    No model of ``shift``           Scan shift at the top is timed from the netlist, the
                                    parasitics and the ``shift`` constraints only.
    Setup and hold at one slew      Each input's setup and hold values apply at the slew of
@@ -581,6 +572,5 @@ The items below are open at the hand-off of run C2's views.
                                    top-level grid that reaches them by TopVia2 was not built.
    ==============================  ==========================================================
 
-No check of the block's own sign-off is held as pending. The last pending
-row, run F3's slew at the SRAM data inputs, was removed when run C2's
-electrical check passed at every corner.
+No check of the block's own sign-off is held as pending, and
+``signoff run --release`` passed on run C3's build.

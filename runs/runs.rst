@@ -47,10 +47,19 @@ marks a figure that the run did not produce or that was not recorded.
    C2     4924e28    partial sign-off   +0.063 ns    0 ns        +0.075 ns   --        --      --            Closure run C2
    C2     1af09c6    sign-off           +0.063 ns    0 ns        +0.075 ns   0         0       1,221,376     Closure run C2
                                         (sign-off)                                             um2
+   C3     255ceed    global route       -0.022 ns    -0.025 ns   +0.048 ns   0         --      --            Release run C3
+   C3     255ceed    ECO round 1,       -0.925 ns    -11.649 ns  -0.061 ns   --        0       --            Release run C3
+                     before (sign-off
+                     extraction)
+   C3     255ceed    ECO round 2,       -0.194 ns    -1.101 ns   +0.038 ns   --        0       --            Release run C3
+                     before (sign-off
+                     extraction)
+   C3     255ceed    sign-off, and      +0.063 ns    0 ns        +0.075 ns   0         0       1,221,376     Release run C3
+                     ``--release``      (sign-off)                                             um2
    =====  =========  =================  ===========  ==========  ==========  ========  ======  ============  ===================
 
-P1 reports hold with ideal clocks. F1, F2, C1 and C2 were made from an empty build
-folder. C1a stopped in the clock tree stage, and C1 went on from there with
+P1 reports hold with ideal clocks. F1, F2, C1, C2 and C3 were made from an empty build
+folder, and C3 is the only one made by one ``make signoff`` with no step by hand. C1a stopped in the clock tree stage, and C1 went on from there with
 the stage's fix; its ECO stopped at once (trial run C1). C2's ECO stage
 stopped three times and was started again on the same database after each
 fix, and its partial sign-off judged timing, clocks and electrical rules only

@@ -17,4 +17,4 @@ alsephina_mos,power_mw,42.1083
 alsephina_mos,setup_slack_ns,0.062958
 alsephina_mos,synth_cells,98814
 alsephina_mos,timed_endpoints,47594
-alsephina_mos,wire_length_um,3.93582e+06
+alsephina_mos,wire_length_um,3.93583e+06

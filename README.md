@@ -11,49 +11,58 @@ SRAM macros and about 48,000 logic cells.
 
 ![Routed block](runs/routed.png)
 
-The picture is the routed block of run C2 (runs/closure_run_c2.rst): the
+The picture is the routed block of run C3 (runs/release_run_c3.rst): the
 SRAM macros in rows on the east side and across the middle, the logic in the
 west strip and the channels, and the Metal5 and TopMetal1 supply straps.
 
 ## Status
 
-Run C2 is **signed off**: its full `signoff run` at commit 1af09c6 gave
-SIGNOFF PASS (30 checks passed; frozen, levels, faults and record not
-applicable), in both modes at every corner, with DRC and LVS clean. C2 built
-the final RTL (all three changes after the freeze, specification section 19)
-from an empty build folder with the flow of commit ce2b5f1, through two ECO
-rounds on the sign-off extraction. It is not yet one `make signoff` at one
-commit: the ECO stage stopped three times and was fixed and started again on
-the same database, the steps after it were run by hand with the commands of
-`make signoff`, and the final database had two edits by hand (legal names
-for round 1's SRAM buffers, and supply pins joined on the spare cells),
-which the fixed scripts now make themselves (runs/closure_run_c2.rst). No
-sign-off check is pending.
+**Release 1.0 is commit 255ceed** (tag `v1.0`). Run C3 is `make signoff
+THREADS=8` at that commit from an empty build folder, with no step by hand:
+synthesis, layout with both ECO rounds, the project's own checks, the views
+and their check, and the full `signoff run`, which gave **SIGNOFF PASS**
+(30 checks passed; frozen, levels, faults and record not applicable, the
+record being written by that run) in both modes at every corner.
+`signoff run --release` on the same build and commit also gave SIGNOFF PASS
+(31 passed, the record compared; frozen, levels and faults not applicable).
+No sign-off check is pending. Later commits change only documents and run
+records.
+
+C3 reproduced run C2 exactly: every stage gave C2's figures, and the final
+netlist, the committed views and the routed picture are identical, so the
+hand steps that C2 needed changed nothing in the layout.
 
 The table compares the specification's targets with measured results of run
-C2. Figures come from its full sign-off run at commit 1af09c6
-(runs/signoff.csv), clock insertion and spread from scripts/clock_report.tcl
-on C2's final database with sign-off's extraction, and the first-floorplan
-figure from scripts/check_floorplan.tcl on the same build.
+C3. Figures come from its full sign-off run (runs/signoff.csv), clock
+insertion and spread from scripts/clock_report.tcl on C3's final database
+with sign-off's extraction, and the first-floorplan figure from
+scripts/check_floorplan.tcl on the same build.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock, slow corner, 5% OCV, setup uncertainty 0.25 ns | 8.333 ns | WNS +0.063 ns | C2 sign-off |
-| Hold, every mode and corner | 0 ns slack | +0.075 ns | C2 sign-off |
-| Clock slew at the registers | 150 ps | 93 ps | C2 sign-off |
-| Slew and capacitance, every corner | Liberty limits | no pin over its limit | C2 sign-off |
-| Clock insertion, core_clk registers | -- | 2.734 ns mean (slow), 1.221 ns (fast) | C2 clock report |
-| Clock spread, core_clk registers | -- | 1.005 ns (slow), 0.411 ns (fast); timed with it | C2 clock report |
-| Early SRAM clock (review R9) | about 0.8 ns | 0.64 to 0.92 ns before the register mean, slow corner | C2 clock report |
-| Throughput, sustained workload | 100% | 100% | C2 sign-off bench |
-| Latency, input beat to class beat | 18 cycles | 18 cycles | C2 sign-off bench |
-| Outline | fixed at freeze, 3,564,090 um2 at most | 2388.0 x 1492.5 um (3,564,090 um2); 57.11% at the first floorplan, 65.4% placed | C2 floorplan check, sign-off |
-| Cells | estimate 47,000 (specification section 12) | 48,723 logic cells at LABELS 96, 570 spare cells | C2 sign-off |
-| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | C2 sign-off |
-| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 (95%) | C2 sign-off |
-| Static IR drop | 3% per rail | 0.091% (1.09 mV) | C2 sign-off |
-| Power on the workload | -- | 42.1 mW | C2 sign-off |
-| DRC, LVS, antenna | clean | clean | C2 sign-off |
+| Core clock, slow corner, 5% OCV, setup uncertainty 0.25 ns | 8.333 ns | WNS +0.063 ns | C3 sign-off |
+| Hold, every mode and corner | 0 ns slack | +0.075 ns | C3 sign-off |
+| Clock slew at the registers | 150 ps | 93 ps | C3 sign-off |
+| Slew and capacitance, every corner | Liberty limits | no pin over its limit | C3 sign-off |
+| Clock insertion, core_clk registers | -- | 2.734 ns mean (slow), 1.221 ns (fast) | C3 clock report |
+| Clock spread, core_clk registers | -- | 1.005 ns (slow), 0.411 ns (fast); timed with it | C3 clock report |
+| Early SRAM clock (review R9) | about 0.8 ns | 0.64 to 0.92 ns before the register mean, slow corner | C3 clock report |
+| Throughput, sustained workload | 100% | 100% | C3 sign-off bench |
+| Latency, input beat to class beat | 18 cycles | 18 cycles | C3 sign-off bench |
+| Outline | fixed at freeze, 3,564,090 um2 at most | 2388.0 x 1492.5 um (3,564,090 um2); 57.11% at the first floorplan, 65.4% placed | C3 floorplan check, sign-off |
+| Cells | estimate 47,000 (specification section 12) | 48,723 logic cells at LABELS 96, 570 spare cells | C3 sign-off |
+| Coverage | 90% of lines and branches | 99.5% of lines, 98.3% of branches | C3 sign-off |
+| Mutants | 85% of all, 70% of control | 29 of 30 (96.7%), 19 of 20 (95%) | C3 sign-off |
+| Static IR drop | 3% per rail | 0.091% (1.09 mV) | C3 sign-off |
+| Power on the workload | -- | 42.1 mW | C3 sign-off |
+| DRC, LVS, antenna | clean | clean | C3 sign-off |
+
+Hand-off views of release 1.0, written by `make views` from C3's final
+database and checked by `make views-check` (972 figures within 1% or 5 ps):
+the abstract and the timing models at the slow and fast corners, committed
+under views/, and the GDS, netlists, SPEF at both corners and the SDC of
+each mode, built into build/views. doc/integration.rst is the integration
+datasheet.
 
 Closed:
 
@@ -77,34 +86,39 @@ Closed:
   resistance.
 - The project's own checks: floorplan, scan and spare-cell targets, scan
   shift simulation, four-state simulation, the assertion build, and the
-  correlation of the wire estimate with sign-off's extraction.
-- Hand-off views (`make views`) and their check, from run C2, and the
-  full sign-off of run C2 (SIGNOFF PASS at commit 1af09c6).
+  correlation of the wire estimate with sign-off's extraction. The first
+  three passed on C3's build.
+- One `make signoff` from an empty build folder at one commit (run C3),
+  `signoff run --release`, the hand-off views and release 1.0.
 
 Open:
 
-- One `make signoff` from an empty build folder at one commit has not been
-  run with the present flow (runs/closure_run_c2.rst). It takes about five
-  hours at 8 threads.
-- Correlation: on C2 the global-route estimate saw the label table's
-  allocation loop 0.9 ns faster than sign-off's extraction, because those
-  dense nets have twice the estimated capacitance there, and two ECO rounds
-  were needed to close it. The next fix is to spread the label table's cells
-  and judge it at global route (runs/closure_run_c2.rst, section 2).
+- Correlation: on C3 (as on C2) the global-route estimate saw the label
+  table's allocation loop 0.9 ns faster than sign-off's extraction, because
+  those dense nets have twice the estimated capacitance there, so two ECO
+  rounds were needed, against the aim of one. The next fix is to spread the
+  label table's cells and judge it at global route (runs/closure_run_c2.rst,
+  section 2).
+- Before the ECO, no SRAM input is over its slew limit at any corner, but
+  ten SRAM data outputs are over their 64 fF load limit at the slow corner
+  (worst 79.4 fF) and 41 logic pins over the 1 ns slew limit. The ECO's
+  first round clears them (runs/release_run_c3.rst, section 3).
 - The early SRAM clock drifts in routing to 0.64 to 0.92 ns ahead of the
   register mean (0.8 ns targeted, met to 0.044 ns at the clock tree).
 - The allocation path that skips a label holding two waiting records is
   covered by model unit tests only. No frame was found that makes
   allocation meet such a label (annealing over masks at widths 16 to 40,
-  periodic row patterns, and directed layouts at widths 24 to 208), so no
+  periodic row patterns, and directed layouts at widths 16 to 208), so no
   bench case exercises it. The reference model description, section 6,
   gives the balance of reads and records that stands against such frames.
+  It is an argument, not a proof.
 - Two mutants survive: `s1_y` of the projection and `s16_word_read` of the
   record pipeline are never reset. Neither changes an output, as the
   testbench's notes on the core reset run show, so no bench run can catch
   them.
-- Release 1.0 has not been made, and `signoff run --release` has not been
-  run.
+- Sign-off's DRC reads the SRAM macros as black boxes, checks no density,
+  and, at this size, leaves out the kit's extra rules. Its `rtl` check rests
+  3 of 28,186 compare points on random cycles.
 - The planned size was corrected from 32,000 to 47,000 cells (specification
   section 12); the present RTL has 48,723 logic cells.
 
