@@ -17,7 +17,7 @@ west strip and the channels, and the Metal5 and TopMetal1 supply straps.
 
 ## Status
 
-**Release 1.0 is commit 255ceed** (tag `v1.0`). Run C3 is `make signoff
+**Release 1.0 is commit 255ceed.** Run C3 is `make signoff
 THREADS=8` at that commit from an empty build folder, with no step by hand:
 synthesis, layout with both ECO rounds, the project's own checks, the views
 and their check, and the full `signoff run`, which gave **SIGNOFF PASS**
@@ -27,6 +27,8 @@ record being written by that run) in both modes at every corner.
 (31 passed, the record compared; frozen, levels and faults not applicable).
 No sign-off check is pending. Later commits change only documents and run
 records.
+To rebuild release 1.0, check out commit 255ceed and run `make signoff
+THREADS=8` from an empty build folder.
 
 C3 reproduced run C2 exactly: every stage gave C2's figures, and the final
 netlist, the committed views and the routed picture are identical, so the
