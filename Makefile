@@ -358,12 +358,15 @@ views-check: $(VIEW_TABLES)
 
 # The check must reject a slow-corner model whose clock-to-output of
 # cls_tvalid is 100 ps longer than the block's, and the LEF step an
-# abstract with that pin on TopMetal2.
+# abstract with that pin on TopMetal2 or with no antenna data on pri_tvalid.
 views-check-bad: $(VIEW_CHECK)/block_slow.tsv
 	mkdir -p $(VIEW_CHECK)/bad
 	! LEF_CASE=tests/cases/views_bad/lef_pin_moved.tcl $(OPENROAD) flow/views/lef.tcl 2>&1 \
 	    | tee $(VIEW_CHECK)/bad/lef.log
 	grep -q "LEF FAIL cls_tvalid is on TopMetal2" $(VIEW_CHECK)/bad/lef.log
+	! LEF_CASE=tests/cases/views_bad/lef_antenna_removed.tcl $(OPENROAD) flow/views/lef.tcl 2>&1 \
+	    | tee $(VIEW_CHECK)/bad/lef_antenna.log
+	grep -q "LEF FAIL pri_tvalid has no antenna data" $(VIEW_CHECK)/bad/lef_antenna.log
 	rm -f $(VIEWS)/$(TOP).lef.new
 	python3 tests/cases/views_bad/edit_liberty.py $(VIEWS)/$(TOP)_slow_1p08V_125C.lib $(VIEW_CHECK)/bad/$(TOP)_slow_1p08V_125C.lib
 	VIEW_SIDE=model CORNER=slow VIEW_TABLE=$(VIEW_CHECK)/bad/model_slow.tsv \
