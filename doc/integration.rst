@@ -56,18 +56,18 @@ built and never committed.
 
 .. table:: Views
 
-   ===========  =======================================  ========================================
+   ===========  =======================================  ====================================================
    View         File                                     Content
-   ===========  =======================================  ========================================
+   ===========  =======================================  ====================================================
    Layout       build/views/alsephina_mos.gds            The streamed layout that sign-off checks
-   Abstract     views/alsephina_mos.lef                  Pins, supply straps and obstructions
+   Abstract     views/alsephina_mos.lef                  Pins with antenna areas, supply straps, obstructions
    Timing       views/alsephina_mos_slow_1p08V_125C.lib  Model at the slow corner, mode ``func``
    Timing       views/alsephina_mos_fast_1p32V_m40C.lib  Model at the fast corner, mode ``func``
    Netlist      build/views/alsephina_mos.v              Final netlist
    Netlist      build/views/alsephina_mos.pg.v           Final netlist with VDD and VSS
    Parasitics   build/views/alsephina_mos_CORNER.spef    Routed parasitics at each corner
    Constraints  build/views/alsephina_mos.MODE.sdc       Constraints of ``func`` and ``shift``
-   ===========  =======================================  ========================================
+   ===========  =======================================  ====================================================
 
 The parasitics are sign-off's extraction of the same layout when it is present
 and newer than the database (``make signoff`` makes it first). Otherwise the
@@ -78,7 +78,11 @@ VIEWS_PARASITICS=build/signoff-views/parasitics`` from the final database and
 its GDS, on sign-off's extraction of that database (``signoff run --only
 parasitics --out build/signoff-views``), the two steps that ``make signoff``
 takes before its full run. They are identical to those that run C2 wrote and
-that were committed before run C3.
+that were committed before run C3. After release 1.0 the abstract gained the
+antenna areas of section 5.1, and ``make views`` wrote all views again from
+run C3's final database, GDS and sign-off extraction. The abstract differs from
+run C3's by those lines only, and the timing models came out byte for byte
+equal to the committed ones.
 
 The constraints of each mode are the block's own, read in a session with both
 corners and their parasitics and written out whole. The port budgets then
@@ -124,8 +128,9 @@ and the longest and shortest clock-to-output of each output must agree within
 1% or 5 ps. The budgets of the check count from the edge at the clock pin,
 because that is the only reference that a model has. ``make views-check-bad``
 must see the check reject a model whose clock-to-output of ``cls_tvalid`` is
-100 ps longer, and the abstract step reject a pin moved to TopMetal2. Both
-targets run in ``make signoff``.
+100 ps longer, and the abstract step reject a pin moved to TopMetal2 and an
+abstract in which ``pri_tvalid`` has no antenna data. Both targets run in
+``make signoff``.
 
 The view check of run C3 gave the figures below.
 
@@ -141,7 +146,11 @@ The view check of run C3 gave the figures below.
 Every one of the 972 figures lies within its bound, and both failing cases
 were rejected. The model with the longer ``cls_tvalid`` differed from the
 block by 99.7 ps at the slow corner, against at most 33.1 ps, and the
-abstract step found ``cls_tvalid`` on TopMetal2. The eight untimed figures
+abstract step found ``cls_tvalid`` on TopMetal2. The case without antenna
+data came after run C3. It was run with both targets on the views rebuilt from
+run C3's database, where the abstract step reported ``LEF FAIL pri_tvalid has
+no antenna data``, and the view check again passed with all 972 figures
+within their bounds. The eight untimed figures
 at each corner are setup and hold of ``cur_tdata[31:30]``, which nothing
 reads (block specification, section 2), and the removal of each reset
 against each clock.
@@ -272,10 +281,51 @@ TopMetal2 carries nothing of the block and is free over its whole area for
 the top's supply grid and its routes. The pins on TopMetal1 lie inside the
 TopMetal1 obstruction, so the top reaches them only by TopVia2 from above.
 
-The abstract holds no antenna data. A net that the top routes to an input
-pin ends on a gate inside the block that the top's antenna check cannot see,
-so the top must put an antenna diode (``sg13g2_antennanp``) beside every
-input pin of the block and beside every gate that an output pin drives.
+5.1 Antenna data
+----------------
+
+Every signal pin whose net reaches a cell inside the block carries the
+antenna areas of the cell pins on that net, written as the kit's cell LEF
+writes them and given on the layer of the pin (for example
+``ANTENNAGATEAREA 0.1092 LAYER Metal3 ;`` under ``ANTENNAMODEL OXIDE1``). An
+input carries the summed gate area of every cell input on its net. An output
+carries the diffusion area of its driver (``ANTENNADIFFAREA``) and would also
+carry the gate area of any other cell input on its net. The diffusion area of
+an antenna diode on a pin net would be added in the same way, but no pin net
+of run C3 holds a diode or a second cell on an output. The areas are the
+values of the kit's cell LEF, summed over run C3's final database by
+flow/views/lef.tcl, and its read-back check recomputes them and rejects a pin
+that lacks them.
+
+The table below gives the areas of run C3's abstract by group of pins.
+
+.. table:: Antenna areas of the signal pins
+
+   ==========  ===============  ========================  =====  ================================================
+   Gate (um2)  Diffusion (um2)  Cells on the net          Count  Pins
+   ==========  ===============  ========================  =====  ================================================
+   0.1092      --               one sg13g2_dlygate4sd3_1  106    pri_tdata[63:0], pri_tuser, pri_tlast,
+                                                                 cur_tvalid, cur_tdata[29:0], cur_tuser,
+                                                                 cur_tlast, cls_tready, ring_in_data[15],
+                                                                 scan_in[4:0]
+   0.1807      --               one sg13g2_buf_1          34     pri_tvalid, dsc_tready, ring_rst_n,
+                                                                 ring_in_valid, ring_in_data[30:16],
+                                                                 ring_in_data[14:0]
+   0.2132      --               one sg13g2_buf_2          6      core_rst_n, scan_en, scan_mode, scan_in[8],
+                                                                 scan_in[6:5]
+   0.3146      --               one sg13g2_buf_4          1      scan_in[7]
+   0.3614      --               two sg13g2_buf_1          1      ring_in_data[31]
+   2.9016      --               two sg13g2_buf_16         2      core_clk, ring_clk
+   --          0.7086           sg13g2_buf_1 as driver    97     Every output
+   --          --               None                      2      cur_tdata[31:30]
+   ==========  ===============  ========================  =====  ================================================
+
+The top's antenna check therefore sees the gates and drivers behind each pin,
+and the top places a diode only where that check asks for one.
+``cur_tdata[31:30]``, which nothing reads, reach no cell and carry no antenna
+data. The abstract gives no partial metal area, so the top's check does not
+count the block's wire on a pin net. That wire passed the antenna check of the
+block's sign-off, and the item stays open in section 14.
 
 6. Static IR drop
 =================
@@ -566,8 +616,10 @@ The items below are open at release 1.0, whose views run C3 wrote.
    Early arcs                      The second clock-to-output arc of each output carries an
                                    always-true ``sdf_cond`` for OpenSTA. How other tools
                                    read it was not tried.
-   Antenna data                    The abstract has none, and the top must place diodes
-                                   (section 5).
+   Antenna data                    Since release 1.0 the abstract carries gate and diffusion
+                                   areas per pin from run C3's final database (section
+                                   5.1). It carries no partial metal area of the block's
+                                   wire on a pin net.
    Pins inside the obstruction     The supply pins lie inside the TopMetal1 obstruction. A
                                    top-level grid that reaches them by TopVia2 was not built.
    ==============================  ==========================================================
