@@ -3,7 +3,7 @@
 # ============================================================================
 
 set top                    alsephina_mos
-set build_dir              build/flow
+set build_dir              [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/flow"}]
 set thread_count           [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 
 # ============================================================================
@@ -80,6 +80,32 @@ proc repair_libs {corner} {
 set sram_lefs              {}
 foreach master $sram_masters {
     lappend sram_lefs $kit_dir/sg13g2_sram/lef/$master.lef
+}
+
+# ============================================================================
+# Parasitic estimate
+# ============================================================================
+
+# Layer values of the platform's correlation against extraction. Metal1
+# capacitance is a small positive value where the fit went negative. The
+# platform's via resistance is a tenth of the kit's (2 against 20 ohms a
+# cut), which made routed paths read 0.17 ns fast on the first full pass,
+# so the vias take the technology LEF's values.
+proc set_estimate_rc {} {
+    set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
+    set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
+    set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
+    set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
+    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+    set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+    set_wire_rc -clock  -resistance 2.48603E-03 -capacitance 1.44812E-04
+
+    set_layer_rc -via Via1    -resistance 20.0E-3
+    set_layer_rc -via Via2    -resistance 20.0E-3
+    set_layer_rc -via Via3    -resistance 20.0E-3
+    set_layer_rc -via Via4    -resistance 20.0E-3
+    set_layer_rc -via TopVia1 -resistance 4.0E-3
+    set_layer_rc -via TopVia2 -resistance 2.2E-3
 }
 
 # ============================================================================
