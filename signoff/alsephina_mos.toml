@@ -178,3 +178,12 @@ built     = "build/views/alsephina_mos_slow_1p08V_125C.lib"
 [[rebuilt]]
 committed = "views/alsephina_mos_fast_1p32V_m40C.lib"
 built     = "build/views/alsephina_mos_fast_1p32V_m40C.lib"
+
+# ============================================================================
+# Goals
+# ============================================================================
+
+# Power on the workload, the goal of release 1.1
+[[goal]]
+figure = "power_mw"
+max    = 34.0
