@@ -143,7 +143,7 @@ global_route: $(FLOW)/10_global_route.odb
 detail_route: $(FLOW)/11_detail_route.odb
 route: $(FLOW)/11_detail_route.odb
 finish: $(FLOW)/12_finish.odb
-eco: $(FLOW)/13_eco.odb
+eco: $(FLOW)/final.odb
 final: $(FLOW)/final.odb
 gds: $(FLOW)/final.gds
 
@@ -159,27 +159,17 @@ $(FLOW)/11_detail_route.odb: $(FLOW)/10_global_route.odb $(STAMPS)/detail_route
 $(FLOW)/12_finish.odb: $(FLOW)/11_detail_route.odb $(STAMPS)/finish
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(FLOW)/12_finish.log
 
-# Each ECO round starts from the sign-off extraction of the routed block
-# before it. The second round repairs what the first round's own changes
-# left, since their wires were estimated, not extracted.
+# The ECO starts from the sign-off extraction of the routed block, so the
+# repair sees the slack that sign-off measures.
 ECO_ROUND1 := build/signoff-eco
-ECO_ROUND2 := build/signoff-eco2
 
 $(ECO_ROUND1)/parasitics/slow_1p08V_125C.spef: $(FLOW)/12_finish.odb
 	signoff run $(SIGNOFF) -j $(THREADS) --only parasitics -D stage=12_finish --out $(ECO_ROUND1)
 	test -s $@
 
-$(FLOW)/13_eco.odb: $(FLOW)/12_finish.odb $(ECO_ROUND1)/parasitics/slow_1p08V_125C.spef $(STAMPS)/eco
-	ECO_INPUT=12_finish ECO_OUTPUT=13_eco ECO_PARASITICS=$(ECO_ROUND1)/parasitics \
+$(FLOW)/final.odb: $(FLOW)/12_finish.odb $(ECO_ROUND1)/parasitics/slow_1p08V_125C.spef $(STAMPS)/eco
+	ECO_INPUT=12_finish ECO_OUTPUT=final ECO_PARASITICS=$(ECO_ROUND1)/parasitics \
 	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/13_eco.log
-
-$(ECO_ROUND2)/parasitics/slow_1p08V_125C.spef: $(FLOW)/13_eco.odb
-	signoff run $(SIGNOFF) -j $(THREADS) --only parasitics -D stage=13_eco --out $(ECO_ROUND2)
-	test -s $@
-
-$(FLOW)/final.odb: $(FLOW)/13_eco.odb $(ECO_ROUND2)/parasitics/slow_1p08V_125C.spef $(STAMPS)/eco
-	ECO_INPUT=13_eco ECO_OUTPUT=final ECO_PARASITICS=$(ECO_ROUND2)/parasitics \
-	    $(OPENROAD) flow/eco.tcl 2>&1 | tee $(FLOW)/14_eco.log
 
 $(FLOW)/final.def $(FLOW)/final.v: $(FLOW)/final.odb
 

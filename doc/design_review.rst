@@ -11,7 +11,10 @@ Alsephina-MOS design review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. A second review of the
-plan gave findings R12 to R16. Each finding below has
+plan gave findings R12 to R16. A review of the clock network of release 1.1
+(specification section 15.2), given only the requirements and that section
+with the facts it rests on, gave findings R17 to R26. Its figures are the
+reviewer's hand calculations from the kit's Liberty tables, not runs. Each finding below has
 the failing case, its severity, the fix now in the specification and the test
 or run that covers it. The column "Status" gives the state of that test at the latest bench and flow runs.
 
@@ -121,6 +124,66 @@ or run that covers it. The column "Status" gives the state of that test at the l
      - The pixel ahead saves its byte in the first stall cycle, so the new word can replace the held one (specification 4.1). The RTL had this before the finding.
      - Bench run ``band``
      - Passing before and after the RTL changes
+   * - R17
+     - The branches are balanced at the slow corner only. Delay buffers scale by about 0.5 from slow to fast while wire does not, so branches near the trunk's root arrive 0.13 to 0.17 ns early at the fast corner, and a shift hop from such a branch into the latest one misses hold by about 0.1 ns before repair.
+     - Serious
+     - Every hold path of mode ``func`` is repaired at both corners after the tree and after global routing, and sign-off times mode ``shift`` at every corner. The spread at the fast corner is reported with the slow one.
+     - Tree stage and sign-off clock report at both corners, sign-off hold in both modes
+     - Open: tree stage of run F6 (see the clock network record), sign-off not run yet
+   * - R18
+     - With a ``sg13g2_buf_8`` root driving about 550 fF, the longest branch reaches its registers at 2.76 ns at the slow corner, against the 2.0 ns target for the mean.
+     - Serious
+     - The root and every trunk level use ``sg13g2_buf_16``, the trunk keeps at most seven loads a node, and only the leaf level is bounded in span, so the largest branch needs four levels.
+     - Tree stage and sign-off clock report
+     - Open: see the clock network record for the tree stage; sign-off not run yet
+   * - R19
+     - Each gate's clock pin leads its registers by the branch latency (about 1.0 ns), so every clock gate enable has that much less time than a register path, the label table's entry gates among them.
+     - Moderate
+     - Clock gate enables are timed as single-cycle paths like the stall enable (section 15.2), and the flow repairs them with every other path.
+     - Setup at global route and sign-off
+     - Open: met at global route in the tree-stage runs; sign-off not run yet
+   * - R20
+     - The SRAM inputs need 1.03 to 1.05 ns of hold at the slow corner, so with the 0.8 ns advance a launching register at the mean leaves -0.16 ns plus its data delay.
+     - Moderate
+     - The advance of R9 stays, and hold repair adds delay on the SRAM input paths that need it, as in release 1.0.
+     - Hold at the SRAM inputs after the tree and at sign-off
+     - Open: met at the tree stage and global route; sign-off not run yet
+   * - R21
+     - Leaf groups formed by count alone put eight registers over up to 800 x 400 um on one ``sg13g2_buf_4``, whose far register sees 0.34 ns of clock slew at the slow corner.
+     - Moderate
+     - A leaf's registers span at most 150 um (half perimeter), and a wider group is split further.
+     - Clock slew at the registers after global routing
+     - Fixed: run F3 had 1,269 registers over 150 ps at global route, run F5 none over 120 ps at the tree stage
+   * - R22
+     - A single latency figure for the port budgets fails hold at one corner or the other.
+     - Moderate
+     - The budgets count from the register nearest the mean at every corner (the sign-off SDC helper's reference pin), as in release 1.0, and the port registers lie within the network's spread.
+     - Sign-off port skew and port hold at every corner
+     - Open: sign-off not run yet
+   * - R23
+     - The plan gives no power figure, and its single delay buffers cost about 2 mW.
+     - Moderate
+     - Power is estimated at the tree stage with the workload's activity (``scripts/power_estimate.tcl``), and the goal of 34.0 mW is judged by sign-off.
+     - Tree-stage estimate, sign-off power
+     - Open: see the clock network record for the estimate; sign-off not run yet
+   * - R24
+     - All clock wire (about 285 mm) runs on Metal4 and Metal5, which also carry the supply straps and cross the SRAM rows.
+     - Minor
+     - Global routing of the tree-stage runs is judged for overflow on Metal4 and Metal5.
+     - Global route of the tree-stage runs, detailed routing
+     - Open: no overflow at global route in runs F3 and F5; not routed in detail yet
+   * - R25
+     - The SRAMs' BIST clock pins and the pairing of the SRAMs' fast view (-55 C) with the cells' (-40 C) are not stated.
+     - Minor
+     - The BIST clocks and enables are tied low in the SRAM wrappers, and the flow pairs the views as stated in its settings (specification 14).
+     - Sign-off clock and unclocked-pin checks
+     - Closed: as in release 1.0
+   * - R26
+     - The balance is measured at the tree stage only, and routing changes the trunk's wire delay afterwards.
+     - Minor
+     - The clock report of the routed block with sign-off's extraction is a release figure, and a miss stands in the run record.
+     - Sign-off clock report
+     - Open: sign-off not run yet
 
 2. Changes in the specification
 ===============================

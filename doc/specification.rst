@@ -732,18 +732,65 @@ view of the other's reset, all through two-stage synchronizers or qualified by
 one. The crossings are bounded by a maximum delay of one core period, so that
 the Gray code holds at the synchronizer.
 
-15.2 Clock tree and gating
---------------------------
+15.2 Clock network
+------------------
 
-The core clock tree is balanced at the registers. The SRAM clock pins are
-taken about 0.8 ns earlier at the slow corner, because the macros' inputs need
-up to 1.0 ns of hold there and their read paths are the tightest in the block.
-Their input paths keep about 5 ns of setup slack after that. Clock gates
-(``sg13g2_slgcp_1``) are placed beside their register groups, with the enable
-``advance`` and a load condition where there is one, and the test enable
-``scan_en``. The stall enable, the swap enable and every path from the
-coefficient and weight registers are timed as single-cycle paths in every mode,
-with no exception.
+Each clock is distributed by a network of three parts, all on Metal4 and
+Metal5, with at most eight loads on any clock net (the kit's fanout limit).
+
+- Trunk. An entry buffer (``sg13g2_buf_16``) sits beside the clock pin, and
+  repeaters at most 700 um apart lead to the trunk's root at the centre of
+  the clock's sinks. The trunk then splits the die in levels of at most seven
+  loads (``sg13g2_buf_16``) down to the clock gates, the stand-ins and the
+  SRAM clock buffers, so that each trunk node keeps one load free. Trunk nets
+  are routed at twice the width and spacing.
+- Gated branches. Every clock gate (``sg13g2_slgcp_1``) is placed at the centre
+  of its registers and drives one branch. The branch is built from the
+  registers up, by splitting them by place into groups of at most eight: leaf
+  buffers (``sg13g2_buf_4``) drive at most eight registers within 150 um (half
+  perimeter), and branch buffers (``sg13g2_buf_8``) drive the level below.
+  Every branch has at least four levels below its gate, and a branch that
+  needs fewer has single buffers (``sg13g2_buf_2``) above its top.
+- Registers on no gate. They are grouped by place like a branch's leaves,
+  and each group is built like a branch behind a stand-in buffer
+  (``sg13g2_buf_2``) in the gate's place.
+
+After the build, each branch's mean register latency is measured at the slow
+corner, and delay buffers (``sg13g2_buf_2``) are put directly after the
+branch's gate until it comes within a delay buffer of the latest branch of
+its clock in the first round. They toggle only when the gate is open, unlike
+a delay in front of the gate. The buffer directly below each gate is then
+sized one step a round (``sg13g2_buf_1`` to ``sg13g2_buf_16``) while that
+brings its branch closer to the target.
+
+The SRAM clock pins are taken about 0.8 ns ahead of the registers' mean at
+the slow corner, because the macros' inputs need up to 1.0 ns of hold there
+and their read paths are the tightest in the block. Their input paths keep
+about 5 ns of setup slack after that. Each macro's clock pins are driven by a
+buffer beside the macro, fed from the trunk's last level like a gate, so its
+pins arrive about one branch's latency ahead of the registers. The buffer is
+then sized (``sg13g2_buf_2`` to ``sg13g2_buf_8``), given delay buffers in
+front, or moved to an earlier trunk node within 600 um, until its pins lie
+within 0.05 ns of the target at the tree stage.
+
+The table below gives the network's targets at sign-off, at the slow corner
+unless stated.
+
+.. table:: Clock network targets
+
+   =============================================  ================================
+   Figure                                         Target
+   =============================================  ================================
+   Mean register insertion, core_clk              2.0 ns at most
+   Spread of register insertion, core_clk         0.40 ns at most
+   Clock slew at the registers, every corner      150 ps at most
+   SRAM clock pins ahead of the register mean     0.8 ns, within 0.1 ns
+   =============================================  ================================
+
+Each clock gate has the enable ``advance`` and a load condition where there
+is one, and the test enable ``scan_en``. The stall enable, the swap enable,
+every clock gate enable and every path from the coefficient and weight
+registers are timed as single-cycle paths in every mode, with no exception.
 
 15.3 Modes
 ----------

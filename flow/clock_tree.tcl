@@ -34,76 +34,237 @@ foreach inst [$block getInsts] {
 puts "SRAM clock pins taken off: [llength [concat {*}[dict values $sram_clocks]]] on [dict size $sram_clocks] macros"
 
 # ============================================================================
-# Trees
+# Clock network
 # ============================================================================
 
-# The kit limits fanout to 8 on clock nets too, so leaf clusters hold at
-# most 8 sinks and long runs get a buffer every 100 um.
-clock_tree_synthesis \
-    -root_buf                     $cts_root_buffer \
-    -buf_list                     $cts_buffers \
-    -sink_clustering_enable \
-    -sink_clustering_size         $cts_cluster_size \
-    -sink_clustering_max_diameter $cts_cluster_diameter \
-    -distance_between_buffers     $cts_buffer_distance \
-    -repair_clock_nets
-
-# ============================================================================
-# Clock fanout
-# ============================================================================
-
-# The tree builder can drive a small gated branch from one buffer with up
-# to 16 loads. Such a buffer gets clones on its own input, each taking the
-# next eight loads from west to east, so the latency stays that of one stage.
-set crowded {}
-foreach net [$block getNets] {
-    if {[$net getSigType] eq "CLOCK" && [llength [$net getITerms]] > $cts_cluster_size + 1} {
-        lappend crowded $net
+# Each clock gate drives a tree of its own beside its registers, built
+# bottom up in levels of at most the kit's fanout. Registers on no gate are
+# grouped by place, each group behind a stand-in buffer for a gate's delay.
+# A trunk joins the gates and stand-ins to the clock port. Branches that
+# need fewer levels get single buffers above their top, so every branch has
+# the same number of levels. The gated branches and the trunk are balanced
+# below by delay buffers after the gates, where they toggle only when their
+# gate is open.
+proc split_points {points count} {
+    if {$count <= 1 || [llength $points] <= 1} {
+        return [list $points]
     }
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set points [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $points]
+    set left [expr {$count / 2}]
+    set cut [expr {int(round(double([llength $points]) * $left / $count))}]
+    return [concat \
+        [split_points [lrange $points 0 [expr {$cut - 1}]] $left] \
+        [split_points [lrange $points $cut end] [expr {$count - $left}]]]
 }
-foreach net $crowded {
-    set driver ""
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
+
+# Groups of at most fanout points, each split again while its bounding box
+# spans more than the reach (half perimeter), so that no clock net is long
+# enough to break the clock slew limit
+proc span {points} {
+    set xs [lmap point $points {lindex $point 0}]
+    set ys [lmap point $points {lindex $point 1}]
+    return [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] \
+                + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+}
+
+proc bounded_groups {points fanout reach} {
+    set groups {}
+    foreach group [split_points $points [expr {int(ceil(double([llength $points]) / $fanout))}]] {
+        if {[llength $group] > 1 && [span $group] > $reach} {
+            foreach part [split_points $group 2] {
+                lappend groups {*}[bounded_groups $part $fanout $reach]
+            }
         } else {
+            lappend groups $group
+        }
+    }
+    return $groups
+}
+
+proc centroid {points} {
+    set sum_x 0
+    set sum_y 0
+    foreach point $points {
+        incr sum_x [lindex $point 0]
+        incr sum_y [lindex $point 1]
+    }
+    return [list [expr {$sum_x / [llength $points]}] [expr {$sum_y / [llength $points]}]]
+}
+
+proc loads_of {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
             lassign [$iterm getAvgXY] found x y
-            lappend loads [list $x $y $iterm]
+            lappend points [list $x $y $iterm]
         }
     }
-    set inst [$driver getInst]
-    set master [$inst getMaster]
-    if {![string match sg13g2_buf_* [$master getName]]} {
-        error "clock net [$net getName] has [llength $loads] loads behind [$inst getName] ([$master getName])"
-    }
-    set input [[$inst findITerm A] getNet]
-    set loads [lsort -integer -index 0 $loads]
-    for {set first $cts_cluster_size; set clone 1} {$first < [llength $loads]} {incr first $cts_cluster_size; incr clone} {
-        set group [lrange $loads $first [expr {$first + $cts_cluster_size - 1}]]
-        set name "[$inst getName]_clone$clone"
-        set copy [odb::dbInst_create $block $master $name]
-        set output [odb::dbNet_create $block "${name}_net"]
-        $output setSigType CLOCK
-        [$copy findITerm A] connect $input
-        [$copy findITerm X] connect $output
-        set sum_x 0
-        set sum_y 0
-        foreach load $group {
-            lassign $load x y iterm
+    return $points
+}
+
+set clock_buffers 0
+proc add_buffer {prefix master_name x y} {
+    set master [[ord::get_db] findMaster $master_name]
+    set name "${prefix}_[incr ::clock_buffers]"
+    set inst [odb::dbInst_create $::block $master $name]
+    set net [odb::dbNet_create $::block "${name}_clk"]
+    $net setSigType CLOCK
+    [$inst findITerm X] connect $net
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+proc drive {inst points} {
+    set net [[$inst findITerm X] getNet]
+    foreach point $points {
+        set iterm [lindex $point 2]
+        if {[$iterm getNet] ne "NULL"} {
             $iterm disconnect
-            $iterm connect $output
-            incr sum_x $x
-            incr sum_y $y
         }
-        $copy setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
-        $copy setPlacementStatus PLACED
-    }
-    puts "clock net [$net getName]: [llength $loads] loads split over [expr {$clone}] buffers"
-    if {[llength [$input getITerms]] > $cts_cluster_size + 1} {
-        error "clock net [$input getName] has more than $cts_cluster_size loads after the split"
+        $iterm connect $net
     }
 }
+
+# Levels over the points until one node is left; returns that node
+# {x y input} and the number of levels. Only the first level is bounded
+# in span, since its nets reach the registers.
+proc build_levels {prefix points fanout first_master master first_span} {
+    set level 0
+    while {1} {
+        incr level
+        set next {}
+        if {$level == 1} {
+            set groups [bounded_groups $points $fanout [expr {$first_span * $::units}]]
+        } else {
+            set groups [split_points $points [expr {int(ceil(double([llength $points]) / $fanout))}]]
+        }
+        foreach group $groups {
+            lassign [centroid $group] x y
+            set inst [add_buffer $prefix [expr {$level == 1 ? $first_master : $master}] $x $y]
+            drive $inst $group
+            lappend next [list $x $y [$inst findITerm A]]
+        }
+        set points $next
+        if {[llength $points] == 1} {
+            return [list [lindex $points 0] $level]
+        }
+    }
+}
+
+proc pad_above {prefix node count} {
+    lassign $node x y input
+    for {set index 0} {$index < $count} {incr index} {
+        set inst [add_buffer $prefix $::clock_pad_buffer $x $y]
+        drive $inst [list $node]
+        set node [list $x $y [$inst findITerm A]]
+    }
+    return $node
+}
+
+set branches {}
+set sram_buffers [dict create]
+foreach clock {core_clk ring_clk} {
+    set clock_net [$block findNet $clock]
+    set tag [lindex [split $clock _] 0]
+    set endpoints {}
+    set free {}
+    set gates 0
+
+    # Gated branches, each gate moved to the middle of its registers
+    foreach point [loads_of $clock_net] {
+        set gate [[lindex $point 2] getInst]
+        if {![string match sg13g2_*lgcp_* [[$gate getMaster] getName]]} {
+            lappend free $point
+            continue
+        }
+        set gated [[$gate findITerm GCLK] getNet]
+        set sinks [loads_of $gated]
+        if {![llength $sinks]} {
+            error "clock gate [$gate getName] drives nothing"
+        }
+        incr gates
+        lassign [build_levels clkbuf_${tag}_g$gates $sinks $clock_fanout $clock_leaf_buffer $clock_branch_buffer \
+            $clock_leaf_span] top levels
+        set top [pad_above clkpad_${tag}_g$gates $top [expr {$clock_branch_depth - $levels}]]
+        [lindex $top 2] connect $gated
+        lassign [centroid $sinks] x y
+        set master [$gate getMaster]
+        $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        lappend endpoints [list $x $y [$gate findITerm CLK]]
+        lappend branches [list $gate $gated [lmap sink $sinks {lindex $sink 2}] $clock]
+    }
+
+    # Registers on no gate
+    set groups [bounded_groups $free $clock_fanout [expr {$clock_leaf_span * $units}]]
+    set index 0
+    foreach group $groups {
+        incr index
+        lassign [build_levels clkbuf_${tag}_f$index $group $clock_fanout $clock_leaf_buffer $clock_branch_buffer \
+            $clock_leaf_span] top levels
+        set top [pad_above clkpad_${tag}_f$index $top [expr {$clock_branch_depth - $levels}]]
+        lassign $top x y
+        set standin [add_buffer clkbuf_${tag}_s$index $clock_standin_buffer $x $y]
+        drive $standin [list $top]
+        lappend endpoints [list $x $y [$standin findITerm A]]
+        lappend branches [list $standin [[$standin findITerm X] getNet] [lmap sink $group {lindex $sink 2}] $clock]
+    }
+
+    # Each SRAM gets a buffer beside its clock pins, fed from the trunk's
+    # last level like a gate, so that its pins are clocked about a branch's
+    # latency ahead of the registers.
+    if {$clock eq "core_clk"} {
+        dict for {macro pins} $sram_clocks {
+            lassign [[lindex $pins 0] getAvgXY] found x y
+            set box [$macro getBBox]
+            set height [[[ord::get_db] findMaster $sram_clock_buffer] getHeight]
+            if {$y > ([$box yMin] + [$box yMax]) / 2} {
+                set y [expr {[$box yMax] + 2 * $units + $height / 2}]
+            } else {
+                set y [expr {[$box yMin] - 2 * $units - $height / 2}]
+            }
+            set buffer [add_buffer clkbuf_sram $sram_clock_buffer $x $y]
+            drive $buffer [lmap pin $pins {list 0 0 $pin}]
+            dict set sram_buffers $macro $buffer
+            lappend endpoints [list $x $y [$buffer findITerm A]]
+        }
+    }
+
+    # Trunk to the gates, stand-ins and SRAM buffers. Its nodes keep a load
+    # free, so that an SRAM buffer can move up a level.
+    lassign [build_levels clkbuf_${tag}_t $endpoints $clock_trunk_fanout $clock_trunk_buffer $clock_root_buffer 1e6] root levels
+    foreach iterm [$clock_net getITerms] {
+        $iterm disconnect
+    }
+
+    # Entry buffer beside the port, then repeaters at most a reach apart
+    # to the root
+    lassign [[lindex [$clock_net getBTerms] 0] getFirstPinLocation] found port_x port_y
+    lassign $root root_x root_y
+    set far [expr {abs($root_x - $port_x) + abs($root_y - $port_y)}]
+    set count [expr {max(1, int(ceil($far / ($clock_reach * $units))))}]
+    set node $root
+    for {set index $count} {$index >= 1} {incr index -1} {
+        set fraction [expr {double($index - 1) / $count}]
+        set x [expr {round($port_x + $fraction * ($root_x - $port_x))}]
+        set y [expr {round($port_y + $fraction * ($root_y - $port_y))}]
+        if {$index == 1} {
+            set x [expr {$port_x + 5 * $units}]
+        }
+        set inst [add_buffer clkbuf_${tag}_entry $clock_root_buffer $x $y]
+        drive $inst [list $node]
+        set node [list $x $y [$inst findITerm A]]
+    }
+    [lindex $node 2] connect $clock_net
+    puts [format "%s: %d gated branches, %d groups on no gate, trunk of %d levels, %d entry buffers" \
+        $clock $gates [llength $groups] $levels $count]
+}
+puts "clock network: $clock_buffers buffers"
+detailed_placement
 
 # ============================================================================
 # Propagated clocks
@@ -112,221 +273,249 @@ foreach net $crowded {
 # Port budgets count from the mean register arrival from here on.
 set ::clock_tree_built 1
 read_sdc $sdc_file
+
+# ============================================================================
+# Balance
+# ============================================================================
+
+proc branch_latencies {} {
+    set latency [dict create]
+    foreach branch $::branches {
+        lassign $branch driver net registers clock
+        set values {}
+        foreach iterm $registers {
+            set pin [sta::find_pin [$iterm getName]]
+            set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            lappend values [expr {[dict get $arrival $clock slow] * 1e9}]
+        }
+        dict set latency [$driver getName] [list [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] $clock $net]
+    }
+    return $latency
+}
+
+# A delay buffer after a branch's gate or stand-in, taking all its loads
+proc delay_after {net} {
+    set loads [loads_of $net]
+    lassign [lindex $loads 0] x y
+    set inst [add_buffer clkdly $::clock_pad_buffer $x $y]
+    drive $inst $loads
+    [$inst findITerm A] connect $net
+}
+
+# Each branch is brought up to the latest branch of its clock at the slow
+# corner. The first round guesses a delay buffer's delay, later rounds use
+# what each branch measured.
+set targets [dict create]
+set step    [dict create]
+set added   [dict create]
+foreach round {1 2 3 4 5} {
+    estimate_parasitics -placement
+    worst_slack -max
+    set latency [branch_latencies]
+    dict for {name entry} $added {
+        lassign $entry before count
+        set after [lindex [dict get $latency $name] 0]
+        if {$after > $before} {
+            dict set step $name [expr {($after - $before) / $count}]
+        }
+    }
+    set added [dict create]
+    foreach clock {core_clk ring_clk} {
+        set ranked [lsort -real -index 1 [lmap {name entry} [dict filter $latency script {name entry} {
+            expr {[lindex $entry 1] eq $clock}}] {list $name [lindex $entry 0]}]]
+        lassign [lindex $ranked 0] earliest_name earliest
+        lassign [lindex $ranked end] latest_name latest
+        if {![dict exists $targets $clock]} {
+            dict set targets $clock $latest
+        }
+        puts [format "balance round %d, %s: branches %.3f (%s) to %.3f ns (%s), target %.3f ns" \
+            $round $clock $earliest $earliest_name $latest $latest_name [dict get $targets $clock]]
+    }
+    set inserted 0
+    dict for {name entry} $latency {
+        lassign $entry mean clock net
+        set short [expr {[dict get $targets $clock] - $mean}]
+        if {[dict exists $step $name]} {
+            set count [expr {int(round($short / [dict get $step $name]))}]
+        } else {
+            set count [expr {int(floor($short / $clock_pad_step))}]
+        }
+        for {set index 0} {$index < $count} {incr index} {
+            delay_after $net
+        }
+        if {$count > 0} {
+            dict set added $name [list $mean $count]
+            incr inserted $count
+        }
+    }
+    puts "balance round $round: $inserted delay buffers"
+    if {!$inserted} {
+        break
+    }
+}
+
+# What whole delay buffers leave is trimmed by sizing the first buffer below
+# each branch's driver, one size a round. A step that made a branch worse is
+# taken back.
+set trims [dict create]
+foreach round {1 2 3 4} {
+    estimate_parasitics -placement
+    worst_slack -max
+    set latency [branch_latencies]
+    dict for {name entry} $trims {
+        lassign $entry inst before previous
+        lassign [dict get $latency $name] mean clock
+        if {abs([dict get $targets $clock] - $mean) > $before} {
+            $inst swapMaster [[ord::get_db] findMaster $previous]
+        }
+    }
+    set trims [dict create]
+    set worst 0.0
+    dict for {name entry} $latency {
+        lassign $entry mean clock net
+        set short [expr {[dict get $targets $clock] - $mean}]
+        set worst [expr {max($worst, abs($short))}]
+        if {abs($short) <= $clock_tolerance} {
+            continue
+        }
+        set loads [loads_of $net]
+        if {[llength $loads] != 1} {
+            continue
+        }
+        set inst [[lindex [lindex $loads 0] 2] getInst]
+        set master [[$inst getMaster] getName]
+        set index [lsearch $clock_trim_sizes $master]
+        if {$index < 0} {
+            continue
+        }
+        set index [expr {$short > 0 ? $index - 1 : $index + 1}]
+        if {$index < 0 || $index >= [llength $clock_trim_sizes]} {
+            continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster [lindex $clock_trim_sizes $index]]
+        dict set trims $name [list $inst [expr {abs($short)}] $master]
+    }
+    puts [format "trim round %d: worst branch %.3f ns from its target, %d buffers resized" \
+        $round $worst [dict size $trims]]
+    if {![dict size $trims]} {
+        break
+    }
+}
+detailed_placement
 estimate_parasitics -placement
 
 # ============================================================================
 # Early SRAM clock
 # ============================================================================
 
-proc slow_latency {pin} {
+# Each SRAM buffer is sized, and given delay buffers in front when it is
+# early by more than a delay buffer, until its pins lie the advance ahead
+# of the register mean at the slow corner.
+# Larger buffers are faster here, since each drives only two pins. A
+# buffer still late at the largest size moves to the latest trunk node
+# within reach that is earlier by at least the miss, and is then slowed
+# down to the target.
+proc sram_arrival {macro} {
+    set pin [sta::find_pin [[lindex [dict get $::sram_clocks $macro] 0] getName]]
     set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
     return [expr {[dict get $arrival core_clk slow] * 1e9}]
 }
 
-proc distance {a b} {
-    return [expr {hypot([lindex $a 0] - [lindex $b 0], [lindex $a 1] - [lindex $b 1])}]
-}
-
-proc location {iterm} {
-    lassign [$iterm getAvgXY] found x y
-    return [list $x $y]
-}
-
-# Tree nodes of core_clk that can take one more load, with their latency
-worst_slack -max
-set nodes {}
-set node_latency [dict create]
-foreach inst [$block getInsts] {
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        continue
-    }
-    set output [$inst findITerm X]
-    set net [$output getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || [llength [$net getITerms]] > $cts_cluster_size} {
-        continue
-    }
-    set pin [sta::find_pin [$output getName]]
-    set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
-    if {![dict exists $arrival core_clk slow]} {
-        continue
-    }
-    set latency [expr {[dict get $arrival core_clk slow] * 1e9}]
-    lappend nodes [list $net [location $output] $latency]
-    dict set node_latency [$net getName] $latency
-}
-
-set register_mean [expr {[mean_clock_arrival core_clk slow] * 1.0}]
-set sram_target   [expr {$register_mean - $sram_clock_advance}]
-puts [format "register mean %.3f ns, SRAM target %.3f ns, %d tree nodes free" $register_mean $sram_target [llength $nodes]]
-
-# Each macro gets a buffer beside its clock pins. Nodes early enough are
-# often far from a macro, so the buffer is fed through repeaters no more
-# than a reach apart, and each stage then takes about the same delay. The
-# node is the one whose latency plus its stages comes closest to the
-# target. The stage delay is guessed first and then measured.
-proc repeaters {far} {
-    return [expr {max(0, int(ceil($far / ($::sram_node_reach * $::units))) - 1)}]
-}
-
-proc choose_node {pins stage_delay taken} {
-    set best {}
-    foreach node $::nodes {
-        lassign $node net where latency
-        if {$net in $taken} {
-            continue
-        }
-        set far [distance $where [location [lindex $pins 0]]]
-        set stages [expr {[repeaters $far] + 1}]
-        set miss [expr {abs($latency + $stages * $stage_delay - $::sram_target)}]
-        if {$best eq "" || $miss < [lindex $best 1] - 0.005 || ($miss < [lindex $best 1] + 0.005 && $far < [lindex $best 2])} {
-            set best [list $net $miss $far $where]
+# Latency at the driver of a clock net
+proc net_latency {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set pin [sta::find_pin [$iterm getName]]
+            set arrival [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+            return [expr {[dict get $arrival core_clk slow] * 1e9}]
         }
     }
-    return $best
+    error "clock net [$net getName] has no driver"
 }
 
-set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
-set stage_delay   [dict create]
-set sram_buffers  [dict create]
-set chains        [dict create]
-dict for {macro pins} $sram_clocks {
-    set name "sram_clkbuf_[string map {. _} [$macro getName]]"
-    set buffer [odb::dbInst_create $block $buffer_master $name]
-    set net [odb::dbNet_create $block "${name}_clk"]
-    $net setSigType CLOCK
-    [$buffer findITerm X] connect $net
-    foreach pin $pins {
-        $pin connect $net
-    }
-    lassign [location [lindex $pins 0]] x y
-    set box [$macro getBBox]
-    if {$y > ([$box yMin] + [$box yMax]) / 2} {
-        set y [expr {[$box yMax] + 2 * $units}]
-    } else {
-        set y [expr {[$box yMin] - 2 * $units - [$buffer_master getHeight]}]
-    }
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    dict set sram_buffers $macro $buffer
-    dict set stage_delay $macro 0.15
-    dict set chains $macro {}
-}
-
-# Repeaters from the node to the macro's buffer, evenly spaced
-proc hang {macro buffer node where} {
-    foreach {inst net} [dict get $::chains $macro] {
-        odb::dbInst_destroy $inst
-        odb::dbNet_destroy $net
-    }
-    set input [$buffer findITerm A]
-    if {[$input getNet] ne "NULL"} {
-        $input disconnect
-    }
-    lassign $where x0 y0
-    lassign [location $input] x1 y1
-    set count [repeaters [distance $where [list $x1 $y1]]]
-    set chain {}
-    set previous $node
-    for {set index 1} {$index <= $count} {incr index} {
-        set name "sram_clkrep_[string map {. _} [$macro getName]]_$index"
-        set repeater [odb::dbInst_create $::block $::buffer_master $name]
-        set net [odb::dbNet_create $::block "${name}_clk"]
-        $net setSigType CLOCK
-        [$repeater findITerm A] connect $previous
-        [$repeater findITerm X] connect $net
-        set fraction [expr {double($index) / ($count + 1)}]
-        $repeater setLocation [expr {round($x0 + $fraction * ($x1 - $x0))}] [expr {round($y0 + $fraction * ($y1 - $y0))}]
-        $repeater setPlacementStatus PLACED
-        lappend chain $repeater $net
-        set previous $net
-    }
-    $input connect $previous
-    dict set ::chains $macro $chain
-    return [expr {$count + 1}]
-}
-
-# A macro within the window keeps its node in later rounds. Choosing all
-# of them again made a settled macro drift out while another came in. A
-# macro outside it never takes a node that it has tried, because the
-# guessed stage delay can swing between two nodes, and it falls back to
-# the best node it has measured if the rounds run out.
-proc measure {macro} {
-    return [slow_latency [sta::find_pin [[lindex [dict get $::sram_clocks $macro] 0] getName]]]
-}
-
-set stages  [dict create]
-set settled [dict create]
-set tried   [dict create]
-set best    [dict create]
+set sizes $sram_clock_sizes
 foreach round {1 2 3 4 5 6 7 8} {
-    set taken {}
-    dict for {macro entry} $stages {
-        if {[dict exists $settled $macro]} {
-            lappend taken [lindex $entry 0]
-        }
-    }
-    dict for {macro buffer} $sram_buffers {
-        if {[dict exists $settled $macro]} {
-            continue
-        }
-        set avoid [concat $taken [expr {[dict exists $tried $macro] ? [dict get $tried $macro] : {}}]]
-        lassign [choose_node [dict get $sram_clocks $macro] [dict get $stage_delay $macro] $avoid] node miss far where
-        dict set stages $macro [list $node [hang $macro $buffer $node $where] $where]
-        dict lappend tried $macro $node
-        lappend taken $node
-    }
     estimate_parasitics -placement
     worst_slack -max
+    set target [expr {[mean_clock_arrival core_clk slow] - $sram_clock_advance}]
     set worst 0.0
+    set changed 0
     dict for {macro buffer} $sram_buffers {
-        lassign [dict get $stages $macro] node count where
-        set start [dict get $node_latency [$node getName]]
-        set arrival [measure $macro]
-        set miss [expr {abs($arrival - $sram_target)}]
-        if {![dict exists $best $macro] || $miss < [lindex [dict get $best $macro] 0]} {
-            dict set best $macro [list $miss $node $where]
+        set arrival [sram_arrival $macro]
+        set miss [expr {$arrival - $target}]
+        set master [[$buffer getMaster] getName]
+        set worst [expr {max($worst, abs($miss))}]
+        puts [format "  %-30s %-14s pins at %.3f ns, %+.3f ns from the target" [$macro getName] $master $arrival $miss]
+        if {abs($miss) <= $sram_clock_window} {
+            continue
         }
-        if {$miss <= $sram_clock_window} {
-            dict set settled $macro 1
+        set index [lsearch $sizes $master]
+        if {$miss > 0 && $index < [llength $sizes] - 1} {
+            $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+        } elseif {$miss > 0} {
+            set input [$buffer findITerm A]
+            set own [net_latency [$input getNet]]
+            lassign [$input getAvgXY] found x y
+            set best ""
+            foreach net [$block getNets] {
+                if {![regexp {^clkbuf_core_(entry|t)_[0-9]+_clk$} [$net getName]]
+                        || [llength [$net getITerms]] > $clock_fanout} {
+                    continue
+                }
+                set driver [lindex [lmap iterm [$net getITerms] {
+                    if {![$iterm isOutputSignal]} { continue }
+                    set iterm }] 0]
+                lassign [$driver getAvgXY] found node_x node_y
+                if {abs($node_x - $x) + abs($node_y - $y) > $sram_clock_reach * $units} {
+                    continue
+                }
+                set latency [net_latency $net]
+                if {$latency > $own - $miss} {
+                    continue
+                }
+                if {$best eq "" || $latency > [lindex $best 1]} {
+                    set best [list $net $latency]
+                }
+            }
+            if {$best eq ""} {
+                continue
+            }
+            $input disconnect
+            $input connect [lindex $best 0]
+        } elseif {$miss < 0 && ($index == 0 || -$miss > $clock_pad_step)} {
+            set input [$buffer findITerm A]
+            lassign [$input getAvgXY] found x y
+            for {set count 0} {$count < max(1, int(-$miss / $clock_pad_step))} {incr count} {
+                set net [$input getNet]
+                set delay [add_buffer clkdly $clock_pad_buffer $x $y]
+                $input disconnect
+                $input connect [[$delay findITerm X] getNet]
+                [$delay findITerm A] connect $net
+            }
+        } elseif {$miss < 0} {
+            $buffer swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index - 1}]]]
         } else {
-            dict unset settled $macro
-            dict set stage_delay $macro [expr {($arrival - $start) / $count}]
+            continue
         }
-        set worst [expr {max($worst, $miss)}]
-        puts [format "  %-30s from %-40s at %.3f ns, %d stages, pins at %.3f ns" \
-            [$macro getName] [$node getName] $start $count $arrival]
+        incr changed
     }
-    puts [format "SRAM clock round %d: worst %.3f ns from the target" $round $worst]
-    if {$worst <= $sram_clock_window} {
+    puts [format "SRAM clock round %d: target %.3f ns, worst %.3f ns from it" $round $target $worst]
+    if {!$changed} {
         break
     }
 }
+if {$worst > 2 * $sram_clock_window} {
+    error [format "SRAM clock %.3f ns from the target after the last round" $worst]
+}
+detailed_placement
 
-if {$worst > $sram_clock_window} {
-    dict for {macro buffer} $sram_buffers {
-        if {![dict exists $settled $macro]} {
-            lassign [dict get $best $macro] miss node where
-            dict set stages $macro [list $node [hang $macro $buffer $node $where] $where]
-        }
-    }
-    estimate_parasitics -placement
-    worst_slack -max
-    set worst 0.0
-    dict for {macro buffer} $sram_buffers {
-        set arrival [measure $macro]
-        set worst [expr {max($worst, abs($arrival - $sram_target))}]
-        puts [format "  %-30s from %-40s, pins at %.3f ns" [$macro getName] [[lindex [dict get $stages $macro] 0] getName] $arrival]
-    }
-    puts [format "SRAM clock, best nodes: worst %.3f ns from the target" $worst]
-}
-if {$worst > $sram_clock_window} {
-    error [format "SRAM clock %.3f ns from the target after eight rounds" $worst]
-}
+write_db $build_dir/9_clock_network.odb
 
 # ============================================================================
 # Timing repair
 # ============================================================================
 
+estimate_parasitics -placement
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

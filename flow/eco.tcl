@@ -5,7 +5,7 @@
 set ::clock_tree_built 1
 source flow/load.tcl
 
-# A second round starts from the first round's views.
+# A second round, run by hand, starts from the first round's views.
 set eco_input  [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "12_finish"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "final"}]
 load_design $eco_input.odb
@@ -59,89 +59,18 @@ foreach net [$block getNets] {
 }
 
 # ============================================================================
-# Registers on clock trunks
-# ============================================================================
-
-# The tree builder hangs a few registers on trunk nets, which run for
-# hundreds of microns between buffers, so their clock edge is slow (240 ps
-# at the typical corner on the first full pass, against 150). A register
-# whose clock slew exceeds the limit at the slow corner moves to the nearest
-# leaf net of its tree that has room under the fanout limit.
-set clock_sink_slew    0.150
-set sram_output_reach  100.0
-set sram_output_buffer sg13g2_buf_4
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" || ![string match "clknet_leaf_*" [$net getName]]} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lappend leaves [list $net [$iterm getInst]]
-        }
-    }
-}
-
-set moved 0
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK"} {
-        continue
-    }
-    set suffix [regsub {^clknet_[0-9_]+} [$net getName] ""]
-    if {$suffix eq [$net getName]} {
-        continue
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isOutputSignal] || ![[$inst getMaster] isSequential]} {
-            continue
-        }
-        set pin [get_pins -quiet "[$inst getName]/[[$iterm getMTerm] getName]"]
-        if {$pin eq "" || [get_property $pin slew_max] <= $clock_sink_slew} {
-            continue
-        }
-        lassign [$inst getLocation] x y
-        set best ""
-        foreach leaf $leaves {
-            lassign $leaf leaf_net driver
-            set leaf_suffix [regsub {^clknet_leaf_[0-9]+_} [$leaf_net getName] ""]
-            if {$leaf_net eq $net || $leaf_suffix ne $suffix || [llength [$leaf_net getITerms]] > $cts_cluster_size} {
-                continue
-            }
-            lassign [$driver getLocation] lx ly
-            set far [expr {abs($lx - $x) + abs($ly - $y)}]
-            if {$best eq "" || $far < [lindex $best 1]} {
-                set best [list $leaf_net $far]
-            }
-        }
-        if {$best eq ""} {
-            puts [format "ECO: no leaf with room for %s, slew %.3f ns" [$inst getName] [get_property $pin slew_max]]
-            continue
-        }
-        puts [format "ECO: %s, slew %.3f ns on %s, to %s %.0f um away" [$inst getName] \
-                  [get_property $pin slew_max] [$net getName] [[lindex $best 0] getName] [expr {[lindex $best 1] / 1000.0}]]
-        $iterm disconnect
-        $iterm connect [lindex $best 0]
-        incr moved
-    }
-}
-puts "ECO: $moved registers moved from clock trunks to leaves"
-
-# ============================================================================
 # Repair
 # ============================================================================
 
 # Nets that the repair makes or changes are estimated from their global
 # routes, never from wire-load models, and every other net keeps the
-# sign-off extraction. The estimate comes after the register moves above,
-# because the estimator stops (EST-0104) on nets edited behind its back.
-# Only the first round has the flow's own global routes. The nets that an
-# ECO round routed again keep guides that miss some of their pins
-# (RSZ-0074 in the second round of run C2), so later rounds estimate
-# changed nets from their placement.
+# sign-off extraction. Only the first round has the flow's own global
+# routes. The nets that an ECO round routed again keep guides that miss
+# some of their pins (RSZ-0074 in the second round of run C2), so later
+# rounds estimate changed nets from their placement.
 set estimate [expr {$eco_input eq "12_finish" ? "global_routing" : "placement"}]
 remove_fillers
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
@@ -163,6 +92,8 @@ detailed_placement
 # Such a net gets a buffer at the macro's pin, which legalization moves to
 # the nearest free site. Its name must not start with the round's number,
 # which write_verilog leaves unescaped.
+set sram_output_reach  100.0
+set sram_output_buffer sg13g2_buf_4
 set sram_buffers 0
 foreach inst [$block getInsts] {
     if {![string match "RM_IHPSG13_*" [[$inst getMaster] getName]]} {
@@ -202,6 +133,11 @@ repair_design -slew_margin [expr {2 * $repair_margin}] -cap_margin [expr {2 * $r
 read_sdc $sdc_file
 
 repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+
+# Once setup is met, cells that earlier repairs sized beyond need are sized
+# down again wherever the setup margin holds, and hold is repaired after.
+repair_timing -recover_power 100 -setup_margin $recover_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -10,12 +10,24 @@ load_design 9_clock_tree.odb
 # Layers
 # ============================================================================
 
-# Signals stay on Metal2 to Metal5, with Metal1 only for pin access.
+# Signals stay on Metal2 to Metal5, with Metal1 only for pin access, and
+# clock nets on Metal4 and Metal5.
 # Metal2 and Metal3 are derated hardest, because pin access crowds them
 # and detailed routing slows down most there.
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Trunk nets take twice the width and spacing on Metal4 and Metal5, for
+# less resistance and coupling where the clock runs farthest.
+create_ndr -name clock_trunk \
+    -width   [list $min_clock_layer:$max_clock_layer $clock_trunk_width] \
+    -spacing [list $min_clock_layer:$max_clock_layer $clock_trunk_spacing]
+foreach net [[ord::get_db_block] getNets] {
+    if {[regexp {^clkbuf_[a-z]+_(entry|t)_[0-9]+_clk$} [$net getName]]} {
+        assign_ndr -ndr clock_trunk -net [$net getName]
+    }
 }
 
 # ============================================================================

@@ -90,7 +90,8 @@ foreach master $sram_masters {
 # capacitance is a small positive value where the fit went negative. The
 # platform's via resistance is a tenth of the kit's (2 against 20 ohms a
 # cut), which made routed paths read 0.17 ns fast on the first full pass,
-# so the vias take the technology LEF's values.
+# so the vias take the technology LEF's values. Clock nets are routed on
+# Metal4 and Metal5 only, so their estimate is the mean of those two layers.
 proc set_estimate_rc {} {
     set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
     set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
@@ -98,7 +99,7 @@ proc set_estimate_rc {} {
     set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
     set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
     set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-    set_wire_rc -clock  -resistance 2.48603E-03 -capacitance 1.44812E-04
+    set_wire_rc -clock  -resistance 6.57738E-04 -capacitance 1.25999E-04
 
     set_layer_rc -via Via1    -resistance 20.0E-3
     set_layer_rc -via Via2    -resistance 20.0E-3
@@ -201,25 +202,53 @@ set place_density          0.65
 set repair_margin          10
 set min_signal_layer       Metal2
 set max_signal_layer       Metal5
+set min_clock_layer        Metal4
+set max_clock_layer        Metal5
+set clock_trunk_width      0.40
+set clock_trunk_spacing    0.42
 
 # ============================================================================
 # Clock tree
 # ============================================================================
 
-set cts_root_buffer        sg13g2_buf_16
-set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-set cts_cluster_size       8
-set cts_cluster_diameter   50
-set cts_buffer_distance    100
+# The kit limits fanout to 8 on clock nets too. Trunk nodes drive at most
+# 7, so that each has a load free for the early SRAM clock. Registers on no
+# gate sit behind a stand-in buffer in place of a gate. Entry repeaters
+# from the port to the trunk's root stand at most a reach (um) apart.
+set clock_fanout           8
+set clock_trunk_fanout     7
+set clock_branch_depth     4
+set clock_leaf_buffer      sg13g2_buf_4
+set clock_branch_buffer    sg13g2_buf_8
+set clock_trunk_buffer     sg13g2_buf_16
+set clock_root_buffer      sg13g2_buf_16
+set clock_pad_buffer       sg13g2_buf_2
+set clock_standin_buffer   sg13g2_buf_2
+set clock_reach            700.0
+
+# Half perimeter (um) of the registers that one leaf buffer drives
+set clock_leaf_span        150.0
+set clock_pad_step         0.115
+
+# Branches are trimmed to within the tolerance (ns) of the latest by
+# sizing, slowest first
+set clock_tolerance        0.02
+set clock_trim_sizes       {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
 # The SRAM clock pins are clocked this much ahead of the registers' mean at
-# the slow corner, to within the window, from a tree node within reach (um).
+# the slow corner, to within the window, by a buffer beside each macro whose
+# size is chosen from the list, slowest first, and which may move to a trunk
+# node within reach (um).
 set sram_clock_advance     0.8
 set sram_clock_window      0.05
-set sram_node_reach        300.0
 set sram_clock_buffer      sg13g2_buf_8
+set sram_clock_sizes       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set sram_clock_reach       600.0
 
 set hold_margin            0.05
+
+# Setup slack (ns) that power recovery in the ECO leaves on every path
+set recover_margin         0.10
 
 # ============================================================================
 # Routing

@@ -60,6 +60,13 @@ proc is_gate {master} {
 proc cell_kind {name master} {
     if {[is_gate $master]} { return gate }
     foreach {pattern kind} {
+        {^clkbuf_[a-z]+_entry_}        entry
+        {^clkbuf_[a-z]+_t_}            trunk
+        {^clkbuf_[a-z]+_[gf][0-9]+_}   branch
+        {^clkbuf_[a-z]+_s[0-9]+_}      standin
+        {^clkbuf_sram_}                sram_buffer
+        {^clkpad_}                     pad
+        {^clkdly_}                     delay
         {^clkbuf_0_}        root
         {^clkbuf_leaf_}     leaf
         {^clkbuf_}          tree
