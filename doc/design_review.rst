@@ -129,7 +129,7 @@ or run that covers it. The column "Status" gives the state of that test at the l
      - Serious
      - Every hold path of mode ``func`` is repaired at both corners after the tree and after global routing, and sign-off times mode ``shift`` at every corner. The spread at the fast corner is reported with the slow one.
      - Tree stage and sign-off clock report at both corners, sign-off hold in both modes
-     - Open: tree stage of run F6 (see the clock network record), sign-off not run yet
+     - Open: spread 0.282 ns at the slow corner and 0.186 ns at the fast one in tree-stage run N8 (clock network record of release 1.1); sign-off not run yet
    * - R18
      - With a ``sg13g2_buf_8`` root driving about 550 fF, the longest branch reaches its registers at 2.76 ns at the slow corner, against the 2.0 ns target for the mean.
      - Serious
@@ -153,7 +153,7 @@ or run that covers it. The column "Status" gives the state of that test at the l
      - Moderate
      - A leaf's registers span at most 150 um (half perimeter), and a wider group is split further.
      - Clock slew at the registers after global routing
-     - Fixed: run F3 had 1,269 registers over 150 ps at global route, run F5 none over 120 ps at the tree stage
+     - Fixed: tree-stage run N3 had 1,269 registers over 150 ps at global route, run N5 none over 120 ps at the tree stage
    * - R22
      - A single latency figure for the port budgets fails hold at one corner or the other.
      - Moderate
@@ -171,7 +171,7 @@ or run that covers it. The column "Status" gives the state of that test at the l
      - Minor
      - Global routing of the tree-stage runs is judged for overflow on Metal4 and Metal5.
      - Global route of the tree-stage runs, detailed routing
-     - Open: no overflow at global route in runs F3 and F5; not routed in detail yet
+     - Open: no overflow at global route in tree-stage runs N3 and N7; not routed in detail yet
    * - R25
      - The SRAMs' BIST clock pins and the pairing of the SRAMs' fast view (-55 C) with the cells' (-40 C) are not stated.
      - Minor

@@ -770,7 +770,7 @@ about 5 ns of setup slack after that. Each macro's clock pins are driven by a
 buffer beside the macro, fed from the trunk's last level like a gate, so its
 pins arrive about one branch's latency ahead of the registers. The buffer is
 then sized (``sg13g2_buf_2`` to ``sg13g2_buf_8``), given delay buffers in
-front, or moved to an earlier trunk node within 600 um, until its pins lie
+front, or moved to an earlier trunk node within 1,000 um, until its pins lie
 within 0.05 ns of the target at the tree stage.
 
 The table below gives the network's targets at sign-off, at the slow corner

@@ -243,7 +243,7 @@ set sram_clock_advance     0.8
 set sram_clock_window      0.05
 set sram_clock_buffer      sg13g2_buf_8
 set sram_clock_sizes       {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
-set sram_clock_reach       600.0
+set sram_clock_reach       1000.0
 
 set hold_margin            0.05
 

@@ -10,7 +10,10 @@ Timing is at the slow corner for setup and the fast corner for hold, from
 the stage's own report unless the column says sign-off. Placement figures
 use the placement estimate of the wires, global routing those of the
 global routes, and sign-off its own extraction of the routed block. A dash
-marks a figure that the run did not produce or that was not recorded.
+marks a figure that the run did not produce or that was not recorded. The
+tree-stage runs of release 1.1 ran single stages from run C3's placed
+database with 4 threads, on working copies of the flow that led to commit
+429dee9, so their commit is a dash.
 
 .. table:: Runs
 
@@ -56,6 +59,11 @@ marks a figure that the run did not produce or that was not recorded.
                      extraction)
    C3     255ceed    sign-off, and      +0.063 ns    0 ns        +0.075 ns   0         0       1,221,376     Release run C3
                      ``--release``      (sign-off)                                             um2
+   K1-5   --         clock tree         --           --          --          --        --      --            Clock network 1.1
+   M1-5   --         clock tree         --           --          --          --        --      --            Clock network 1.1
+   N3     --         global route       0.000 ns     0 ns        +0.017 ns   0         --      --            Clock network 1.1
+   N7     --         global route       -0.047 ns    -0.047 ns   +0.048 ns   0         --      --            Clock network 1.1
+   N8     --         clock tree         0.000 ns     0 ns        +0.046 ns   --        --      --            Clock network 1.1
    =====  =========  =================  ===========  ==========  ==========  ========  ======  ============  ===================
 
 P1 reports hold with ideal clocks. F1, F2, C1, C2 and C3 were made from an empty build
