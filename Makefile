@@ -20,7 +20,7 @@ STAGE_DEPS := flow/load.tcl flow/settings.tcl $(SDC)
 .PHONY: ci synth floorplan place clock_tree route final gds signoff
 .PHONY: macro_place pin_place scan_replace power_grid global_place scan_stitch detail_place
 .PHONY: global_route detail_route finish eco
-.PHONY: check-floorplan check-floorplan-bad early image correlation
+.PHONY: check-floorplan check-floorplan-bad early image correlation clock-report power-breakdown
 .PHONY: views views-check views-check-bad
 
 # ============================================================================
@@ -270,6 +270,26 @@ early: $(FLOW)/placed.odb
 # The worst endpoints at sign-off, and a sample of nets, timed on the global
 # routes with the flow's estimate and on the routed block with the sign-off
 # extraction that the first ECO round reads.
+# Register latency, spread and the SRAM clock's advance of the final block,
+# on sign-off's extraction at both corners
+clock-report: $(FLOW)/final.odb
+	CLOCK_DB=final.odb CLOCK_REPORT=$(FLOW)/clock_report_final.txt \
+	    SPEF_SLOW=build/signoff-views/parasitics/slow_1p08V_125C.spef \
+	    SPEF_FAST=build/signoff-views/parasitics/fast_1p32V_m40C.spef \
+	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW)/clock_report_final.log
+	grep -q "^core_clk  slow  registers" $(FLOW)/clock_report_final.txt
+
+# Power by group and unit with the clock network's structure, from the
+# full sign-off run's power table
+power-breakdown:
+	test -s build/signoff/power/instances.tsv
+	CLOCK_DB=final.odb CLOCK_NETWORK_OUT=$(FLOW)/clock_network \
+	    SPEF_SLOW=build/signoff-views/parasitics/slow_1p08V_125C.spef \
+	    SPEF_FAST=build/signoff-views/parasitics/fast_1p32V_m40C.spef \
+	    $(OPENROAD) scripts/clock_network.tcl 2>&1 | tee $(FLOW)/clock_network.log
+	python3 scripts/power_breakdown.py --power build/signoff/power/instances.tsv \
+	    --network $(FLOW)/clock_network --figures build/signoff/report.json > $(FLOW)/power_breakdown.txt
+
 correlation: $(FLOW)/10_global_route.odb $(FLOW)/12_finish.odb $(ECO_ROUND1)/parasitics/slow_1p08V_125C.spef
 	PHASE=routed SIGNOFF_SPEF=$(ECO_ROUND1)/parasitics/slow_1p08V_125C.spef CORRELATION_OUT=$(FLOW)/correlation \
 	    $(OPENROAD) scripts/correlation.tcl 2>&1 | tee $(FLOW)/correlation_routed.log
@@ -379,4 +399,6 @@ signoff: $(FLOW)/final.gds check-floorplan four-state
 	signoff run $(SIGNOFF) -j $(THREADS) --only parasitics --out build/signoff-views
 	$(MAKE) views VIEWS_PARASITICS=build/signoff-views/parasitics
 	$(MAKE) views-check views-check-bad
+	$(MAKE) clock-report correlation
 	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff --record
+	$(MAKE) power-breakdown
