@@ -230,6 +230,10 @@ set clock_reach            700.0
 set clock_leaf_span        150.0
 set clock_pad_step         0.115
 
+# Targets at the slow corner: mean register insertion and spread (ns)
+set clock_target_mean      2.0
+set clock_target_spread    0.40
+
 # Branches are trimmed to within the tolerance (ns) of the latest by
 # sizing, slowest first
 set clock_tolerance        0.02

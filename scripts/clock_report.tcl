@@ -101,6 +101,7 @@ line [format "%-9s %-5s %-10s %6s %8s %8s %8s %8s %8s %8s %8s" \
     clock corner sinks count mean min max spread sd "port off" "SRAM off"]
 
 set means [dict create]
+set spreads [dict create]
 foreach clock {core_clk ring_clk} {
     foreach corner {slow fast} {
         set all {}
@@ -114,6 +115,7 @@ foreach clock {core_clk ring_clk} {
         }
         lassign [summary $all] count mean low high deviation
         dict set means $clock $corner $mean
+        dict set spreads $clock $corner [expr {$high - $low}]
 
         set port_offset "-"
         if {[llength $ports]} {
@@ -152,4 +154,35 @@ foreach pin $sram_clock_pins {
     }
     line $row
 }
+
+# ============================================================================
+# Targets
+# ============================================================================
+
+# The targets of specification section 15.2 at the slow corner
+set misses 0
+proc target {name value low high} {
+    set met [expr {$value >= $low && $value <= $high}]
+    if {!$met} {
+        incr ::misses
+    }
+    line [format "target  %-38s %6.3f to %6.3f ns  measured %6.3f  %s" $name $low $high $value \
+        [expr {$met ? "met" : "MISSED"}]]
+}
+
+line ""
+target "core_clk mean register insertion" [dict get $means core_clk slow] 0.0 $clock_target_mean
+target "core_clk register spread" [dict get $spreads core_clk slow] 0.0 $clock_target_spread
+set advances {}
+foreach pin $sram_clock_pins {
+    lappend advances [expr {[dict get $means core_clk slow] - [pin_latency $pin core_clk slow]}]
+}
+if {![llength $advances]} {
+    error "no SRAM clock pin found"
+}
+set low  [expr {$sram_clock_advance - 2 * $sram_clock_window}]
+set high [expr {$sram_clock_advance + 2 * $sram_clock_window}]
+target "SRAM clock advance, earliest pin" [tcl::mathfunc::max {*}$advances] $low $high
+target "SRAM clock advance, latest pin" [tcl::mathfunc::min {*}$advances] $low $high
+line [expr {$misses ? "CLOCK TARGETS MISSED: $misses" : "CLOCK TARGETS MET"}]
 close $channel
