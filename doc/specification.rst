@@ -743,7 +743,8 @@ Metal5, with at most eight loads on any clock net (the kit's fanout limit).
   the clock's sinks. The trunk then splits the die in levels of at most seven
   loads (``sg13g2_buf_16``) down to the clock gates, the stand-ins and the
   SRAM clock buffers, so that each trunk node keeps one load free. Trunk nets
-  are routed at twice the width and spacing.
+  keep the default width, because sign-off's extraction wrote no parasitics
+  for half of the trunk nets routed at twice the width and spacing.
 - Gated branches. Every clock gate (``sg13g2_slgcp_1``) is placed at the centre
   of its registers and drives one branch. The branch is built from the
   registers up, by splitting them by place into groups of at most eight: leaf

@@ -19,17 +19,6 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# Trunk nets take twice the width and spacing on Metal4 and Metal5, for
-# less resistance and coupling where the clock runs farthest.
-create_ndr -name clock_trunk \
-    -width   [list $min_clock_layer:$max_clock_layer $clock_trunk_width] \
-    -spacing [list $min_clock_layer:$max_clock_layer $clock_trunk_spacing]
-foreach net [[ord::get_db_block] getNets] {
-    if {[regexp {^clkbuf_[a-z]+_(entry|t)_[0-9]+_clk$} [$net getName]]} {
-        assign_ndr -ndr clock_trunk -net [$net getName]
-    }
-}
-
 # ============================================================================
 # Route
 # ============================================================================

@@ -204,8 +204,6 @@ set min_signal_layer       Metal2
 set max_signal_layer       Metal5
 set min_clock_layer        Metal4
 set max_clock_layer        Metal5
-set clock_trunk_width      0.40
-set clock_trunk_spacing    0.42
 
 # ============================================================================
 # Clock tree
