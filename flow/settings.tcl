@@ -197,11 +197,6 @@ set ring_chain             8
 
 set place_density          0.65
 
-# Registers of the label table, and the share (%) of the sites in the
-# table's area that global placement may fill
-set label_table_cells      u_labeling.u_table.*
-set label_table_density    80
-
 # Electrical repair keeps this share (%) inside every slew and capacitance
 # limit, since the wires are estimated until sign-off extracts them.
 set repair_margin          10

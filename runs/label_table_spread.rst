@@ -257,3 +257,12 @@ global routes of C3 and S1 with the changed value. The flow's estimate and
 every stage after placement are unchanged. The squares, guide lengths,
 capacitance fits and detours of sections 2, 4 and 5 were measured with
 scripts that are not part of the repository.
+
+7. Outcome
+----------
+
+The spread is not kept in the flow. Commit e400e9f added it, and the commit
+after the merge of this record took it out again, because it cost the block
+0.4 ns at global routing for a gap that it closed only in part. It stands as
+the first of the attempts on the correlation target of release 1.1, and the
+Metal5 value of the estimate is the next.
