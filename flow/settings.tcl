@@ -90,16 +90,21 @@ foreach master $sram_masters {
 # capacitance is a small positive value where the fit went negative. The
 # platform's via resistance is a tenth of the kit's (2 against 20 ohms a
 # cut), which made routed paths read 0.17 ns fast on the first full pass,
-# so the vias take the technology LEF's values. Clock nets are routed on
-# Metal4 and Metal5 only, so their estimate is the mean of those two layers.
+# so the vias take the technology LEF's values. The platform's Metal5
+# capacitance (0.086 fF/um) is less than half of what sign-off's extraction
+# gives: a least-squares fit over the 22,338 routed nets of run C3 longer
+# than 20 um read 0.199 fF/um on Metal5 and within 2% of these values on
+# Metal2 to Metal4 (run record "Label table spread", section 2, Cause), so Metal5
+# takes the fitted value. Clock nets are routed on Metal4 and Metal5 only,
+# so their estimate is the mean of those two layers.
 proc set_estimate_rc {} {
     set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1e-10
     set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
     set_layer_rc -layer Metal3 -resistance 1.54329E-03 -capacitance 1.82832E-04
     set_layer_rc -layer Metal4 -resistance 6.31424E-04 -capacitance 1.66454E-04
-    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 8.57431E-05
+    set_layer_rc -layer Metal5 -resistance 6.84051E-04 -capacitance 1.99000E-04
     set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
-    set_wire_rc -clock  -resistance 6.57738E-04 -capacitance 1.25999E-04
+    set_wire_rc -clock  -resistance 6.57738E-04 -capacitance 1.82727E-04
 
     set_layer_rc -via Via1    -resistance 20.0E-3
     set_layer_rc -via Via2    -resistance 20.0E-3
