@@ -1,5 +1,5 @@
 .. ============================================================================
-.. label_table_spread.rst    Run S1, the label table spread at placement
+.. label_table_spread.rst    Run L1, the label table spread at placement
 .. ============================================================================
 
 Label table spread
@@ -8,7 +8,7 @@ Label table spread
 1. Run
 ------
 
-Run S1 is the flow of release run C3 with the label table
+Run L1 is the flow of release run C3 with the label table
 (``u_labeling.u_table``) placed at a lower density. It started from C3's
 power grid database and ran each stage's script from global placement to
 the finish stage with 4 threads, at commit e400e9f. The sign-off
@@ -19,7 +19,7 @@ again from the same database with 4 threads, gave a global-route database
 identical to C3's byte for byte, so C3 stands as the reference and every
 difference below comes from the change. The stages took the times below.
 
-.. table:: Stages of run S1
+.. table:: Stages of run L1
 
    ==================  ==========  ================================================
    Stage               Time        Result
@@ -129,20 +129,20 @@ stops after the first placement (``label table: 0 registers match``).
 
 The value of 80% was meant to remove a fifth of the table's sites and
 bring its Metal3 guides to the block's level, if wire density falls with
-the square root of the area. In S1 the blockage covered 1,350 to 2,311 um
+the square root of the area. In L1 the blockage covered 1,350 to 2,311 um
 by 741 to 1,120 um and blocked 61,945 um2 of sites.
 
 4. Results at global route
 --------------------------
 
-The figures of S1 against C3 at global routing, with the flow's estimate,
+The figures of L1 against C3 at global routing, with the flow's estimate,
 are given below. Timing is at the slow corner for setup and the fast corner
 for hold.
 
-.. table:: Run S1 against run C3 at global routing
+.. table:: Run L1 against run C3 at global routing
 
    ====================================  ==============  ==============
-   Figure                                C3              S1
+   Figure                                C3              L1
    ====================================  ==============  ==============
    Setup WNS                             -0.022 ns       -0.417 ns
    Setup TNS                             -0.025 ns       -1.870 ns
@@ -178,7 +178,7 @@ the south at its median. The clock tree stage ended at WNS -1.309 ns
 .. code-block:: text
 
    C3  clock 3.248 ns at launch, 3.312 ns at capture, data 7.058 ns   slack +0.911 ns
-   S1  clock 3.384 ns at launch, 3.061 ns at capture, data 8.053 ns   slack -0.417 ns
+   L1  clock 3.384 ns at launch, 3.061 ns at capture, data 8.053 ns   slack -0.417 ns
 
 Between the same two registers the data path is 1.0 ns longer, through
 other gates of the same adder after the repairs, and the clock latencies
@@ -187,7 +187,7 @@ moved 0.39 ns against it. None of it is in the label table.
 5. Results after routing
 ------------------------
 
-The recipe of ``make correlation`` on S1's global routes and its sign-off
+The recipe of ``make correlation`` on L1's global routes and its sign-off
 extraction gave:
 
 .. code-block:: text
@@ -201,10 +201,10 @@ The figures before the ECO, at the slow corner, are compared with C3's
 below. The endpoints are those that the recipe compares, the 300 worst of
 each path group at sign-off.
 
-.. table:: Run S1 against run C3 on the sign-off extraction before the ECO
+.. table:: Run L1 against run C3 on the sign-off extraction before the ECO
 
    ===========================================  ==============  ==============
-   Figure                                       C3              S1
+   Figure                                       C3              L1
    ===========================================  ==============  ==============
    Setup WNS, sign-off                          -0.924 ns       -0.698 ns
    Setup WNS, global route                      -0.022 ns       -0.417 ns
@@ -225,7 +225,7 @@ each path group at sign-off.
 The spread cut the crowding of the table's wires by a quarter to a third
 (Metal3 from 13% to 8% above the other nets, Metal5 from 17% to 13%), in
 line with the lower guide density. The table's allocation loop came out
-0.45 ns better at sign-off. Its worst path in S1 runs through other
+0.45 ns better at sign-off. Its worst path in L1 runs through other
 decoder gates, buffered at placement, and has no stage above 0.62 ns,
 where C3's nor2_1 took 0.98 ns. One run does not separate how much of this
 comes from the spread and how much from the different buffering. More of
@@ -239,7 +239,7 @@ residual test path of section 4, which its own gap of 0.35 ns takes from
 -0.345 ns to -0.698 ns.
 
 The estimate's Metal5 value still parts from the extraction as in C3 (fit
-0.195 fF/um). Timed with 0.196 fF/um on Metal5, S1's global routes read WNS
+0.195 fF/um). Timed with 0.196 fF/um on Metal5, L1's global routes read WNS
 -0.897 ns on the same ``u_test`` endpoint, 0.20 ns below sign-off, where C3's
 read 0.13 ns above it. The layer value explains most of C3's gap, but it
 does not bring either run within 0.1 ns on its own.
@@ -247,13 +247,13 @@ does not bring either run within 0.1 ns on its own.
 6. Not run or not checked
 -------------------------
 
-The ECO rounds and the full sign-off were not run on S1, so its hold
+The ECO rounds and the full sign-off were not run on L1, so its hold
 (-0.114 ns at the finish stage) and its electrical figures were not
 repaired or judged. Only the slow corner's extraction was compared. Only
 one density (80%) was tried, and the block was not placed again with the
 table's padding at legalization only, because the table's nets took no
 detours (section 2). The Metal5 capacitance was only tried by timing the
-global routes of C3 and S1 with the changed value. The flow's estimate and
+global routes of C3 and L1 with the changed value. The flow's estimate and
 every stage after placement are unchanged. The squares, guide lengths,
 capacitance fits and detours of sections 2, 4 and 5 were measured with
 scripts that are not part of the repository.

@@ -13,7 +13,13 @@ global routes, and sign-off its own extraction of the routed block. A dash
 marks a figure that the run did not produce or that was not recorded. The
 tree-stage runs of release 1.1 ran single stages from run C3's placed
 database with 4 threads, on working copies of the flow that led to commit
-429dee9, so their commit is a dash.
+429dee9, so their commit is a dash. B1 (SRAM pin buffers) ran the stages
+from C3's scan-stitched placement with 4 threads, on the working copy that
+led to commit 6c8d6cf, and L1 (label table spread) from C3's power grid
+with 4 threads; their commit messages call both of them S1. Trial run R1
+ran with 6 threads on a branch that merged the two and was not landed, and
+was cut off in its finish stage; the 0 in the DRC column of its detailed
+route is the router's own count.
 
 .. table:: Runs
 
@@ -64,6 +70,16 @@ database with 4 threads, on working copies of the flow that led to commit
    N3     --         global route       0.000 ns     0 ns        +0.017 ns   0         --      --            Clock network 1.1
    N7     --         global route       -0.047 ns    -0.047 ns   +0.048 ns   0         --      --            Clock network 1.1
    N8     --         clock tree         0.000 ns     0 ns        +0.046 ns   --        --      --            Clock network 1.1
+   B1     --         global route       -0.016 ns    -0.044 ns   +0.047 ns   0         --      --            SRAM pin buffers
+   B1     --         finish (flow's     -0.456 ns    -3.758 ns   -0.013 ns   --        0       --            SRAM pin buffers
+                     extraction)
+   L1     e400e9f    global route       -0.417 ns    -1.870 ns   +0.037 ns   0         --      --            Label table spread
+   L1     e400e9f    ECO, before        -0.698 ns    --          --          --        0       --            Label table spread
+                     (sign-off
+                     extraction)
+   R1a    --         global route       -0.011 ns    --          +0.049 ns   0         --      --            Trial run R1
+   R1b    --         global route       -0.007 ns    --          +0.043 ns   0         --      --            Trial run R1
+   R1b    --         detailed route     --           --          --          --        0       --            Trial run R1
    =====  =========  =================  ===========  ==========  ==========  ========  ======  ============  ===================
 
 P1 reports hold with ideal clocks. F1, F2, C1, C2 and C3 were made from an empty build

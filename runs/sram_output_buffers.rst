@@ -106,7 +106,7 @@ keeps its own SRAM output buffers for any output still beyond its reach.
 3. Run
 ------
 
-Run S1 started from C3's scan-stitched placement (``7_scan_stitch.odb``)
+Run B1 started from C3's scan-stitched placement (``7_scan_stitch.odb``)
 and ran ``flow/detail_place.tcl``, ``flow/clock_tree.tcl`` and
 ``flow/global_route.tcl`` directly at 4 threads, because ``make`` would
 start again from synthesis after the settings changed since C3. Placement
@@ -120,17 +120,17 @@ reported:
    [INFO RSZ-0038] Inserted 1659 buffers in 82 nets.
 
 C3's repair at the same point found 133 capacitance violations as well and
-inserted 1,827 buffers in 220 nets. Run S1's figures against C3's are given
+inserted 1,827 buffers in 220 nets. Run B1's figures against C3's are given
 below. The timing rows come from each stage's timing report, the cells and
 wire length from the database and global routing's log, the SRAM loads and
 slews from ``scripts/sram_pins.tcl`` on each run's ``10_global_route.odb``
 with the estimate from global routes, and the last row from the timer's
 setup slack at each SRAM input pin on the same database.
 
-.. table:: Run S1 against run C3 up to global routing
+.. table:: Run B1 against run C3 up to global routing
 
    ==========================================  ======================  ======================
-   Figure                                      Run C3                  Run S1
+   Figure                                      Run C3                  Run B1
    ==========================================  ======================  ======================
    Placed WNS, TNS, hold (ns)                  0, 0, -0.271            0, 0, -0.271
    Clock tree WNS, TNS, hold (ns)              -0.081, -0.446, -0.028  -0.081, -0.445, -0.028
@@ -164,7 +164,7 @@ up to 0.64 ns on pins that had more than 3 ns, and the smallest falls from
 4. Routed block before the ECO
 ------------------------------
 
-Run S1 went on through ``flow/detail_route.tcl`` (84 min, 0 violations after
+Run B1 went on through ``flow/detail_route.tcl`` (84 min, 0 violations after
 seven iterations) and ``flow/finish.tcl`` (41 min, 9 antenna diodes, where C3
 took 10). On the flow's own extraction the finished block has WNS -0.456 ns,
 TNS -3.758 ns and hold -0.013 ns, against -0.467, -4.803 and -0.056 ns in
@@ -186,7 +186,7 @@ The items of mode ``func`` are compared with C3's in the next table. Mode
 .. table:: Electrical check before the ECO, mode func
 
    ===========  ===========================================  ===========================================
-   Item         Run C3                                       Run S1
+   Item         Run C3                                       Run B1
    ===========  ===========================================  ===========================================
    Slew, slow   41 pins over, worst _125006_/B 1.204 ns      57 pins over, worst _128500_/A1 1.16 ns
    Load, slow   10 over, worst band 2 A_DOUT[0] 79.39 fF     0 over, worst record 1 A_DOUT[31] 27.7 fF
