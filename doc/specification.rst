@@ -750,19 +750,23 @@ Metal5, with at most eight loads on any clock net (the kit's fanout limit).
   registers up, by splitting them by place into groups of at most eight: leaf
   buffers (``sg13g2_buf_4``) drive at most eight registers within 150 um (half
   perimeter), and branch buffers (``sg13g2_buf_8``) drive the level below.
-  Every branch has at least four levels below its gate, and a branch that
-  needs fewer has single buffers (``sg13g2_buf_2``) above its top.
+  Every branch has at least three levels below its gate, and a branch that
+  needs fewer has single buffers (``sg13g2_buf_2``) above its top. A branch
+  that needs more hangs from a trunk node one level higher for each extra
+  level, on the load that the node keeps free, so that no other branch is
+  padded to its depth.
 - Registers on no gate. They are grouped by place like a branch's leaves,
   and each group is built like a branch behind a stand-in buffer
   (``sg13g2_buf_2``) in the gate's place.
 
 After the build, each branch's mean register latency is measured at the slow
-corner, and delay buffers (``sg13g2_buf_2``) are put directly after the
+corner, and delay buffers (``sg13g2_buf_2``) are put directly after each
 branch's gate until it comes within a delay buffer of the latest branch of
 its clock in the first round. They toggle only when the gate is open, unlike
 a delay in front of the gate. The buffer directly below each gate is then
 sized one step a round (``sg13g2_buf_1`` to ``sg13g2_buf_16``) while that
-brings its branch closer to the target.
+brings its branch closer to the target; a step that takes a branch further
+from it is taken back, and that branch is not sized again.
 
 The SRAM clock pins are taken about 0.8 ns ahead of the registers' mean at
 the slow corner, because the macros' inputs need up to 1.0 ns of hold there

@@ -119,6 +119,15 @@ proc add_buffer {prefix master_name x y} {
     return $inst
 }
 
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    error "clock net [$net getName] has no driver"
+}
+
 proc drive {inst points} {
     set net [[$inst findITerm X] getNet]
     foreach point $points {
@@ -174,6 +183,7 @@ foreach clock {core_clk ring_clk} {
     set endpoints {}
     set free {}
     set gates 0
+    set deep {}
 
     # Gated branches, each gate moved to the middle of its registers
     foreach point [loads_of $clock_net] {
@@ -190,12 +200,15 @@ foreach clock {core_clk ring_clk} {
         incr gates
         lassign [build_levels clkbuf_${tag}_g$gates $sinks $clock_fanout $clock_leaf_buffer $clock_branch_buffer \
             $clock_leaf_span] top levels
-        set top [pad_above clkpad_${tag}_g$gates $top [expr {$clock_branch_depth - $levels}]]
+        set top [pad_above clkpad_${tag}_g$gates $top [expr {max(0, $clock_branch_depth - $levels)}]]
         [lindex $top 2] connect $gated
         lassign [centroid $sinks] x y
         set master [$gate getMaster]
         $gate setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
         lappend endpoints [list $x $y [$gate findITerm CLK]]
+        if {$levels > $clock_branch_depth} {
+            lappend deep [list [$gate findITerm CLK] [expr {$levels - $clock_branch_depth}]]
+        }
         lappend branches [list $gate $gated [lmap sink $sinks {lindex $sink 2}] $clock]
     }
 
@@ -206,7 +219,7 @@ foreach clock {core_clk ring_clk} {
         incr index
         lassign [build_levels clkbuf_${tag}_f$index $group $clock_fanout $clock_leaf_buffer $clock_branch_buffer \
             $clock_leaf_span] top levels
-        set top [pad_above clkpad_${tag}_f$index $top [expr {$clock_branch_depth - $levels}]]
+        set top [pad_above clkpad_${tag}_f$index $top [expr {max(0, $clock_branch_depth - $levels)}]]
         lassign $top x y
         set standin [add_buffer clkbuf_${tag}_s$index $clock_standin_buffer $x $y]
         drive $standin [list $top]
@@ -260,8 +273,25 @@ foreach clock {core_clk ring_clk} {
         set node [list $x $y [$inst findITerm A]]
     }
     [lindex $node 2] connect $clock_net
-    puts [format "%s: %d gated branches, %d groups on no gate, trunk of %d levels, %d entry buffers" \
-        $clock $gates [llength $groups] $levels $count]
+
+    # A branch deeper than the others hangs from a trunk node as many
+    # levels up as it has extra levels, on the load that the node keeps
+    # free, so the other branches need no pad buffers to match it.
+    foreach item $deep {
+        lassign $item iterm extra
+        for {set index 0} {$index < $extra} {incr index} {
+            set driver [driver_of [$iterm getNet]]
+            set parent [[[$driver getInst] findITerm A] getNet]
+            if {[llength [loads_of $parent]] >= $clock_fanout} {
+                error "[[$iterm getInst] getName] has [expr {$extra - $index}] extra levels and trunk net [$parent getName] no free load"
+            }
+            $iterm disconnect
+            $iterm connect $parent
+        }
+    }
+
+    puts [format "%s: %d gated branches, %d groups on no gate, trunk of %d levels, %d entry buffers, %d branches hung higher" \
+        $clock $gates [llength $groups] $levels $count [llength $deep]]
 }
 puts "clock network: $clock_buffers buffers"
 detailed_placement
@@ -330,6 +360,14 @@ foreach round {1 2 3 4 5} {
         }
         puts [format "balance round %d, %s: branches %.3f (%s) to %.3f ns (%s), target %.3f ns" \
             $round $clock $earliest $earliest_name $latest $latest_name [dict get $targets $clock]]
+        if {$round == 1} {
+            set values [lmap item $ranked {lindex $item 1}]
+            set count [llength $values]
+            puts [format "  %s branches at the 10th, 50th and 90th percentile: %.3f, %.3f, %.3f ns; latest five: %s" \
+                $clock [lindex $values [expr {$count / 10}]] [lindex $values [expr {$count / 2}]] \
+                [lindex $values [expr {$count * 9 / 10}]] \
+                [join [lmap item [lrange $ranked end-4 end] {format "%s %.3f" {*}$item}] ", "]]
+        }
     }
     set inserted 0
     dict for {name entry} $latency {
@@ -356,18 +394,28 @@ foreach round {1 2 3 4 5} {
 
 # What whole delay buffers leave is trimmed by sizing the first buffer below
 # each branch's driver, one size a round. A step that made a branch worse is
-# taken back.
+# taken back, and that branch is trimmed no further. The last round's steps
+# are checked in a final pass of their own.
 set trims [dict create]
-foreach round {1 2 3 4} {
+set settled [dict create]
+foreach round {1 2 3 4 5} {
     estimate_parasitics -placement
     worst_slack -max
     set latency [branch_latencies]
+    set reverted 0
     dict for {name entry} $trims {
         lassign $entry inst before previous
         lassign [dict get $latency $name] mean clock
         if {abs([dict get $targets $clock] - $mean) > $before} {
             $inst swapMaster [[ord::get_db] findMaster $previous]
+            dict set settled $name 1
+            incr reverted
         }
+    }
+    if {$reverted} {
+        estimate_parasitics -placement
+        worst_slack -max
+        set latency [branch_latencies]
     }
     set trims [dict create]
     set worst 0.0
@@ -375,7 +423,7 @@ foreach round {1 2 3 4} {
         lassign $entry mean clock net
         set short [expr {[dict get $targets $clock] - $mean}]
         set worst [expr {max($worst, abs($short))}]
-        if {abs($short) <= $clock_tolerance} {
+        if {abs($short) <= $clock_tolerance || [dict exists $settled $name] || $round == 5} {
             continue
         }
         set loads [loads_of $net]
@@ -395,8 +443,8 @@ foreach round {1 2 3 4} {
         $inst swapMaster [[ord::get_db] findMaster [lindex $clock_trim_sizes $index]]
         dict set trims $name [list $inst [expr {abs($short)}] $master]
     }
-    puts [format "trim round %d: worst branch %.3f ns from its target, %d buffers resized" \
-        $round $worst [dict size $trims]]
+    puts [format "trim round %d: %d steps taken back, worst branch %.3f ns from its target, %d buffers resized" \
+        $round $reverted $worst [dict size $trims]]
     if {![dict size $trims]} {
         break
     }

@@ -132,12 +132,18 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin [expr {2 * $repair_margin}] -cap_margin [expr {2 * $repair_margin}]
 read_sdc $sdc_file
 
-repair_timing -setup -repair_tns 100
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 
 # Once setup is met, cells that earlier repairs sized beyond need are sized
-# down again wherever the setup margin holds, and hold is repaired after.
+# down again wherever the setup margin holds. Power recovery does not keep
+# its margin: in run R2 it resized 1,051 cells and took setup from +0.006 to
+# -0.216 ns (RSZ-0142). Setup is therefore repaired again after it, and
+# hold after that.
 repair_timing -recover_power 100 -setup_margin $recover_margin
+puts "ECO after power recovery"
+report_wns -max -digits 3
+repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement -verbose

@@ -36,6 +36,7 @@ report_stage_timing 10_global_route_before_repair global_routing
 
 # Wire loads from the routes replace the placement estimate. Moved cells
 # are routed again incrementally after each legalization.
+set_max_transition $route_max_transition [current_design]
 repair_design -slew_margin $repair_margin -cap_margin $repair_margin
 global_route -start_incremental
 detailed_placement

@@ -205,6 +205,14 @@ set place_density          0.65
 # Electrical repair keeps this share (%) inside every slew and capacitance
 # limit, since the wires are estimated until sign-off extracts them.
 set repair_margin          10
+
+# On the global routes the cells' slew limit is lower than the design's
+# 1.0 ns: in run R2 the routed block read a slew of 1.021 ns at sign-off on
+# a 500 um net of an sg13g2_inv_1 that global routing had read at 0.787 ns,
+# 23% lower, and five such pins were over the limit before the ECO. A wider
+# margin instead reached the SRAM inputs' nets, where the resizer cannot
+# buffer in front of the SRAM pin buffers (RSZ-3006).
+set route_max_transition   0.8
 set min_signal_layer       Metal2
 set max_signal_layer       Metal5
 set min_clock_layer        Metal4
@@ -220,7 +228,7 @@ set max_clock_layer        Metal5
 # from the port to the trunk's root stand at most a reach (um) apart.
 set clock_fanout           8
 set clock_trunk_fanout     7
-set clock_branch_depth     4
+set clock_branch_depth     3
 set clock_leaf_buffer      sg13g2_buf_4
 set clock_branch_buffer    sg13g2_buf_8
 set clock_trunk_buffer     sg13g2_buf_16
@@ -256,6 +264,10 @@ set hold_margin            0.05
 
 # Setup slack (ns) that power recovery in the ECO leaves on every path
 set recover_margin         0.10
+
+# The ECO repairs setup to this slack (ns) on the sign-off extraction, so
+# that the block keeps release 1.0's setup slack of +0.063 ns at sign-off
+set eco_setup_margin       0.08
 
 # ============================================================================
 # Routing
