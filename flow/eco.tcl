@@ -132,19 +132,14 @@ unset_case_analysis [get_ports {scan_en scan_mode}]
 repair_design -slew_margin [expr {2 * $repair_margin}] -cap_margin [expr {2 * $repair_margin}]
 read_sdc $sdc_file
 
-repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
+repair_timing -setup -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 
-# Once setup is met, cells that earlier repairs sized beyond need are sized
-# down again wherever the setup margin holds. Power recovery does not keep
-# its margin: in run R2 it resized 1,051 cells and took setup from +0.006 to
-# -0.216 ns (RSZ-0142). Setup is therefore repaired again after it, and
-# hold after that.
-repair_timing -recover_power 100 -setup_margin $recover_margin
-puts "ECO after power recovery"
-report_wns -max -digits 3
-repair_timing -setup -repair_tns 100 -setup_margin $eco_setup_margin
-repair_timing -hold -hold_margin $hold_margin
+# No power recovery here: in run R2, repair_timing -recover_power resized
+# 1,051 cells down, took setup from +0.006 to -0.216 ns on the ECO's own
+# estimate (RSZ-0142), and left 186 pins over the slew limit, three SRAM
+# inputs over their typical-corner limit and 50 reset recovery paths of mode
+# shift failing at sign-off, none of which the stage re-checks.
 detailed_placement
 check_placement -verbose
 
@@ -182,10 +177,20 @@ detailed_route \
     -droute_end_iter       $route_iterations \
     -verbose               1
 
-if {[check_antennas -report_file $build_dir/${eco_output}_eco_antennas_routed.rpt]} {
+# Antenna repair runs again while a net is left: in run R2 one round left
+# u_labeling.record_read_data[1], which sign-off then failed.
+set antenna_report $build_dir/${eco_output}_eco_antennas_routed.rpt
+foreach round {1 2 3} {
+    if {![check_antennas -report_file $antenna_report]} {
+        break
+    }
     repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
-    detailed_route -output_drc $build_dir/${eco_output}_eco_antenna_drc.rpt -droute_end_iter $route_iterations -verbose 1
-    check_antennas -report_file $build_dir/${eco_output}_eco_antennas.rpt
+    detailed_route -output_drc $build_dir/${eco_output}_eco_antenna_drc_$round.rpt \
+        -droute_end_iter $route_iterations -verbose 1
+    set antenna_report $build_dir/${eco_output}_eco_antennas_$round.rpt
+}
+if {[check_antennas -report_file $build_dir/${eco_output}_eco_antennas.rpt]} {
+    puts "ECO: antenna violations left after three rounds"
 }
 
 # ============================================================================

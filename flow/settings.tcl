@@ -262,13 +262,6 @@ set sram_clock_reach       1000.0
 
 set hold_margin            0.05
 
-# Setup slack (ns) that power recovery in the ECO leaves on every path
-set recover_margin         0.10
-
-# The ECO repairs setup to this slack (ns) on the sign-off extraction, so
-# that the block keeps release 1.0's setup slack of +0.063 ns at sign-off
-set eco_setup_margin       0.08
-
 # ============================================================================
 # Routing
 # ============================================================================

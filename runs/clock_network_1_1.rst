@@ -110,3 +110,70 @@ with C3's tree at the same stage.
 None of these runs was routed in detail, so none has sign-off's extraction.
 The estimate's latency read 12% long on C3's tree, and how it reads on the new
 network is the first thing that the trial run of the whole flow measures.
+
+4. Runs from run R2's placement
+-------------------------------
+
+Runs N9 to N15 started from the placed database of release run R2 (commit
+719bbae, the estimate with Metal5 at 0.199 fF/um) and ran the clock tree
+stage, and some of them global routing, on frozen copies of the flow with 3
+to 5 threads. Their commit is a dash; the flow of N14 is that of commit
+8b20ce4. "Target" is the latest branch of core_clk in the first balance
+round, which every branch is then brought up to, so the mean insertion
+follows it. Figures at global route come from ``scripts/clock_report.tcl``
+with the global-route estimate. R2's own clock tree stage is the first row.
+
+.. table:: Tree-stage and global-route runs from R2's placement (slow corner)
+
+   ====  ==============================================  ======  =========  =========  =========  ========  ============================
+   Run   Change                                          Target  Mean, GR   Spread,    SRAM       WNS, GR   Result
+                                                         ns      ns         GR ns      ahead, GR
+                                                                                       ns
+   ====  ==============================================  ======  =========  =========  =========  ========  ============================
+   R2    Flow of commit 719bbae, four levels             2.223   2.414      0.496      0.555 to   -0.089    1,024 delay buffers
+                                                                                       0.856
+   N9    Three levels below every gate, the one deeper   2.148   --         --         --         --        1,122 delay buffers; last
+         branch hung a trunk level higher                                                                   trim round 0.211 ns off
+   N10   N9 with a repeater beside a trunk node for      2.308   --         --         --         --        Stopped: 38 repeaters,
+         each load over 300 um away                                                                         1,874 delay buffers
+   N11   N9, branches above the 80th percentile hung a   2.085   --         --         --         --        Stopped: last trim round
+         trunk level higher                                                                                 0.359 ns off
+   N12   N11 with the trim's last steps checked          2.085   --         --         --         --        Stopped: an SRAM clock
+                                                                                                            0.155 ns late
+   N13   N12 keeping the node above each SRAM buffer     2.136   2.343      0.365      0.642 to   -0.205    12 branches hung
+         free                                                                                  0.886
+   N14   N9 with the trim's last steps checked, and      2.148   2.351      0.321      0.742 to   -0.031    Flow of commit 8b20ce4
+         global routing repairing to a 0.8 ns slew                                             0.892
+   N15   N13's tree, global routing as N14               2.136   2.339      0.364      0.639 to   -0.006
+                                                                                       0.882
+   ====  ==============================================  ======  =========  =========  =========  ========  ============================
+
+Findings:
+
+- In R2 the only branch with four levels below its gate (153 buffers) made
+  every other branch carry a pad buffer; hanging it one trunk level higher
+  (N9) took the target 75 ps earlier and removed 313 pad buffers.
+- The latest branch is not a deep one. On R2's global routes the register
+  behind ``u_projection.u_s7_gate`` is reached at 2.22 ns: 0.58 ns to the
+  trunk's root output (port, two entry buffers), 0.48 and 0.24 ns for the
+  second and third trunk levels (the root drives 0.68 pF, seven loads
+  across the die, and its slew of 0.25 ns slows the level below), 0.20 ns
+  in the gate and 0.72 ns in the branch. Of the branches' own latencies in
+  N9, the median is 1.748 ns and the 90th percentile 2.018 ns, so the tail
+  sets the target.
+- Repeaters beside the trunk nodes (N10) made the median faster (1.696 ns)
+  but added a stage to some of the latest branches, and the target rose.
+- Hanging the late branches higher (N11 to N13) used the free loads that
+  the SRAM clock buffers need: N12 left one SRAM clock 0.155 ns late, and
+  with those nodes kept free (N13) only 12 branches moved. At global route
+  N13 gained 8 ps of mean insertion over N14 and lost 43 ps of spread and
+  100 ps of SRAM advance, so the flow keeps N14 without it.
+- The trim had never checked its last round: N9 and N11 ended it 0.211 and
+  0.359 ns off. Taking back a step that made a branch worse, and sizing
+  that branch no further, took the worst branch to 0.082 ns (N12, N14), and
+  the spread at global route from 0.496 ns (R2) to 0.321 ns (N14).
+- None of these runs brings the mean insertion within 2.0 ns at global
+  route: the trunk and the gate take about 1.5 ns before the branches.
+- A first try of N15's global routing with a repair margin of 25% in place
+  of the lower slew limit stopped with RSZ-3006, when the resizer could not
+  buffer in front of an SRAM input buffer that is kept from it.
