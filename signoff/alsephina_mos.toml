@@ -187,3 +187,19 @@ built     = "build/views/alsephina_mos_fast_1p32V_m40C.lib"
 [[goal]]
 figure = "power_mw"
 max    = 34.0
+
+# The clock network's targets of release 1.1 (specification section 15.2),
+# on sign-off's own figures: the mean register insertion of core_clk at the
+# slow corner and the largest register spread
+[[goal]]
+figure = "clock_arrival_core_clk_func_slow_1p08V_125C_ns"
+max    = 2.0
+
+[[goal]]
+figure = "clock_skew_ns"
+max    = 0.40
+
+# Setup at sign-off keeps release 1.0's slack, with no margin given back
+[[goal]]
+figure = "setup_slack_ns"
+min    = 0.063
