@@ -129,25 +129,25 @@ or run that covers it. The column "Status" gives the state of that test at the l
      - Serious
      - Every hold path of mode ``func`` is repaired at both corners after the tree and after global routing, and sign-off times mode ``shift`` at every corner. The spread at the fast corner is reported with the slow one.
      - Tree stage and sign-off clock report at both corners, sign-off hold in both modes
-     - Open: spread 0.282 ns at the slow corner and 0.186 ns at the fast one in tree-stage run N8 (clock network record of release 1.1); sign-off not run yet
+     - Met: on run R3's final block with sign-off's extraction the spread is 0.361 ns at the slow corner and 0.224 ns at the fast one, and hold before the ECO passed in both modes at every corner (+0.051 ns); at sign-off of R3's build hold is +0.063 ns at worst over both modes and every corner
    * - R18
      - With a ``sg13g2_buf_8`` root driving about 550 fF, the longest branch reaches its registers at 2.76 ns at the slow corner, against the 2.0 ns target for the mean.
      - Serious
      - The root and every trunk level use ``sg13g2_buf_16``, the trunk keeps at most seven loads a node, and only the leaf level is bounded in span, so the largest branch needs four levels.
      - Tree stage and sign-off clock report
-     - Open: see the clock network record for the tree stage; sign-off not run yet
+     - Open: the mean insertion is 2.168 ns on run R3's final block with sign-off's extraction, against the 2.0 ns target, after three attempts (release runs and clock network records of release 1.1); the longest branch is no longer the cause, the trunk and the gate take about 1.5 ns
    * - R19
      - Each gate's clock pin leads its registers by the branch latency (about 1.0 ns), so every clock gate enable has that much less time than a register path, the label table's entry gates among them.
      - Moderate
      - Clock gate enables are timed as single-cycle paths like the stall enable (section 15.2), and the flow repairs them with every other path.
      - Setup at global route and sign-off
-     - Open: met at global route in the tree-stage runs; sign-off not run yet
+     - Met before the ECO in run R3 (sign-off's slack check on the finished block, setup +0.329 ns); at sign-off of R3's build setup is +0.327 ns
    * - R20
      - The SRAM inputs need 1.03 to 1.05 ns of hold at the slow corner, so with the 0.8 ns advance a launching register at the mean leaves -0.16 ns plus its data delay.
      - Moderate
      - The advance of R9 stays, and hold repair adds delay on the SRAM input paths that need it, as in release 1.0.
      - Hold at the SRAM inputs after the tree and at sign-off
-     - Open: met at the tree stage and global route; sign-off not run yet
+     - Met before the ECO in run R3 (hold +0.051 ns in every mode and corner); at sign-off of R3's build hold is +0.063 ns at worst
    * - R21
      - Leaf groups formed by count alone put eight registers over up to 800 x 400 um on one ``sg13g2_buf_4``, whose far register sees 0.34 ns of clock slew at the slow corner.
      - Moderate
@@ -159,19 +159,19 @@ or run that covers it. The column "Status" gives the state of that test at the l
      - Moderate
      - The budgets count from the register nearest the mean at every corner (the sign-off SDC helper's reference pin), as in release 1.0, and the port registers lie within the network's spread.
      - Sign-off port skew and port hold at every corner
-     - Open: sign-off not run yet
+     - Met at sign-off of R3's build: port skew passed in both modes at every corner (core_clk, slow: 0.11764 ns (at most 0.5), u_cur_skid.out_data[16]$_DFF_P_/CL), and the ports' hold within the slack check
    * - R23
      - The plan gives no power figure, and its single delay buffers cost about 2 mW.
      - Moderate
      - Power is estimated at the tree stage with the workload's activity (``scripts/power_estimate.tcl``), and the goal of 34.0 mW is judged by sign-off.
      - Tree-stage estimate, sign-off power
-     - Open: see the clock network record for the estimate; sign-off not run yet
+     - Met: run R2's sign-off gave 28.028 mW (clock network 10.875 mW) against 42.108 mW in release 1.0; R3's sign-off gave 27.426 mW (clock network 10.257 mW)
    * - R24
      - All clock wire (about 285 mm) runs on Metal4 and Metal5, which also carry the supply straps and cross the SRAM rows.
      - Minor
      - Global routing of the tree-stage runs is judged for overflow on Metal4 and Metal5.
      - Global route of the tree-stage runs, detailed routing
-     - Open: no overflow at global route in tree-stage runs N3 and N7; not routed in detail yet
+     - Closed: runs R2 and R3 routed with no overflow at global route and no violation in detailed routing; DRC and the routing check passed at sign-off of R3's build
    * - R25
      - The SRAMs' BIST clock pins and the pairing of the SRAMs' fast view (-55 C) with the cells' (-40 C) are not stated.
      - Minor
@@ -183,7 +183,7 @@ or run that covers it. The column "Status" gives the state of that test at the l
      - Minor
      - The clock report of the routed block with sign-off's extraction is a release figure, and a miss stands in the run record.
      - Sign-off clock report
-     - Open: sign-off not run yet
+     - Closed: the clock report of each release run's final block with sign-off's extraction is part of ``make signoff``; run R3's moved from 2.351 ns mean and 0.321 ns spread at global route to 2.168 and 0.361 ns
 
 2. Changes in the specification
 ===============================

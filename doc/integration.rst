@@ -17,30 +17,33 @@ function, ports and registers are given in the Alsephina-MOS block
 specification and the Alsephina-MOS interface specification. This datasheet
 gives what the top level needs to place, connect, time and test the macro.
 
-Every figure below comes from run C3 unless its row or sentence names
-another run. Run C3 is ``make signoff THREADS=8`` at commit 255ceed, the
-commit of release 1.0, from an empty build folder: the layout with two ECO
-rounds on sign-off's extraction, the project's own checks, the views, the
-view check and the full sign-off run, with nothing run by hand. Its full
-sign-off run and ``signoff run --release`` on the same build both gave
-SIGNOFF PASS, with the slack below.
+Every figure below comes from run R3 of release 1.1 unless its row or
+sentence names another run (release runs record of release 1.1). Run R3's
+layout is ``make signoff THREADS=8`` at commit 1ce32f5 from an empty build
+folder, with nothing run by hand; its views, the project's own checks and
+the full sign-off come from ``make signoff`` at commit e9c196b, which holds
+R3's views, over the same build folder. That sign-off gave SIGNOFF OPEN, with the
+one pending item the mean clock insertion of section 7, and the slack below.
+Release 1.0's figures (run C3, commit 255ceed) are in this file at that
+commit.
 
-.. table:: Slack of run C3 by mode and corner
+.. table:: Slack of run R3 by mode and corner
 
    =====  ===============  ============  ============
    Mode   Corner           Setup         Hold
    =====  ===============  ============  ============
-   func   slow_1p08V_125C  +0.063 ns     +0.203 ns
-   func   typ_1p20V_25C    +1.749 ns     +0.129 ns
-   func   fast_1p32V_m40C  +2.400 ns     +0.075 ns
-   shift  slow_1p08V_125C  +0.955 ns     +0.203 ns
-   shift  typ_1p20V_25C    +3.847 ns     +0.129 ns
-   shift  fast_1p32V_m40C  +5.518 ns     +0.075 ns
+   func   slow_1p08V_125C  +0.327 ns     +0.237 ns
+   func   typ_1p20V_25C    +1.683 ns     +0.132 ns
+   func   fast_1p32V_m40C  +2.377 ns     +0.063 ns
+   shift  slow_1p08V_125C  +1.020 ns     +0.237 ns
+   shift  typ_1p20V_25C    +3.877 ns     +0.132 ns
+   shift  fast_1p32V_m40C  +5.529 ns     +0.063 ns
    =====  ===============  ============  ============
 
-The worst setup path ends at ``u_labeling.u_table.free_label[6]``. No pin is
-over its slew, capacitance or fanout limit at any corner, and the clock slew
-at the registers is 92.7 ps at most. DRC, LVS and the antenna check passed on
+Setup counts setup, recovery and output setup, and hold counts hold, removal
+and output hold. The worst setup path ends at ``u_labeling.u_table.free_label[5]$_DFF_PN0_/D``. No pin is over its
+slew, capacitance or fanout limit at any corner, and the clock slew at the
+registers is 73.8 ps at most. DRC, LVS and the antenna check passed on
 the GDS of section 2.
 
 2. Views
@@ -73,16 +76,13 @@ The parasitics are sign-off's extraction of the same layout when it is present
 and newer than the database (``make signoff`` makes it first). Otherwise the
 block is extracted in the session with the platform's nominal rules, and both
 corners get that one extraction. build/views/parasitics.txt says which was
-used. The views of run C3 were written by ``make views
+used. The views of run R3 were written by ``make views
 VIEWS_PARASITICS=build/signoff-views/parasitics`` from the final database and
 its GDS, on sign-off's extraction of that database (``signoff run --only
 parasitics --out build/signoff-views``), the two steps that ``make signoff``
-takes before its full run. They are identical to those that run C2 wrote and
-that were committed before run C3. After release 1.0 the abstract gained the
-antenna areas of section 5.1, and ``make views`` wrote all views again from
-run C3's final database, GDS and sign-off extraction. The abstract differs from
-run C3's by those lines only, and the timing models came out byte for byte
-equal to the committed ones.
+takes before its full run. Run R3's own ``make signoff`` wrote them first;
+they were committed, and ``make signoff`` at that commit over R3's build
+wrote them again byte for byte equal (release runs record of release 1.1).
 
 The constraints of each mode are the block's own, read in a session with both
 corners and their parasitics and written out whole. The port budgets then
@@ -132,25 +132,24 @@ must see the check reject a model whose clock-to-output of ``cls_tvalid`` is
 abstract in which ``pri_tvalid`` has no antenna data. Both targets run in
 ``make signoff``.
 
-The view check of run C3 gave the figures below.
+The view check of run R3, in ``make signoff`` at the commit of its views,
+gave the figures below.
 
-.. table:: View check of run C3
+.. table:: View check of run R3
 
    ===============  =======  =====================  ==================  ======================
    Corner           Figures  Untimed on both sides  Largest difference  Port and figure
    ===============  =======  =====================  ==================  ======================
-   slow_1p08V_125C  486      8                      3.0 ps              ring_in_data[31], hold
-   fast_1p32V_m40C  486      8                      1.6 ps              ring_in_data[31], hold
+   slow_1p08V_125C  486      8                      3.3 ps              ring_in_data[31], hold
+   fast_1p32V_m40C  486      8                      1.8 ps              ring_in_data[31], hold
    ===============  =======  =====================  ==================  ======================
 
-Every one of the 972 figures lies within its bound, and both failing cases
-were rejected. The model with the longer ``cls_tvalid`` differed from the
-block by 99.7 ps at the slow corner, against at most 33.1 ps, and the
-abstract step found ``cls_tvalid`` on TopMetal2. The case without antenna
-data came after run C3. It was run with both targets on the views rebuilt from
-run C3's database, where the abstract step reported ``LEF FAIL pri_tvalid has
-no antenna data``, and the view check again passed with all 972 figures
-within their bounds. The eight untimed figures
+Every one of the 972 figures lies within its bound, and the three failing
+cases were rejected. The model with the longer ``cls_tvalid`` differed from
+the block by 99.7 ps at the slow corner, against at most 27.4 ps, the
+abstract step found ``cls_tvalid`` on TopMetal2, and it reported ``LEF FAIL
+pri_tvalid has no antenna data`` for the abstract without that pin's
+antenna data. The eight untimed figures
 at each corner are setup and hold of ``cur_tdata[31:30]``, which nothing
 reads (block specification, section 2), and the removal of each reset
 against each clock.
@@ -292,30 +291,31 @@ input carries the summed gate area of every cell input on its net. An output
 carries the diffusion area of its driver (``ANTENNADIFFAREA``) and would also
 carry the gate area of any other cell input on its net. The diffusion area of
 an antenna diode on a pin net would be added in the same way, but no pin net
-of run C3 holds a diode or a second cell on an output. The areas are the
-values of the kit's cell LEF, summed over run C3's final database by
+of run R3 holds a diode or a second cell on an output. The areas are the
+values of the kit's cell LEF, summed over run R3's final database by
 flow/views/lef.tcl, and its read-back check recomputes them and rejects a pin
 that lacks them.
 
-The table below gives the areas of run C3's abstract by group of pins.
+The table below gives the areas of run R3's abstract by group of pins.
 
 .. table:: Antenna areas of the signal pins
 
    ==========  ===============  ========================  =====  ================================================
    Gate (um2)  Diffusion (um2)  Cells on the net          Count  Pins
    ==========  ===============  ========================  =====  ================================================
-   0.1092      --               one sg13g2_dlygate4sd3_1  106    pri_tdata[63:0], pri_tuser, pri_tlast,
-                                                                 cur_tvalid, cur_tdata[29:0], cur_tuser,
-                                                                 cur_tlast, cls_tready, ring_in_data[15],
-                                                                 scan_in[4:0]
-   0.1807      --               one sg13g2_buf_1          34     pri_tvalid, dsc_tready, ring_rst_n,
-                                                                 ring_in_valid, ring_in_data[30:16],
-                                                                 ring_in_data[14:0]
+   0.1092      --               one sg13g2_dlygate4sd3_1  104    pri_tdata[63:0], pri_tuser, pri_tlast,
+                                                                 cur_tdata[29:0], cur_tuser, cur_tlast,
+                                                                 ring_in_data[29], ring_in_data[15],
+                                                                 scan_in[3:0]
+   0.1807      --               one sg13g2_buf_1          36     pri_tvalid, cur_tvalid, cls_tready,
+                                                                 dsc_tready, ring_rst_n, ring_in_valid,
+                                                                 ring_in_data[30], ring_in_data[28:16],
+                                                                 ring_in_data[14:0], scan_in[4]
    0.2132      --               one sg13g2_buf_2          6      core_rst_n, scan_en, scan_mode, scan_in[8],
                                                                  scan_in[6:5]
    0.3146      --               one sg13g2_buf_4          1      scan_in[7]
    0.3614      --               two sg13g2_buf_1          1      ring_in_data[31]
-   2.9016      --               two sg13g2_buf_16         2      core_clk, ring_clk
+   1.4508      --               one sg13g2_buf_16         2      core_clk, ring_clk
    --          0.7086           sg13g2_buf_1 as driver    97     Every output
    --          --               None                      2      cur_tdata[31:30]
    ==========  ===============  ========================  =====  ================================================
@@ -341,82 +341,83 @@ what is left for the top from its supply to the block's TopMetal1 pins.
    Share                           Drop            Run
    ==============================  ==============  ===========
    Limit, each rail                3%, 36 mV       --
-   Block, pins to cells            0.09%, 1.1 mV   C3 sign-off
-   Top, supply to block pins       2.91%, 34.9 mV  C3 sign-off
+   Block, pins to cells            0.08%, 0.9 mV   R3 sign-off
+   Top, supply to block pins       2.92%, 35.1 mV  R3 sign-off
    ==============================  ==============  ===========
 
-The block's figure is that of run C3's sign-off (0.091%, 1.09 mV, static,
+The block's figure is that of run R3's sign-off (0.077%, 0.93 mV, static,
 on each rail fed over its 31 TopMetal1 pin shapes), on the workload's power
-of 42.1 mW.
+of 27.4 mW.
 
 7. Clocks
 =========
 
-Each clock pin drives a balanced tree inside the block. The core tree takes
-the SRAM clock pins about 0.8 ns ahead of the registers at the slow corner
-(specification section 15.2). The table gives the insertion delay from the
-clock pin to the registers at each corner, as scripts/clock_report.tcl
-measures it on run C3's final database with sign-off's extraction of each
-corner. The latency of a register is taken midway between early and late,
-with the sign-off driver (``sg13g2_buf_8``) at the pin and the 5% derates.
-Spread is the latest register less the earliest, and port registers are
-those that take data from or give data to a stream or ring port.
+Each clock pin drives the clock network of the block specification, section
+15.2: a trunk of ``sg13g2_buf_16`` to the clock gates, a balanced branch
+below each gate, and the SRAM clock pins about 0.8 ns ahead of the registers
+at the slow corner. The table gives the insertion delay from the clock pin
+to the registers at each corner, as scripts/clock_report.tcl measures it on
+run R3's final database with sign-off's extraction of each corner (release
+runs record of release 1.1). The latency of a register is taken midway
+between early and late, with the sign-off driver (``sg13g2_buf_8``) at the
+pin and the 5% derates. Spread is the latest register less the earliest,
+and port registers are those that take data from or give data to a stream
+or ring port.
 
-.. table:: Clock insertion and skew of run C3
+.. table:: Clock insertion and skew of run R3
 
    ========  ===============  =======  =======  =======  =======  ================  ==============
    Clock     Corner           Mean     Min      Max      Spread   Port registers    SRAM pins
    ========  ===============  =======  =======  =======  =======  ================  ==============
-   core_clk  slow_1p08V_125C  2.734    2.292    3.298    1.005    within 0.227      -0.920 to
-                                                                                    -0.638
-   core_clk  fast_1p32V_m40C  1.221    1.042    1.453    0.411    within 0.093      -0.401 to
-                                                                                    -0.254
-   ring_clk  slow_1p08V_125C  0.899    0.876    0.930    0.054    within 0.027      --
-   ring_clk  fast_1p32V_m40C  0.394    0.377    0.410    0.033    within 0.016      --
+   core_clk  slow_1p08V_125C  2.168    1.971    2.332    0.361    within 0.117      -0.864 to
+                                                                                    -0.714
+   core_clk  fast_1p32V_m40C  0.967    0.870    1.094    0.224    within 0.061      -0.381 to
+                                                                                    -0.260
+   ring_clk  slow_1p08V_125C  1.063    1.005    1.145    0.140    within 0.082      --
+   ring_clk  fast_1p32V_m40C  0.452    0.429    0.488    0.059    within 0.035      --
    ========  ===============  =======  =======  =======  =======  ================  ==============
 
 Times are in ns. The port registers lie within the given distance of the mean
 of all registers, and the SRAM clock pins are given as their offset from that
 mean. Sign-off's clock check counts the registers at the scan ports as port
-registers too, and finds the last flop of chain 5 0.414 ns ahead of the mean
-of ``core_clk`` at the slow corner, within its limit of 0.5 ns.
+registers too, and finds the farthest, ``u_cur_skid.out_data[16]$_DFF_P_``, 0.118 ns from the
+mean of ``core_clk`` at the slow corner, within its limit of 0.5 ns.
 
 The offset of each SRAM macro's clock pins from the register mean is given
 below. The A and B clock pins of a two-port macro lie within 1 ps of each
 other.
 
-.. table:: SRAM clock pins of run C3
+.. table:: SRAM clock pins of run R3
 
    ================================  ============  ===============  ===============
    Macro                             Clock pins    slow_1p08V_125C  fast_1p32V_m40C
    ================================  ============  ===============  ===============
-   ``u_band.u_band_0.u_sram``        A_CLK         -0.638           -0.254
-   ``u_band.u_band_1.u_sram``        A_CLK         -0.753           -0.344
-   ``u_band.u_band_2.u_sram``        A_CLK         -0.712           -0.325
-   ``u_band.u_band_3.u_sram``        A_CLK         -0.692           -0.303
-   ``u_labeling.u_line.u_sram``      A_CLK, B_CLK  -0.669           -0.316
-   ``u_labeling.u_record_0.u_sram``  A_CLK, B_CLK  -0.819           -0.364
-   ``u_labeling.u_record_1.u_sram``  A_CLK, B_CLK  -0.920           -0.401
-   ``u_labeling.u_record_2.u_sram``  A_CLK, B_CLK  -0.820           -0.361
+   ``u_band.u_band_0.u_sram``        A_CLK         -0.774           -0.287
+   ``u_band.u_band_1.u_sram``        A_CLK         -0.767           -0.290
+   ``u_band.u_band_2.u_sram``        A_CLK         -0.774           -0.286
+   ``u_band.u_band_3.u_sram``        A_CLK         -0.714           -0.260
+   ``u_labeling.u_line.u_sram``      A_CLK, B_CLK  -0.863           -0.380
+   ``u_labeling.u_record_0.u_sram``  A_CLK, B_CLK  -0.759           -0.290
+   ``u_labeling.u_record_1.u_sram``  A_CLK, B_CLK  -0.864           -0.381
+   ``u_labeling.u_record_2.u_sram``  A_CLK, B_CLK  -0.778           -0.310
    ================================  ============  ===============  ===============
 
-Times are in ns. At the slow corner the SRAM clock pins are 0.64 to 0.92 ns
-ahead of the register mean, against the 0.8 ns of section 15.2 of the block
-specification, which the clock-tree stage had met to within 0.044 ns before
-routing.
+Times are in ns. At the slow corner the SRAM clock pins are 0.71 to 0.86 ns
+ahead of the register mean, within 0.1 ns of the 0.8 ns of section 15.2 of
+the block specification.
 
 The timing models give the insertion delay without the driver and without
 derates, as their clock tree path arcs.
 
-.. table:: Insertion delay in the timing models of run C3
+.. table:: Insertion delay in the timing models of run R3
 
    ========  ===============  ===================  ===================
    Clock     Corner           Minimum, rise/fall   Maximum, rise/fall
    ========  ===============  ===================  ===================
-   core_clk  slow_1p08V_125C  1.641 / 1.725        3.172 / 3.211
-   core_clk  fast_1p32V_m40C  0.766 / 0.803        1.432 / 1.460
-   ring_clk  slow_1p08V_125C  0.789 / 0.777        0.876 / 0.921
-   ring_clk  fast_1p32V_m40C  0.346 / 0.339        0.398 / 0.415
+   core_clk  slow_1p08V_125C  1.262 / 1.246        2.321 / 2.263
+   core_clk  fast_1p32V_m40C  0.566 / 0.571        1.099 / 1.087
+   ring_clk  slow_1p08V_125C  0.962 / 0.926        1.126 / 1.124
+   ring_clk  fast_1p32V_m40C  0.411 / 0.397        0.483 / 0.492
    ========  ===============  ===================  ===================
 
 Times are in ns. The minimum of ``core_clk`` is that of the early SRAM clock
@@ -452,9 +453,9 @@ that of an output the time that the top needs before the next edge. Both count
 from the mean clock arrival at the block's registers, not from the clock pin,
 and the earliest arrival is 0 ns from that reference. In the constraints of
 build/views the reference is the clock pin of the register nearest the mean
-at both corners, given as ``-reference_pin``. In run C3 these are
-``u_labeling.u_records.captured_record[47]`` for ``core_clk`` and
-``u_ring.u_fifo.g_entry[5].word[25]`` for ``ring_clk``. Counted from the edge at the
+at both corners, given as ``-reference_pin``. In run R3 these are
+``u_projection.s7_carry_y[23]`` for ``core_clk`` and
+``u_ring.u_fifo.g_entry[6].word[9]`` for ``ring_clk``. Counted from the edge at the
 block's clock pin, as a timing model is, an input's outside delay is its
 budget plus the mean insertion delay of section 7, and an output's required
 time moves later by the same amount. In mode ``shift`` the scan ports take
@@ -517,7 +518,7 @@ interface specification, sections 3 to 5.
 Every flop of the block is a scan flop on one of nine chains, stitched by
 placement. The SRAM macros and the spare flops are on no chain.
 
-.. table:: Scan chains of run C3
+.. table:: Scan chains of run R3
 
    =======  ==========  ==========  ===========  ============
    Chain    Clock       Flops       Input        Output
@@ -540,7 +541,7 @@ held released while a pattern shifts. In mode ``func`` both pins are held at
 0. The scan ports take 16 ns outside delay in ``shift`` (section 8). No chain
 starts or ends on the first stage of a synchronizer. The scan shift
 simulation (``make scan-sim``) passed a pattern through every chain of run
-C3's final netlist, 8,511 flops in all, with no mismatch.
+R3's final netlist, 8,511 flops in all, with no mismatch.
 
 12. SRAM test pins
 ==================
@@ -594,21 +595,28 @@ A spare cell is named ``spare_<region>_<cluster>_<cell>``, its tie cell
    tie      sg13g2_tielo
    =======  ==================
 
-Run C3 holds 19 clusters in each region, 57 in all, with 570 spare cells and
+Run R3 holds 19 clusters in each region, 57 in all, with 570 spare cells and
 57 tie cells.
 
 14. Open items
 ==============
 
-The items below are open at release 1.0, whose views run C3 wrote.
+The items below are open for release 1.1, whose views run R3 wrote.
 
 .. table:: Open items
 
    ==============================  ==========================================================
    Item                            State and figures
    ==============================  ==========================================================
-   Early SRAM clock                SRAM clock pins 0.64 to 0.92 ns ahead of the register mean
-                                   at the slow corner in run C3, against 0.8 ns (section 7).
+   Mean clock insertion            2.168 ns for ``core_clk`` at the slow corner in run R3,
+                                   against the 2.0 ns of the block specification, section
+                                   15.2 (section 7). The goal is pending in the block's
+                                   sign-off. The top's tree allows for the insertion that
+                                   the views give.
+   Release run                     The views and figures are those of run R3, whose layout
+                                   was built from an empty build folder; the release run
+                                   from an empty build folder at the commit of its views is
+                                   still to be made.
    No model of ``shift``           Scan shift at the top is timed from the netlist, the
                                    parasitics and the ``shift`` constraints only.
    Setup and hold at one slew      Each input's setup and hold values apply at the slew of
@@ -616,13 +624,13 @@ The items below are open at release 1.0, whose views run C3 wrote.
    Early arcs                      The second clock-to-output arc of each output carries an
                                    always-true ``sdf_cond`` for OpenSTA. How other tools
                                    read it was not tried.
-   Antenna data                    Since release 1.0 the abstract carries gate and diffusion
-                                   areas per pin from run C3's final database (section
-                                   5.1). It carries no partial metal area of the block's
-                                   wire on a pin net.
+   Antenna data                    The abstract carries gate and diffusion areas per pin
+                                   from run R3's final database (section 5.1). It carries no
+                                   partial metal area of the block's wire on a pin net.
    Pins inside the obstruction     The supply pins lie inside the TopMetal1 obstruction. A
                                    top-level grid that reaches them by TopVia2 was not built.
    ==============================  ==========================================================
 
-No check of the block's own sign-off is held as pending, and
-``signoff run --release`` passed on run C3's build.
+One goal of the block's sign-off, the mean clock insertion, is held as
+pending, so ``signoff run --release``, which allows nothing open, was not run
+on release 1.1.

@@ -80,8 +80,28 @@ route is the router's own count.
    R1a    --         global route       -0.011 ns    --          +0.049 ns   0         --      --            Trial run R1
    R1b    --         global route       -0.007 ns    --          +0.043 ns   0         --      --            Trial run R1
    R1b    --         detailed route     --           --          --          --        0       --            Trial run R1
+   R2     719bbae    global route       -0.089 ns    -0.223 ns   +0.046 ns   0         --      --            Release runs 1.1
+   R2     719bbae    ECO, before        +0.069 ns    0 ns        +0.022 ns   --        0       --            Release runs 1.1
+                     (sign-off)         (sign-off)
+   R2     719bbae    sign-off           -0.456 ns    --          +0.047 ns   0         0       1,121,200     Release runs 1.1
+                                        (recovery,                                             um2
+                                        shift)
+   N9-15  --         clock tree,        see record   --          --          --        --      --            Clock network 1.1
+                     global route
+   R3     1ce32f5    global route       -0.031 ns    -0.093 ns   +0.041 ns   0         --      --            Release runs 1.1
+   R3     1ce32f5    ECO, before        +0.329 ns    0 ns        +0.051 ns   --        0       --            Release runs 1.1
+                     (sign-off)         (sign-off)
+   R3     e9c196b    sign-off over      +0.327 ns    --          +0.063 ns   0         0       1,118,697     Release runs 1.1
+                     R3's build         (sign-off)                                             um2
    =====  =========  =================  ===========  ==========  ==========  ========  ======  ============  ===================
 
+R2 and R3 are the full runs of release 1.1 (release runs record of release
+1.1), each ``make signoff`` from an empty build folder. R2's sign-off row
+gives its failing shift-mode recovery slack. R3's layout was built at commit
+1ce32f5; its own sign-off was stopped once its views existed, and its
+sign-off row comes from ``make signoff`` at commit e9c196b over the same
+build folder, which redid no stage of the flow. N9 to N15 ran single stages
+from R2's placed database with 3 to 5 threads.
 P1 reports hold with ideal clocks. F1, F2, C1, C2 and C3 were made from an empty build
 folder, and C3 is the only one made by one ``make signoff`` with no step by hand. C1a stopped in the clock tree stage, and C1 went on from there with
 the stage's fix; its ECO stopped at once (trial run C1). C2's ECO stage

@@ -11,11 +11,91 @@ SRAM macros and about 48,000 logic cells.
 
 ![Routed block](runs/routed.png)
 
-The picture is the routed block of run C3 (runs/release_run_c3.rst): the
-SRAM macros in rows on the east side and across the middle, the logic in the
-west strip and the channels, and the Metal5 and TopMetal1 supply straps.
+The picture is the routed block of run R3 of release 1.1
+(runs/release_runs_1_1.rst): the SRAM macros in rows on the east side and
+across the middle, the logic in the west strip and the channels, and the
+Metal5 and TopMetal1 supply straps.
 
 ## Status
+
+### Release 1.1, not yet signed off
+
+Release 1.1 keeps the function, RTL and outline of release 1.0 and replaces
+its clock network, to lower power and insertion and to close in one ECO
+round. It is not signed off yet. Run R3 (runs/release_runs_1_1.rst) is
+`make signoff THREADS=8` from an empty build folder at commit 1ce32f5, with
+no step by hand. Its sign-off, `make signoff` at commit e9c196b over R3's build folder (runs/release_runs_1_1.rst, section 5), gave **SIGNOFF OPEN**: 29 checks passed; the one pending item is the mean insertion goal (2.168 ns against 2.0 ns). That run redid no stage of the flow, so it is not yet the release run from an empty build folder that release 1.1 needs.
+
+The table gives the targets of release 1.1 (specification section 15.2 and
+the sign-off configuration) against run C3 of release 1.0 and run R3.
+Clock figures come from scripts/clock_report.tcl on R3's final database
+with sign-off's extraction at each corner, the figures before the ECO from
+`make correlation` and from sign-off's electrical check run by hand on the
+finished block (`-D stage=12_finish`), and the rest from R3's full sign-off.
+
+| Target | Release 1.0 (C3) | Release 1.1 target | Run R3 | Met |
+|---|---|---|---|---|
+| Power on the locked workload | 42.1 mW | at most 34.0 mW | 27.4 mW | yes |
+| core_clk spread over the registers, slow corner | 1.005 ns | at most 0.40 ns | 0.361 ns (fast corner 0.224 ns) | yes |
+| core_clk mean insertion, slow corner | 2.734 ns | at most 2.0 ns | 2.168 ns | no, pending after three attempts |
+| Clock slew at the registers | 93 ps | at most 150 ps | 74 ps | yes |
+| Early SRAM clock (review R9), after routing | 0.64 to 0.92 ns ahead | 0.8 ns ahead, within 0.1 ns | 0.714 to 0.864 ns ahead | yes |
+| Setup at sign-off | +0.063 ns | at least +0.063 ns | +0.327 ns | yes |
+| Hold at sign-off, every mode and corner | +0.075 ns | at least 0 | +0.063 ns | yes |
+| ECO rounds | 2 | 1 | 1 | yes |
+| Before the ECO, WNS on the sign-off extraction | -0.925 ns | at least -0.15 ns | +0.106 ns (sign-off's own slack check +0.329 ns) | yes |
+| Before the ECO, pins over a slew or capacitance limit | 10 SRAM outputs, 41 pins | none at any corner | 19 pins on the scan enable's nets at the slow corner, 1.028 ns against 1.0 | no |
+| Global-route WNS against the pre-ECO sign-off WNS | 0.9 ns apart | within 0.1 ns | 0.137 ns apart (-0.031 against +0.106 ns; run R2 0.030 ns) | no |
+| Outline, cells, every other target of release 1.0 | met | unchanged | same RTL, outline and floorplan; every other check of R3's sign-off passed (DRC, LVS, antenna, IR, bench, coverage, mutants) | yes |
+
+Closed in release 1.1:
+
+- The record of release 1.0's clock network and power
+  (runs/clock_power_1_0.rst), and the reviewed clock plan of specification
+  section 15.2 (design review findings R17 to R26).
+- The clock network of section 15.2 in the flow's own clock stage: trunk,
+  one balanced branch per clock gate with the gate at its registers, leaf
+  buffers bounded to 150 um, three levels below every gate, delay buffers
+  after the gates, and the early SRAM clock (runs/clock_network_1_1.rst).
+  On the locked workload it takes 10.3 mW of 27.4 mW (release 1.0: 24.8
+  of 42.1 mW).
+- The estimate's Metal5 capacitance from sign-off's extraction, SRAM pin
+  buffers made in placement, global routing's repair to a 0.8 ns slew, and
+  one ECO round with repeated antenna repair.
+- Antenna data on every signal pin of the abstract, with the view check
+  failing on a pin without it.
+- Sign-off goals for power, the clock network's mean insertion and spread,
+  and release 1.0's setup slack.
+- The views of run R3 (views/) and the integration datasheet's clock, slack,
+  antenna and power figures from R3.
+
+Open in release 1.1:
+
+- The release run: `make signoff` from an empty build folder at commit
+  e9c196b or later. R3's layout was built from empty at commit 1ce32f5, whose
+  flow inputs are the same, but its sign-off ran at e9c196b over that build
+  folder, since the committed views had to come from R3 first.
+- Mean insertion of core_clk, 2.168 ns against 2.0 ns, pending in
+  signoff/pending after three attempts: the trunk and the gate take about
+  1.5 ns before the branches (runs/clock_network_1_1.rst, section 4).
+- Before the ECO, 19 pins of the scan enable's nets are over the 1.0 ns slew
+  limit (1.028 ns), because global routing repairs with `scan_en` held by
+  case analysis; the ECO clears them.
+- Correlation: global route read R3's worst slack 0.137 ns below the
+  extraction's (R2: 0.030 ns); the estimate reads most endpoints 0.33 ns
+  slow.
+- Power recovery: `repair_timing -recover_power` broke slew, SRAM input
+  limits and shift-mode reset recovery in run R2, and was taken out of the
+  ECO; no recovery stage stands.
+- The flow never repairs mode shift: R2's ECO left shift-mode reset
+  recovery paths failing, which only sign-off saw.
+- As at release 1.0: the allocation path that skips a label holding two
+  waiting records has no bench case, two mutants survive (the same two: a
+  register that is never reset in each of the projection and the record
+  pipeline), and sign-off's DRC reads the SRAM macros as black boxes with
+  no density check. Run R3's sign-off gave the same notes.
+
+### Release 1.0
 
 **Release 1.0 is commit 255ceed.** Run C3 is `make signoff
 THREADS=8` at that commit from an empty build folder, with no step by hand:
@@ -66,7 +146,7 @@ under views/, and the GDS, netlists, SPEF at both corners and the SDC of
 each mode, built into build/views. doc/integration.rst is the integration
 datasheet.
 
-Closed:
+Closed at release 1.0:
 
 - Specification, interface specification, review table with findings R1
   to R16 (R12 closed: labels freed at a row end serve pixel (0, y+1)), and
@@ -93,7 +173,7 @@ Closed:
 - One `make signoff` from an empty build folder at one commit (run C3),
   `signoff run --release`, the hand-off views and release 1.0.
 
-Open:
+Open at release 1.0 (the first three are taken up in release 1.1):
 
 - Correlation: on C3 (as on C2) the global-route estimate saw the label
   table's allocation loop 0.9 ns faster than sign-off's extraction, because
