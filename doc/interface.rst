@@ -88,7 +88,7 @@ A packet is two words on consecutive ring cycles with ``ring_in_valid`` high.
    29:24    NODE    Node address. A response carries the responding node
    23       ERROR   Response only: the read was not served, data is 0
    22:10    --      0
-   9:0      INDEX   Register index
+   9:0      INDEX   Register index. A response carries the index of the read
    =======  ======  =============================================================
 
 The second word is the write data of a write, is ignored for a read and an

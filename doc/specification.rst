@@ -424,8 +424,9 @@ given in the Alsephina-MOS interface specification.
   ``core_clk`` cycle, so at the specified clocks the FIFO never fills and
   the flag stays 0. It guards a core clock that is stopped or slowed while
   the ring runs.
-* A header followed by an idle cycle is discarded. Packets for other nodes,
-  responses and empty packets pass unchanged.
+* A header followed by an idle cycle is discarded. A write or read header for
+  this node leaves as a zero word. Packets for other nodes, responses and
+  empty packets pass unchanged.
 
 The ring-domain register RING_STATUS (index 0x3FF) is answered by the ring
 domain without a crossing, and is the only register that a read answers while
@@ -461,10 +462,11 @@ frame that the dropped prior frame belonged to is dropped with it. After a
 core reset the DMA must offer the start of each prior frame before the start
 of the current frame that uses it, as it does in normal operation. The ring goes on
 forwarding. Writes and reads in the FIFO are lost. While the ring domain sees
-the core in reset, a write addressed to this node is dropped and a read is
-answered with an error response (ERROR set, data 0), and both set
-RING_STATUS.CORE_RESET_DROP. A read already in the FIFO when the core reset is
-seen is answered the same way.
+the core in reset, a write to any register but RING_STATUS is dropped, a read
+of such a register is answered with an error response (ERROR set, data 0),
+and both set RING_STATUS.CORE_RESET_DROP. A read already in the FIFO when the
+core reset is seen is answered the same way. A read that has left the FIFO is
+answered once, with its value or with the error response.
 
 10.2 Ring reset alone
 ---------------------
@@ -479,8 +481,9 @@ values are kept.
 ------------------
 
 No port accepts a transfer while the logic behind it is in reset. A beat
-offered in the first cycle after the release is taken once ready rises, and a
-ring word in the first ring cycle after the ring domain's release is forwarded
+offered in the first cycle after the release is taken once ready rises.
+``ring_out_valid`` is low through the second ``ring_clk`` edge after
+``ring_rst_n`` rises, and a ring word sampled at the third edge is forwarded
 and served as usual.
 
 11. Pipeline, latency and throughput
