@@ -491,10 +491,9 @@ own (specification section 10). The resets may be asserted and released in
 either order. Inside the block, the path from each reset pin to its
 synchronizers is bounded to one core period (8.333 ns).
 
-After a core reset, ``cur_tready`` and ``pri_tready`` are low until the third
-``core_clk`` edge after the release. The two input streams then follow the
-restart contract of the interface specification, section 2, and of the block
-specification, section 10.1.
+After a core reset, the two input streams follow the restart contract of the
+interface specification, section 2, and of the block specification, section
+10.1.
 
 * The current and prior streams must be offered independently of each other.
   A source that holds one stream until the other is taken can stall the block

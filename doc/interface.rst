@@ -56,7 +56,7 @@ the transfer. Every TREADY and TVALID that the block drives leaves a register.
 ===================
 
 * ``cur_tready`` and ``pri_tready`` are low while the core domain is in reset
-  and until the third ``core_clk`` edge after its release.
+  and rise at the third ``core_clk`` edge after its release.
 * ``cur_tready`` is low while the two-entry skid buffer is full. The block stops
   taking pixels from the buffer during a flush and while the pipeline stalls.
 * ``pri_tready`` is low while the prior skid buffer is full. A prior beat
@@ -73,6 +73,8 @@ the transfer. Every TREADY and TVALID that the block drives leaves a register.
 * ``cls_tvalid`` and ``dsc_tvalid`` stay high until their beats transfer. A
   descriptor's three beats leave in order, and beats of two descriptors never
   interleave.
+* Each output stream must be drained without waiting for the other, because
+  back-pressure on either one stalls the whole pipeline.
 
 3. Ring packets
 ===============
@@ -125,8 +127,9 @@ shadowed register returns its shadow copy.
    =========  ================  ======  ========  =========================================================
 
 "sh" marks a shadowed register (specification section 7). W1C bits clear when
-written with 1. BUSY is high from the acceptance of pixel (0, 0) until the end
-of the frame's flush. SHADOW_ERR is set by a write to a shadowed register
+written with 1. BUSY is high from at most two cycles after pixel (0, 0)
+transfers at the port, or after the previous frame's flush ends when that is
+later, until the end of the frame's flush. SHADOW_ERR is set by a write to a shadowed register
 while SWAP_PENDING is 1, which is dropped. RING_STATUS is held in the ring domain, and its write
 takes effect there at once, without the FIFO.
 

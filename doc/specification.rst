@@ -296,8 +296,9 @@ parent of the neighbor's label. For a moving pixel:
    label is free, the pixel is moving with label 0 and REFUSED_COUNT counts it.
 
 With 8-connectivity at most two distinct roots meet at a pixel, because N, NW
-and W are always joined already when they are labeled. A static or unknown
-pixel has label 0. The changes of one step are seen by the next.
+and W are always joined already when they are labeled. Labels are numbered 1
+to LABELS, and 0 means none. A static or unknown pixel has label 0. The
+changes of one step are seen by the next.
 
 8.2 Blob records
 ----------------
