@@ -145,8 +145,11 @@ The outcome is fixed wherever two requests meet on one address or resource.
    =====================================================  ==========================================================
    Refill write and pixel read on one band macro          The read goes first. The write waits in the refill buffer
                                                           for a cycle in which its macro is not read, and a full
-                                                          buffer takes no prior beat. While the pipeline waits for
-                                                          a band row, the write goes first. Data is unaffected.
+                                                          buffer takes no prior beat. If reads keep the macro busy
+                                                          until a pixel needs the waiting row, the pipeline stalls
+                                                          (specification section 4.1). While the pipeline waits
+                                                          for a band row, the write goes first. Data is
+                                                          unaffected.
    Pixel read of the word held from that macro's last     The held word is used and the macro is not enabled, so a
    read                                                   refill write can use it. A refill of that slot clears the
                                                           held tag first.

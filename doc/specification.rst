@@ -158,9 +158,12 @@ current pixel at row y waits until prior rows up to min(y+5, H-1) of its frame
 are complete.
 
 Prior beats pass through a four-entry refill buffer, which takes no beat while
-it is full. A refill write yields to a pixel read of its macro, so refill
-never stalls the pipeline. While the pipeline waits for a band row, no pixel
-read is captured, and the refill write goes ahead of the read.
+it is full. A refill write yields to a pixel read of its macro. Rows y-2 and
+y+2 share the macro of row y+6, so pixel reads of row y that fetch a new word
+of those rows in nearly every cycle can hold the refill of row y+6 back until
+pixel (0, y+1) needs it, and the pipeline then stalls until the row is
+written. While the pipeline waits for a band row, no pixel read is captured,
+and the refill write goes ahead of the read.
 
 A word read for the pixel behind can reach the macro's hold register during a
 stall while the pixel ahead still selects its byte from the word before. The
@@ -507,12 +510,13 @@ A current beat that transfers at clock edge n has its class beat valid on
 earliest, against the specification's limit of 18. A class beat that queues
 behind earlier beats in the class FIFO, left there by an earlier stall, takes
 one cycle more, so the workload measures 17 to 18 cycles. With no input gap, no output
-back-pressure and the prior stream ahead, the block accepts one pixel in every
-cycle of a frame. The sustained workload measures this as the share of open
-cycles in which a pixel is accepted. A cycle is open when it and the two
-cycles before it have a current beat offered, both output readies high and
-the prior stream ahead, because the stall status and ``cur_tready`` are
-registers and answer an outside stall one or two cycles late.
+back-pressure, the prior stream ahead and no refill wait (section 4.1), the
+block accepts one pixel in every cycle of a frame. The sustained workload
+measures this as the share of open cycles in which a pixel is accepted. A
+cycle is open when it and the two cycles before it have a current beat
+offered, both output readies high and a prior beat offered (or none left to
+send), whatever the band holds, because the stall status and ``cur_tready``
+are registers and answer an outside stall one or two cycles late.
 
 11.1 Stages
 -----------
@@ -995,8 +999,8 @@ below. The outline stayed as it was.
    Change                                          Reason                                            Cells
    ==============================================  ================================================  ===========
    Shadow writes dropped during a swap, restart    Review findings R13 and R14, and the workload's   46,147
-   after a core reset, refill without stalls       throughput of 99.83% and latency of 19 cycles
-                                                   in run F1
+   after a core reset, no stall on a full refill   throughput of 99.83% and latency of 19 cycles
+   buffer                                          in run F1
    Two record words per label                      Review finding R12                                47,818
    Labels freed at a row end join allocation at    Review finding R12: a new blob at pixel (0, y+1)  48,723
    the row's last pixel (section 8.4)              was refused when every label was taken at the

@@ -149,7 +149,7 @@ scripts/check_floorplan.tcl on the same build.
 | Clock insertion, core_clk registers | -- | 2.734 ns mean (slow), 1.221 ns (fast) | C3 clock report |
 | Clock spread, core_clk registers | -- | 1.005 ns (slow), 0.411 ns (fast); timed with it | C3 clock report |
 | Early SRAM clock (review R9) | about 0.8 ns | 0.64 to 0.92 ns before the register mean, slow corner | C3 clock report |
-| Throughput, sustained workload | 100% | 100% | C3 sign-off bench |
+| Throughput, sustained workload, share of open cycles (specification section 11) | 100% | 100% | C3 sign-off bench |
 | Latency, input beat to class beat | 18 cycles | 18 cycles | C3 sign-off bench |
 | Outline | fixed at freeze, 3,564,090 um2 at most | 2388.0 x 1492.5 um (3,564,090 um2); 57.11% at the first floorplan, 65.4% placed | C3 floorplan check, sign-off |
 | Cells | estimate 47,000 (specification section 12) | 48,723 logic cells at LABELS 96, 570 spare cells | C3 sign-off |
