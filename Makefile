@@ -21,7 +21,7 @@ STAGE_DEPS := flow/load.tcl flow/settings.tcl $(SDC)
 .PHONY: macro_place pin_place scan_replace power_grid global_place scan_stitch detail_place
 .PHONY: global_route detail_route finish eco
 .PHONY: check-floorplan check-floorplan-bad early image correlation clock-report power-breakdown
-.PHONY: views views-check views-check-bad
+.PHONY: views views-check views-check-bad clock-layers clock-layers-bad
 
 # ============================================================================
 # Continuous integration
@@ -279,6 +279,16 @@ clock-report: $(FLOW)/final.odb
 	    $(OPENROAD) scripts/clock_report.tcl 2>&1 | tee $(FLOW)/clock_report_final.log
 	grep -q "^core_clk  slow  registers" $(FLOW)/clock_report_final.txt
 
+# Clock nets on the clock layers, and the check's rejection of a clock net
+# rerouted on Metal2
+clock-layers: $(FLOW)/final.odb
+	$(OPENROAD) scripts/clock_layers.tcl 2>&1 | tee $(FLOW)/clock_layers.log
+
+clock-layers-bad: $(FLOW)/final.odb
+	! CHECK_CASE=tests/cases/floorplan/clock_wire_low.tcl CLOCK_LAYERS_REPORT=$(FLOW)/clock_layers_bad.txt \
+	    $(OPENROAD) scripts/clock_layers.tcl 2>&1 | tee $(FLOW)/clock_layers_bad.log
+	grep -q "on Metal2 at .* from its nearest pin" $(FLOW)/clock_layers_bad.log
+
 # Power by group and unit with the clock network's structure, from the
 # full sign-off run's power table
 power-breakdown:
@@ -399,6 +409,6 @@ signoff: $(FLOW)/final.gds check-floorplan four-state
 	signoff run $(SIGNOFF) -j $(THREADS) --only parasitics --out build/signoff-views
 	$(MAKE) views VIEWS_PARASITICS=build/signoff-views/parasitics
 	$(MAKE) views-check views-check-bad
-	$(MAKE) clock-report correlation
+	$(MAKE) clock-report correlation clock-layers clock-layers-bad
 	signoff run $(SIGNOFF) -j $(THREADS) --out build/signoff --record
 	$(MAKE) power-breakdown

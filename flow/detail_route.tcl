@@ -6,7 +6,7 @@ set ::clock_tree_built 1
 source flow/load.tcl
 load_design 10_global_route.odb
 
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 
 detailed_route \
     -output_drc            $build_dir/11_detail_route_drc.rpt \

@@ -12,7 +12,7 @@ load_design 11_detail_route.odb
 
 # Detailed routes can differ from the global ones enough to break a ratio
 # again. Such nets get diodes and are routed once more.
-set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_signal_layer-$max_signal_layer
+set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 if {[check_antennas -report_file $build_dir/12_antennas_routed.rpt]} {
     repair_antennas $antenna_diode -iterations 3 -ratio_margin $antenna_margin
     detailed_route -output_drc $build_dir/12_antenna_route_drc.rpt -droute_end_iter $route_iterations -verbose 1

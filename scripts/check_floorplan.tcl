@@ -31,6 +31,7 @@ expect {abs($die_width / $die_height - 1.6) < 0.005} [format "outline ratio %.4f
 expect {$target_utilization == 56.0} "target utilization $target_utilization% in the settings is 56%"
 expect {$middle_gap >= 10.0} "middle gap $middle_gap um in the settings is at least 10 um"
 expect {$max_signal_layer eq "Metal5"} "top signal layer $max_signal_layer in the settings is Metal5"
+expect {$min_clock_layer eq "Metal4" && $max_clock_layer eq "Metal5"} "clock layers $min_clock_layer to $max_clock_layer in the settings are Metal4 to Metal5"
 expect {$core_chains == 8 && $ring_chain == 8} "settings give 8 core chains and chain 8 to the ring domain"
 
 # ============================================================================
