@@ -118,7 +118,6 @@ module alsephina_mos #(
     logic [9:0]  height;
     logic        band_ok;
     logic [15:0] rows_done;
-    logic        prior_started;
     logic        cls_room;
     logic        dsc_room;
     logic        flush_done;
@@ -158,10 +157,12 @@ module alsephina_mos #(
         .cur_user       (cur_user),
         .cur_last       (cur_last),
         .cur_pop        (cur_pop),
+        .pri_tvalid     (pri_tvalid),
+        .pri_tready     (pri_tready),
+        .pri_tuser      (pri_tuser),
         .width          (width),
         .height         (height),
         .rows_done      (rows_done),
-        .prior_started  (prior_started),
         .cls_room       (cls_room),
         .dsc_room       (dsc_room),
         .flush_done     (flush_done),
@@ -264,7 +265,6 @@ module alsephina_mos #(
         .s0_abs_row    (s0_abs_row),
         .band_ok       (band_ok),
         .rows_done     (rows_done),
-        .prior_started (prior_started),
         .s8_prior_disp (s8_prior_disp),
         .s8_fetch_ok   (s8_fetch_ok),
         .pri_line_err  (pri_line_err),

@@ -26,7 +26,6 @@ module band_refill #(
     output logic [8:0]  write_word,
     output logic [63:0] write_data,
     output logic [15:0] rows_done,
-    output logic        prior_started,
 
     output logic        pri_line_err,
     output logic        pri_sof_err,
@@ -80,15 +79,6 @@ module band_refill #(
                 beat      <= beat + 1'b1;
                 last_beat <= beat + 1'b1 == beats_per_row - 1'b1;
             end
-        end
-    end
-
-    // The first prior frame start after reset opens the current stream
-    always_ff @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n) begin
-            prior_started <= 1'b0;
-        end else if (take) begin
-            prior_started <= 1'b1;
         end
     end
 

@@ -16,10 +16,13 @@ module pipe_control (
     input  logic        cur_last,
     output logic        cur_pop,
 
+    input  logic        pri_tvalid,
+    input  logic        pri_tready,
+    input  logic        pri_tuser,
+
     input  logic [10:0] width,
     input  logic [9:0]  height,
     input  logic [15:0] rows_done,
-    input  logic        prior_started,
     input  logic        cls_room,
     input  logic        dsc_room,
     input  logic        flush_done,
@@ -65,12 +68,28 @@ module pipe_control (
     logic        pixel_pop;
     logic        drop;
     logic        frame_start;
+    logic        prior_arrived;
 
     assign waiting = !framing && !flushing;
 
-    // After reset the current stream pairs with the first prior frame that
-    // the band takes, so a start of frame seen before it is dropped.
-    assign frame_start = cur_user && prior_started;
+    // ========================================================================
+    // Restart pairing
+    // ========================================================================
+
+    // The first prior start after reset is marked at its port transfer, not
+    // at the band's pop, so a current start that transfers in the same cycle
+    // or later pairs with it whatever either skid buffer holds. Until the
+    // mark is set every current head is popped at once, so a start is judged
+    // in the cycle after its own transfer.
+    always_ff @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            prior_arrived <= 1'b0;
+        end else if (pri_tvalid && pri_tready && pri_tuser) begin
+            prior_arrived <= 1'b1;
+        end
+    end
+
+    assign frame_start = cur_user && prior_arrived;
 
     // ========================================================================
     // Stall enable

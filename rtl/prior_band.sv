@@ -27,7 +27,6 @@ module prior_band (
 
     input  logic        band_ok,
     output logic [15:0] rows_done,
-    output logic        prior_started,
     output logic [7:0]  s8_prior_disp,
     output logic        s8_fetch_ok,
 
@@ -68,7 +67,6 @@ module prior_band (
         .write_word    (write_word),
         .write_data    (write_data),
         .rows_done     (rows_done),
-        .prior_started (prior_started),
         .pri_line_err  (pri_line_err),
         .pri_sof_err   (pri_sof_err),
         .pri_drop      (pri_drop)
