@@ -109,9 +109,9 @@ or run that covers it. The column "Status" gives the state of that test at the l
    * - R14
      - A core reset in the last six rows of frame N, after the band took the start of prior frame N+1, leaves the current stream starting at N+1 against prior frame N+2, or hangs the block.
      - Serious
-     - After a core reset the current stream is dropped until the prior stream's start has been taken, and starts at the next current start (specification 10.1).
-     - Bench run ``core_reset``
-     - Passing; failed before the fix
+     - Both sources must restart at a frame boundary after a core reset, with the DMA's first prior frame being the one for the camera's first current frame. The block pairs the first prior and current starts after the release, starts that transfer in the same cycle included, and every later pair in order (specification 10.1). It cannot tell which current frame a prior frame belongs to, so the rule, not the block, keeps the streams paired after a reset in the last six rows of a frame.
+     - Bench run ``core_reset``, whose late reset drops a current start that transfers before any prior start and whose mid-frame reset restarts at a frame boundary
+     - Passing. No bench run has starts that transfer in the same cycle
    * - R15
      - A reset of one domain clears one FIFO pointer, so the other side sees entries that were executed already, or a short core reset between two ring edges is never seen by the ring side.
      - Serious

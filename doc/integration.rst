@@ -492,19 +492,26 @@ either order. Inside the block, the path from each reset pin to its
 synchronizers is bounded to one core period (8.333 ns).
 
 After a core reset, ``cur_tready`` and ``pri_tready`` are low until the third
-``core_clk`` edge after the release. The two input streams then follow the
-restart contract of the interface specification, section 2, and of the block
-specification, section 10.1.
+``core_clk`` edge after the release. The two input streams must then keep the
+rules below (interface specification section 2).
 
 * The current and prior streams must be offered independently of each other.
   A source that holds one stream until the other is taken can stall the block
   for good.
-* The prior stream's beats are dropped until its first beat with
-  ``pri_tuser``, which starts prior frame 0.
-* Current beats are accepted and dropped until that prior beat has been
-  taken. The next current beat with ``cur_tuser`` starts frame 0.
-* The DMA must offer the start of each prior frame before the start of the
-  current frame that uses it.
+* Beats of the frames that the reset cut are dropped in both streams.
+* Both sources must restart at a frame boundary. The first prior frame that
+  the DMA starts after the release must be the one for the first current
+  frame that the camera starts after the release.
+* The DMA must offer the start of each prior frame no later than the camera
+  offers the start of the current frame that uses it. Starts that transfer in
+  the same cycle pair with each other.
+
+The block pairs the first prior start and the first current start after the
+release, and every later pair in order. A current start that transfers before
+any prior start has transferred since the release is dropped and counted in
+DROP_COUNT. The block cannot tell which current frame a prior frame belongs
+to, so where the sources do not keep these rules, frames pair in the order in
+which their starts arrive.
 
 A ring reset alone leaves the core running with its registers. Writes and
 reads in flight on the ring are lost in either case.

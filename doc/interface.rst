@@ -65,11 +65,20 @@ the transfer. Every TREADY and TVALID that the block drives leaves a register.
   other: a source that holds current beats until prior beats are taken, or
   the reverse, can stall the block for good, because a prior beat waits for
   a band slot that only current pixels free.
-* After a core reset, current beats are accepted and dropped until the first
-  prior beat with ``pri_tuser`` has been taken, and the next current beat with
-  ``cur_tuser`` starts the first frame (specification section 10.1). The DMA
-  must offer the start of a prior frame before the start of the current frame
-  that uses it.
+* Current frame k uses prior frame k. The DMA must offer the start of a prior
+  frame no later than the camera offers the start of the current frame that
+  uses it, and a prior start and a current start that transfer in the same
+  cycle pair with each other.
+* After a core reset both streams drop the beats of the frames that the reset
+  cut. Both sources must then restart at a frame boundary, and the first prior
+  frame that the DMA starts after the release must be the one for the first
+  current frame that the camera starts after the release, with its start
+  offered no later than that current start. The block pairs these two starts
+  and every later pair in order. A current start that transfers before any
+  prior start has transferred since the release is dropped and counted in
+  DROP_COUNT. The block cannot tell which current frame a prior frame belongs
+  to, so where the sources do not keep this rule, frames pair in the order in
+  which their starts arrive.
 * ``cls_tvalid`` and ``dsc_tvalid`` stay high until their beats transfer. A
   descriptor's three beats leave in order, and beats of two descriptors never
   interleave.

@@ -450,21 +450,27 @@ The whole core domain returns to its reset state: the pipeline, the streams'
 buffers and counters, the band's row count, every shadow and active register,
 the labels and the status registers. ``cur_tready`` and ``pri_tready`` are low
 and ``cls_tvalid`` and ``dsc_tvalid`` are low from the assertion until the
-third ``core_clk`` edge after the release. Beats in flight are lost. The prior
-stream drops beats until its first beat with ``pri_tuser``, which starts prior
-frame 0 of the new absolute row count. The current stream drops every beat
-until that prior beat has been taken, and the first beat with ``cur_tuser``
-accepted from the next cycle on starts frame 0. The pairing of the streams
-therefore follows the prior stream, which can have taken the start of the next
-prior frame before the reset (in the last six rows of a frame): the current
-frame that the dropped prior frame belonged to is dropped with it. After a
-core reset the DMA must offer the start of each prior frame before the start
-of the current frame that uses it, as it does in normal operation. The ring goes on
-forwarding. Writes and reads in the FIFO are lost. While the ring domain sees
-the core in reset, a write addressed to this node is dropped and a read is
-answered with an error response (ERROR set, data 0), and both set
-RING_STATUS.CORE_RESET_DROP. A read already in the FIFO when the core reset is
-seen is answered the same way.
+third ``core_clk`` edge after the release. Beats in flight are lost.
+
+Both streams drop the beats of the frames that the reset cut, and the first
+prior frame after the release is prior frame 0 of the new absolute row count.
+Both sources must restart at a frame boundary. The first prior frame that the
+DMA starts after the release must be the one for the first current frame that
+the camera starts after the release, and as in normal operation the DMA must
+offer the start of a prior frame no later than the camera offers the start of
+the current frame that uses it. The block pairs the first prior start and the
+first current start after the release, and every later pair in order. Starts
+that transfer in the same cycle pair with each other. A current start that
+transfers before any prior start has transferred since the release is dropped
+and counted in DROP_COUNT. The block cannot tell which current frame a prior
+frame belongs to, so where the sources do not keep this rule, frames pair in
+the order in which their starts arrive.
+
+The ring goes on forwarding. Writes and reads in the FIFO are lost. While the
+ring domain sees the core in reset, a write addressed to this node is dropped
+and a read is answered with an error response (ERROR set, data 0), and both
+set RING_STATUS.CORE_RESET_DROP. A read already in the FIFO when the core reset
+is seen is answered the same way.
 
 10.2 Ring reset alone
 ---------------------
@@ -645,7 +651,8 @@ The signals between units are listed below. A status flag that reaches
    pri_user, pri_last
    pri_pop                 1      u_band          u_pri_skid      Head beat taken
    rows_done               16     u_band          u_control       Complete prior rows, absolute, wrapping
-   prior_started           1      u_band          u_control       A prior frame has started since the core reset
+   pri_tvalid, pri_tuser,  1      pins,           u_control       A prior start transfers at the port, marked in
+   pri_tready                     u_pri_skid                      u_control until the next core reset
    band_ok                 1      u_control       u_band          The band holds the next pixel's rows, registered
    cls_room                1      u_cls_fifo      u_control       Room for two beats
    dsc_room                1      u_labeling      u_control       Room for two descriptors in the queue
