@@ -22,12 +22,13 @@ STAGE_DEPS := flow/load.tcl flow/settings.tcl $(SDC)
 .PHONY: global_route detail_route finish eco
 .PHONY: check-floorplan check-floorplan-bad early image correlation clock-report power-breakdown
 .PHONY: views views-check views-check-bad
+.PHONY: reset-crossings reset-crossings-bad
 
 # ============================================================================
 # Continuous integration
 # ============================================================================
 
-ci: model-test vectors-check four-state four-state-bad assert-bench assert-bench-bad function place check-floorplan check-floorplan-bad early scan-sim scan-sim-bad
+ci: model-test vectors-check four-state four-state-bad reset-crossings reset-crossings-bad assert-bench assert-bench-bad function place check-floorplan check-floorplan-bad early scan-sim scan-sim-bad
 
 # ============================================================================
 # Model, cases and bench
@@ -220,6 +221,27 @@ four-state-bad:
 	grep -q "FOURSTATE FAIL dsc_tlast unknown" $(OWN)/four_state_bad.log
 
 # ============================================================================
+# Reset-domain crossings
+# ============================================================================
+
+# Sign-off's crossing check does not judge reset-domain crossings, so every
+# path from a flop of one reset into a register of the other is listed here
+# with its qualifier, which the check proves to block the path.
+reset-crossings:
+	mkdir -p $(OWN)
+	python3 scripts/reset_crossings/reset_crossings.py --work $(OWN)/reset_crossings 2>&1 \
+	    | tee $(OWN)/reset_crossings.log
+
+# The check must reject a small design with one crossing left unqualified.
+reset-crossings-bad:
+	mkdir -p $(OWN)
+	! python3 scripts/reset_crossings/reset_crossings.py --design tests/cases/reset_crossings_bad/design.json \
+	    --list tests/cases/reset_crossings_bad/crossings.toml --work $(OWN)/reset_crossings_bad 2>&1 \
+	    | tee $(OWN)/reset_crossings_bad.log
+	grep -q "RESETCROSS FAIL unlisted crossing rst_a_n: source -> open_out" $(OWN)/reset_crossings_bad.log
+	grep -q "crossing rst_a_n: source -> qualified_out: entry 1, ready = 0" $(OWN)/reset_crossings_bad.log
+
+# ============================================================================
 # Bench with RTL assertions
 # ============================================================================
 
@@ -394,7 +416,7 @@ views-check-bad: $(VIEW_CHECK)/block_slow.tsv
 # on it, and then every check of the sign-off tool in both modes. The views
 # are written from the sign-off extraction of the same layout before the
 # full run, whose rebuilt check compares them with the committed ones.
-signoff: $(FLOW)/final.gds check-floorplan four-state
+signoff: $(FLOW)/final.gds check-floorplan four-state reset-crossings reset-crossings-bad
 	$(MAKE) scan-sim SCAN_NETLIST=$(FLOW)/final.v
 	signoff run $(SIGNOFF) -j $(THREADS) --only parasitics --out build/signoff-views
 	$(MAKE) views VIEWS_PARASITICS=build/signoff-views/parasitics
