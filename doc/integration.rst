@@ -486,8 +486,8 @@ The drivers and loads below are those of the block's sign-off.
 ``core_rst_n`` and ``ring_rst_n`` are active low and independent. Each is
 asserted asynchronously, however short, and released through a two-stage
 synchronizer on its own clock, so each clock must run for the release to
-take effect. Each domain sees the other's reset through a synchronizer of its
-own (specification section 10). The resets may be asserted and released in
+take effect. Each domain sees the other's reset through the other's ready
+flag and a synchronizer of its own (specification section 10). The resets may be asserted and released in
 either order. Inside the block, the path from each reset pin to its
 synchronizers is bounded to one core period (8.333 ns).
 

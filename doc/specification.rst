@@ -435,13 +435,25 @@ the core domain is in reset.
 ==========
 
 ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
-through a two-stage synchronizer in their own domain. Each domain sees the
-other's reset through a reset synchronizer, which asserts at once and releases
-on its own clock. Either reset clears both pointers and every synchronizer of
-the ring's write FIFO and of the read return at its assertion, however short
-it is, and each side restarts from its own release with equal pointers. No
-entry is therefore executed twice, and none that was written before the reset
-is executed after it.
+through a two-stage synchronizer in their own domain. Neither reset clears a
+flop of the other domain. Each domain has a ready flag, cleared by its own
+reset, and sees the other's through a two-stage synchronizer. The core's flag
+stays low after a core reset, however short, until the ring domain's flag has
+been seen low, and the ring domain's flag follows the core's.
+
+A ring reset clears the ring side of the write FIFO and of the read return at
+its assertion. The core side has no reset and is flushed from the second
+core edge after its link falls, which a core reset brings about at once, so
+the ring domain sees the core's flag fall no later than a pointer or toggle that
+the core reset moves.
+Each side flushes while it sees the other's flag low, which begins within
+three of its own clock cycles of the assertion. The write pointer and the
+acknowledge cross into the core domain through three-stage synchronizers, so
+a value cleared by a ring reset is never used before the core side's link
+has fallen. The core side comes up only after the ring side has flushed, and
+both sides restart with equal pointers. No entry is therefore executed twice,
+and none is executed after the flush. An entry written before a ring reset
+can still be executed in the three core cycles after the reset asserts.
 
 10.1 Core reset alone
 ---------------------
@@ -728,8 +740,10 @@ ring domain holds the ring protocol and the FIFO's write side and storage, about
 
 The clocks are asynchronous. The only signals that cross are the FIFO's Gray
 pointers and entries, the read handshake and its held data, and each domain's
-view of the other's reset, all through two-stage synchronizers or qualified by
-one. The crossings are bounded by a maximum delay of one core period, so that
+ready flag (section 10). The write pointer and the acknowledge pass
+three-stage synchronizers into the core domain, the read pointer, the request
+and the ready flags two-stage ones, and the entries and held data are
+qualified by them. The crossings are bounded by a maximum delay of one core period, so that
 the Gray code holds at the synchronizer.
 
 15.2 Clock network

@@ -406,12 +406,9 @@ module alsephina_mos #(
         .NODE_ID (NODE_ID)
     ) u_ring (
         .ring_clk       (ring_clk),
-        .ring_rst_n     (ring_rst_n),
         .ring_reset_n   (ring_reset_n),
         .core_clk       (core_clk),
-        .core_rst_n     (core_rst_n),
         .core_reset_n   (core_reset_n),
-        .scan_mode      (scan_mode),
         .scan_en        (scan_en),
         .ring_in_valid  (ring_in_valid),
         .ring_in_data   (ring_in_data),

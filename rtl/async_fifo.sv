@@ -10,12 +10,13 @@ module async_fifo #(
 
     input  logic             write_clk,
     input  logic             write_reset_n,
+    input  logic             write_flush,
     input  logic             push,
     input  logic [WIDTH-1:0] push_data,
     output logic             full,
 
     input  logic             read_clk,
-    input  logic             read_reset_n,
+    input  logic             read_flush,
     input  logic             pop,
     output logic             empty,
     output logic [WIDTH-1:0] head
@@ -51,6 +52,9 @@ module async_fifo #(
 
     always_ff @(posedge write_clk or negedge write_reset_n) begin
         if (!write_reset_n) begin
+            write_binary <= '0;
+            write_gray   <= '0;
+        end else if (write_flush) begin
             write_binary <= '0;
             write_gray   <= '0;
         end else if (push) begin
@@ -101,8 +105,12 @@ module async_fifo #(
     assign empty            = read_gray == write_gray_synced;
     assign head             = storage[read_binary[DEPTH_LOG2-1:0]*WIDTH +: WIDTH];
 
-    always_ff @(posedge read_clk or negedge read_reset_n) begin
-        if (!read_reset_n) begin
+    // The read side has no reset. read_gray changes only at a pop or at the
+    // flush, which comes two read clock edges after the link falls, so a
+    // reset of the read domain never shows on the write side as a mix of
+    // pointer bits.
+    always_ff @(posedge read_clk) begin
+        if (read_flush) begin
             read_binary <= '0;
             read_gray   <= '0;
         end else if (pop) begin
@@ -112,13 +120,16 @@ module async_fifo #(
         end
     end
 
-    sync_2ff #(
-        .WIDTH (POINTER_BITS)
-    ) u_write_pointer_sync (
-        .clk      (read_clk),
-        .reset_n  (read_reset_n),
-        .async_in (write_gray),
-        .sync_out (write_gray_synced)
-    );
+    // Three stages, one more than the link synchronizer, so that a pointer
+    // cleared by the write side's reset is seen here only after the link
+    // has fallen.
+    pointer_t write_gray_first;
+    pointer_t write_gray_second;
+
+    always_ff @(posedge read_clk) begin
+        write_gray_first  <= write_gray;
+        write_gray_second <= write_gray_first;
+        write_gray_synced <= write_gray_second;
+    end
 
 endmodule

@@ -6,13 +6,14 @@ module ring_response (
     input  logic        scan_en,
 
     input  logic        core_clk,
-    input  logic        core_reset_n,
+    input  logic        core_flush,
     input  logic        capture,
     input  logic [31:0] capture_data,
     output logic        busy,
 
     input  logic        ring_clk,
     input  logic        ring_reset_n,
+    input  logic        ring_flush,
     output logic        arrived,
     output logic [31:0] data
 );
@@ -20,6 +21,8 @@ module ring_response (
     logic request;
     logic request_synced;
     logic acknowledge;
+    logic acknowledge_first;
+    logic acknowledge_second;
     logic acknowledge_synced;
 
     // ------------------------------------------------------------------------
@@ -40,8 +43,10 @@ module ring_response (
         hold <= capture_data;
     end
 
-    always_ff @(posedge core_clk or negedge core_reset_n) begin
-        if (!core_reset_n) begin
+    // The core side has no reset, like the FIFO's read side, so a core
+    // reset toggles nothing that the ring side samples before the flush.
+    always_ff @(posedge core_clk) begin
+        if (core_flush) begin
             request <= 1'b0;
         end else if (capture) begin
             assert (!busy);
@@ -49,12 +54,12 @@ module ring_response (
         end
     end
 
-    sync_2ff u_acknowledge_sync (
-        .clk      (core_clk),
-        .reset_n  (core_reset_n),
-        .async_in (acknowledge),
-        .sync_out (acknowledge_synced)
-    );
+    // Three stages, one more than the link synchronizer
+    always_ff @(posedge core_clk) begin
+        acknowledge_first  <= acknowledge;
+        acknowledge_second <= acknowledge_first;
+        acknowledge_synced <= acknowledge_second;
+    end
 
     assign busy = request != acknowledge_synced;
 
@@ -71,6 +76,8 @@ module ring_response (
 
     always_ff @(posedge ring_clk or negedge ring_reset_n) begin
         if (!ring_reset_n) begin
+            acknowledge <= 1'b0;
+        end else if (ring_flush) begin
             acknowledge <= 1'b0;
         end else begin
             acknowledge <= request_synced;

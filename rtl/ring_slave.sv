@@ -6,12 +6,9 @@ module ring_slave #(
     parameter logic [5:0] NODE_ID = 6'd1
 ) (
     input  logic        ring_clk,
-    input  logic        ring_rst_n,
     input  logic        ring_reset_n,
     input  logic        core_clk,
-    input  logic        core_rst_n,
     input  logic        core_reset_n,
-    input  logic        scan_mode,
     input  logic        scan_en,
     input  logic        ring_in_valid,
     input  logic [31:0] ring_in_data,
@@ -35,47 +32,70 @@ module ring_slave #(
     localparam int ENTRY_BITS = 43;
 
     // ------------------------------------------------------------------------
-    // Reset views across the domains
+    // Link between the domains
     // ------------------------------------------------------------------------
 
-    logic core_reset_seen_n;
-    logic ring_reset_seen_n;
-    logic ring_link_reset_n;
-    logic core_link_reset_n;
+    // No flop of one domain is cleared by the other domain's reset. Each
+    // side sees the other's reset through a ready flag and a synchronizer
+    // of its own, and flushes its side of the FIFO and of the read return
+    // while the link is down. core_ready falls at a core reset and stays
+    // low until ring_ready has been seen low, so the ring side always
+    // flushes before the core side comes up again, however short the reset.
+    logic core_ready;
     logic core_up;
+    logic core_link_up;
+    logic ring_ready;
+    logic ring_up;
 
-    reset_sync u_core_reset_seen (
-        .clk           (ring_clk),
-        .async_reset_n (core_rst_n),
-        .scan_mode     (scan_mode),
-        .reset_n       (core_reset_seen_n)
+    always_ff @(posedge core_clk or negedge core_reset_n) begin
+        if (!core_reset_n) begin
+            core_ready <= 1'b0;
+        end else if (!ring_up) begin
+            core_ready <= 1'b1;
+        end
+    end
+
+    // Resets to 1 so that after a core reset core_ready waits for the ring
+    // side to show its flush.
+    sync_2ff #(
+        .RESET_VALUE (1'b1)
+    ) u_ring_up_sync (
+        .clk      (core_clk),
+        .reset_n  (core_reset_n),
+        .async_in (ring_ready),
+        .sync_out (ring_up)
     );
 
-    reset_sync u_ring_reset_seen (
-        .clk           (core_clk),
-        .async_reset_n (ring_rst_n),
-        .scan_mode     (scan_mode),
-        .reset_n       (ring_reset_seen_n)
-    );
+    assign core_link_up = core_ready && ring_up;
 
-    // Both sides of the FIFO and of the read return are cleared together by
-    // either reset, so their pointers and toggles always restart equal.
-    assign ring_link_reset_n = ring_reset_n && core_reset_seen_n;
-    assign core_link_reset_n = core_reset_n && ring_reset_seen_n;
+    // The core side of the link flushes from the second edge after the link
+    // falls. At a core reset only core_ready changes at once, and the ring
+    // side sees it fall before the flush moves the pointer or the toggle.
+    logic core_flush;
 
-    // The core reset view is asserted asynchronously, so it is synchronized
-    // again before the ring logic decides on it. It resets to 1 so that a
-    // ring reset alone serves the first packet after its release. A write
-    // that arrives before this flop shows a core reset enters a FIFO that is
-    // already cleared, and is lost with the FIFO's contents.
+    always_ff @(posedge core_clk) begin
+        core_flush <= !core_link_up;
+    end
+
+    // Resets to 1 so that after a ring reset alone the first packet after
+    // the release is served. A packet that arrives before this flop shows
+    // a core reset is lost with the flushed FIFO.
     sync_2ff #(
         .RESET_VALUE (1'b1)
     ) u_core_up_sync (
         .clk      (ring_clk),
         .reset_n  (ring_reset_n),
-        .async_in (core_reset_seen_n),
+        .async_in (core_ready),
         .sync_out (core_up)
     );
+
+    always_ff @(posedge ring_clk or negedge ring_reset_n) begin
+        if (!ring_reset_n) begin
+            ring_ready <= 1'b0;
+        end else begin
+            ring_ready <= core_up;
+        end
+    end
 
     // ------------------------------------------------------------------------
     // Packet parsing
@@ -205,9 +225,11 @@ module ring_slave #(
     assign push_read     = push && header_read;
 
     // A read in the FIFO or in the return crossing when the core reset is
-    // seen never returns, because the crossing was cleared with the core.
-    assign read_lost      = outstanding && !response_ready && !response_arrived && !core_up;
-    assign response_taken = response_arrived && outstanding && !response_ready;
+    // seen never returns, because the crossing is flushed on both sides.
+    // An arrival while core_up is low can come from a request toggle that
+    // the core side's flush moved, so it is not taken.
+    assign read_lost      = outstanding && !response_ready && !core_up;
+    assign response_taken = response_arrived && outstanding && !response_ready && core_up;
     assign response_sent  = in_data && inserting;
 
     // ------------------------------------------------------------------------
@@ -298,12 +320,13 @@ module ring_slave #(
     ) u_fifo (
         .scan_en       (scan_en),
         .write_clk     (ring_clk),
-        .write_reset_n (ring_link_reset_n),
+        .write_reset_n (ring_reset_n),
+        .write_flush   (!core_up),
         .push          (push),
         .push_data     ({header_read, header_index, ring_in_data}),
         .full          (fifo_full),
         .read_clk      (core_clk),
-        .read_reset_n  (core_link_reset_n),
+        .read_flush    (core_flush),
         .pop           (cmd_pop),
         .empty         (fifo_empty),
         .head          (fifo_head)
@@ -315,8 +338,10 @@ module ring_slave #(
     assign cmd_data  = fifo_head[31:0];
 
     // A read waits at the head until the previous read's acknowledge has
-    // returned, so the hold register is never overwritten before use.
-    assign cmd_valid = !fifo_empty && !(cmd_read && response_busy);
+    // returned, so the hold register is never overwritten before use. The
+    // flush lasts one edge past the link's rise, and no entry is taken in
+    // that edge, since the flush would undo its pop.
+    assign cmd_valid = core_link_up && !core_flush && !fifo_empty && !(cmd_read && response_busy);
 
     // ------------------------------------------------------------------------
     // Read return
@@ -325,12 +350,13 @@ module ring_slave #(
     ring_response u_response (
         .scan_en      (scan_en),
         .core_clk     (core_clk),
-        .core_reset_n (core_link_reset_n),
+        .core_flush   (core_flush),
         .capture      (cmd_pop && cmd_read),
         .capture_data (rsp_data),
         .busy         (response_busy),
         .ring_clk     (ring_clk),
-        .ring_reset_n (ring_link_reset_n),
+        .ring_reset_n (ring_reset_n),
+        .ring_flush   (!core_up),
         .arrived      (response_arrived),
         .data         (returned_data)
     );

@@ -127,8 +127,14 @@ reason = "bits 31:30 of the current pixel beat are ignored by the specification 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.u_fifo.read_gray", "u_ring.u_fifo.write_gray", "u_ring.u_response.acknowledge", "u_ring.u_response.request"]
-reason = "the write FIFO's Gray-coded pointers and the read return's request and acknowledge toggles, each through a two-stage synchronizer (specification section 15.1); in the netlist of run C2 every pointer bit crosses from write_gray"
+from   = ["u_ring.u_fifo.write_gray", "u_ring.u_response.acknowledge"]
+stages = 3
+reason = "the write FIFO's Gray-coded write pointer and the read return's acknowledge toggle, cleared by a ring reset, each through a three-stage synchronizer into the core domain, one stage more than the ring domain's ready flag, so that a cleared value is used only after the core side's link has fallen (specification sections 10 and 15.1); in the netlist of run C2 every pointer bit crosses from write_gray"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_ring.u_fifo.read_gray", "u_ring.u_response.request", "u_ring.core_ready", "u_ring.ring_ready"]
+reason = "the read pointer and the request toggle, which have no reset and move at a core reset only after core_ready has fallen, and each domain's ready flag, each through a two-stage synchronizer; no flop of one domain is cleared by the other domain's reset (specification sections 10 and 15.1)"
 
 [[crossing]]
 scheme = "qualified"
@@ -139,7 +145,7 @@ reason = "FIFO entries are written in the ring domain and read on the core side 
 scheme = "qualified"
 from   = ["u_ring.u_response.hold"]
 to     = ["u_ring.response_data"]
-reason = "read data is held in the core domain from its request toggle until the acknowledge returns, and the ring side loads it on the synchronized toggle"
+reason = "read data is held in the core domain from its request toggle until the acknowledge returns, and the ring side loads it on the synchronized toggle, only while it sees the core's ready flag high"
 
 [[crossing]]
 scheme = "other"
@@ -150,16 +156,16 @@ reason = "in shift the reset synchronizers are bypassed by scan_mode, so each re
 [[crossing]]
 scheme = "reset"
 from   = ["core_rst_n"]
-to     = ["u_core_reset.first_stage", "u_core_reset.second_stage", "u_ring.u_core_reset_seen.first_stage", "u_ring.u_core_reset_seen.second_stage"]
+to     = ["u_core_reset.first_stage", "u_core_reset.second_stage"]
 modes  = ["func"]
-reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer in each domain (specification section 10)"
+reason = "the core reset is asserted asynchronously and released through a two-stage synchronizer in its own domain, and reaches the ring domain only through the core's ready flag (specification section 10)"
 
 [[crossing]]
 scheme = "reset"
 from   = ["ring_rst_n"]
-to     = ["u_ring_reset.first_stage", "u_ring_reset.second_stage", "u_ring.u_ring_reset_seen.first_stage", "u_ring.u_ring_reset_seen.second_stage"]
+to     = ["u_ring_reset.first_stage", "u_ring_reset.second_stage"]
 modes  = ["func"]
-reason = "the ring reset is asserted asynchronously and released through a two-stage synchronizer in each domain (specification section 10)"
+reason = "the ring reset is asserted asynchronously and released through a two-stage synchronizer in its own domain, and reaches the core domain only through the ring domain's ready flag (specification section 10)"
 
 # ============================================================================
 # Hand-off views

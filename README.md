@@ -232,9 +232,10 @@ and the IHP SG13G2 PDK in `$PDK_ROOT`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | Test command: model tests, case check, four-state check, bench with assertions, bench, coverage and mutants through `signoff`, flow through placement, floorplan check, early sign-off, scan shift simulation |
+| `make ci` | Test command: model tests, case check, four-state check, reset-domain crossing check, bench with assertions, bench, coverage and mutants through `signoff`, flow through placement, floorplan check, early sign-off, scan shift simulation |
 | `make function` | Bench, coverage and mutants through `signoff` (the goals need the full run) |
 | `make assert-bench` | Every bench run of design.json with the RTL's assertions enabled |
+| `make reset-crossings` | Reset-domain crossings of the RTL, each proved blocked by the qualifier listed in scripts/reset_crossings/crossings.toml |
 | `make gds` | Whole flow to GDS, with the ECO stage on the sign-off extraction |
 | `make signoff` | `make gds`, the project's own checks, the views and their check, and the full `signoff` run, recorded in runs/signoff.csv |
 | `make place` | Synthesis, floorplan, power grid, placement and scan stitching |
