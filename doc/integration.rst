@@ -487,8 +487,10 @@ The drivers and loads below are those of the block's sign-off.
 asserted asynchronously, however short, and released through a two-stage
 synchronizer on its own clock, so each clock must run for the release to
 take effect. Each domain sees the other's reset through the other's ready
-flag and a synchronizer of its own (specification section 10). The resets may be asserted and released in
-either order. Inside the block, the path from each reset pin to its
+flag and a synchronizer of its own (specification section 10), so
+``core_clk`` must also run from the assertion of ``ring_rst_n`` until three
+``ring_clk`` cycles after its release. The resets may be asserted and released
+in either order. Inside the block, the path from each reset pin to its
 synchronizers is bounded to one core period (8.333 ns).
 
 The two input streams must keep these rules, which interface specification

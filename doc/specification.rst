@@ -442,23 +442,27 @@ the core domain is in reset.
 ``core_rst_n`` and ``ring_rst_n`` are asserted asynchronously and released
 through a two-stage synchronizer in their own domain. Neither reset clears a
 flop of the other domain. Each domain has a ready flag, cleared by its own
-reset, and sees the other's through a two-stage synchronizer. The core's flag
-stays low after a core reset, however short, until the ring domain's flag has
-been seen low, and the ring domain's flag follows the core's.
+reset, and sees the other's flag through a two-stage synchronizer. The link
+between the domains is up while both flags are seen high.
 
 A ring reset clears the ring side of the write FIFO and of the read return at
-its assertion. The core side has no reset and is flushed from the second
-core edge after its link falls, which a core reset brings about at once, so
-the ring domain sees the core's flag fall no later than a pointer or toggle that
-the core reset moves.
-Each side flushes while it sees the other's flag low, which begins within
-three of its own clock cycles of the assertion. The write pointer and the
-acknowledge cross into the core domain through three-stage synchronizers, so
-a value cleared by a ring reset is never used before the core side's link
-has fallen. The core side comes up only after the ring side has flushed, and
-both sides restart with equal pointers. No entry is therefore executed twice,
-and none is executed after the flush. An entry written before a ring reset
-can still be executed in the three core cycles after the reset asserts.
+its assertion. Their core side has no reset. It stops taking entries once it
+sees the ring's flag low, within three core cycles of the assertion, and is
+flushed from the second core edge after that. The write pointer and the
+acknowledge enter the core domain through three-stage synchronizers, one stage
+more than the flag, so the core side never uses a pointer or toggle that the
+ring reset has cleared. An entry written before a ring reset can still be
+executed in the first three core cycles after the assertion, and none is
+executed after them. The core side learns of a ring reset on its own clock,
+so ``core_clk`` must run from the assertion of ``ring_rst_n`` until three
+``ring_clk`` cycles after its release.
+
+A core reset clears the core's flag at its assertion and moves nothing else
+that the ring domain samples before it has seen the flag fall. The ring domain
+flushes its side while it sees the core's flag low, and the core's flag rises
+again only after the ring domain's flag has been seen low, however short the
+core reset. Both sides restart with equal pointers, so no entry is executed
+twice.
 
 10.1 Core reset alone
 ---------------------
@@ -495,8 +499,9 @@ the FIFO is answered once, with its value or with the error response.
 
 The ring domain returns to its reset state. ``ring_out_valid`` is low while the
 ring domain is in reset, so no word is forwarded, and words that arrive are
-lost. Writes and reads in the FIFO and an outstanding read are lost. The core
-domain goes on processing pixels with the registers it has, and register
+lost. Writes and reads in the FIFO, except those taken in the first three core
+cycles after the assertion, and an outstanding read are lost. The core domain
+goes on processing pixels with the registers it has, and register
 values are kept.
 
 10.3 After a reset
