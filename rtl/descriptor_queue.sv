@@ -9,6 +9,7 @@ module descriptor_queue (
 
     input  logic        reserve,
     input  logic        capture,
+    input  logic [1:0]  read_distance,
     input  logic [95:0] read_data,
 
     output logic        dsc_tvalid,
@@ -23,12 +24,13 @@ module descriptor_queue (
     logic [1:0]  tail;
     logic [2:0]  count;
     logic [1:0]  beat;
-    logic [1:0]  in_flight;
 
     logic        load;
     logic        pop;
     logic [2:0]  next_count;
-    logic [1:0]  next_in_flight;
+    logic [2:0]  taken;
+    logic        room_held;
+    logic        room_loaded;
 
     // ========================================================================
     // Entries
@@ -58,21 +60,27 @@ module descriptor_queue (
     // Pointers and room
     // ========================================================================
 
-    // A read step reserves its entry, so the room counts the reads between
-    // the read step and the capture as well.
-    assign load           = (!dsc_tvalid || dsc_tready) && (count != 3'd0);
-    assign pop            = load && (beat == 2'd2);
-    assign next_count     = count + 3'(capture) - 3'(pop);
-    assign next_in_flight = in_flight + 2'(reserve) - 2'(capture);
+    assign load       = (!dsc_tvalid || dsc_tready) && (count != 3'd0);
+    assign pop        = load && (beat == 2'd2);
+    assign next_count = count + 3'(capture) - 3'(pop);
+
+    // A read takes its entry when it is issued, the cycle before its capture.
+    // While every entry is taken, room stays high if the head entry would
+    // still free in time with one beat leaving per step before the next read,
+    // so a stall on the flag ends in the cycle after a beat leaves. The late
+    // dsc_tready enters only at the final select.
+    assign taken       = count + 3'(capture) + 3'(reserve);
+    assign room_held   = (taken <= 3'd3) || ({1'b0, beat} + {1'b0, read_distance} >= 3'd3);
+    assign room_loaded = (beat == 2'd2) ? (taken <= 3'd4) || (read_distance == 2'd3)
+                                        : (taken <= 3'd3) || ({1'b0, beat} + {1'b0, read_distance} >= 3'd2);
 
     always_ff @(posedge core_clk or negedge core_reset_n) begin
         if (!core_reset_n) begin
-            head      <= '0;
-            tail      <= '0;
-            count     <= '0;
-            beat      <= '0;
-            in_flight <= '0;
-            dsc_room  <= 1'b1;
+            head     <= '0;
+            tail     <= '0;
+            count    <= '0;
+            beat     <= '0;
+            dsc_room <= 1'b1;
         end else begin
             if (capture) begin
                 tail <= tail + 2'd1;
@@ -83,9 +91,8 @@ module descriptor_queue (
             if (load) begin
                 beat <= pop ? 2'd0 : beat + 2'd1;
             end
-            count     <= next_count;
-            in_flight <= next_in_flight;
-            dsc_room  <= ({1'b0, next_count} + {2'b0, next_in_flight}) <= 4'd2;
+            count    <= next_count;
+            dsc_room <= load ? room_loaded : room_held;
         end
     end
 

@@ -94,6 +94,7 @@ module labeling #(
     logic [17:0] s15_beat;
 
     logic [1:0]  read_gap;
+    logic [1:0]  read_distance;
 
     logic [7:0]  above_label;
     logic [7:0]  lookup_root;
@@ -278,6 +279,9 @@ module labeling #(
     logic [7:0] read_address;
     logic       collide;
     logic       read_step;
+    logic [1:0] gap_after;
+    logic [1:0] next_gap;
+    logic       next_read;
 
     assign real_step = s13_valid | s13_flush;
     assign frame_end = s13_flush & (s13_flush_index == 3'd1);
@@ -303,15 +307,31 @@ module labeling #(
     assign read_step = real_step & ~transaction & waiting_found & (read_gap == 2'd3)
                      & ~(s13_flush & (s13_flush_index < 3'd5));
 
+    assign gap_after = read_step ? 2'd1 : (read_gap == 2'd3) ? 2'd3 : read_gap + 2'd1;
+
     always_ff @(posedge stage_clock or negedge core_reset_n) begin
         if (!core_reset_n) begin
             read_gap <= 2'd3;
         end else if (real_step) begin
-            if (read_step) begin
-                read_gap <= 2'd1;
-            end else if (read_gap != 2'd3) begin
-                read_gap <= read_gap + 2'd1;
-            end
+            read_gap <= gap_after;
+        end
+    end
+
+    // Steps before the next descriptor read can be issued, for the queue's
+    // room flag of the next cycle: none while a read waits at S14, one when
+    // S13 can hold a read step and two when the step after it can.
+    assign next_gap  = (advance & real_step) ? gap_after : read_gap;
+    assign next_read = advance ? read_step : s14_descriptor_read;
+
+    always_comb begin
+        if (next_read) begin
+            read_distance = 2'd0;
+        end else if (next_gap == 2'd3) begin
+            read_distance = 2'd1;
+        end else if (next_gap == 2'd2) begin
+            read_distance = 2'd2;
+        end else begin
+            read_distance = 2'd3;
         end
     end
 
@@ -547,17 +567,18 @@ module labeling #(
     // ========================================================================
 
     descriptor_queue u_queue (
-        .core_clk     (core_clk),
-        .core_reset_n (core_reset_n),
-        .scan_en      (scan_en),
-        .reserve      (advance & read_step),
-        .capture      (descriptor_capture),
-        .read_data    (record_read_data),
-        .dsc_tvalid   (dsc_tvalid),
-        .dsc_tready   (dsc_tready),
-        .dsc_tdata    (dsc_tdata),
-        .dsc_tlast    (dsc_tlast),
-        .dsc_room     (dsc_room)
+        .core_clk      (core_clk),
+        .core_reset_n  (core_reset_n),
+        .scan_en       (scan_en),
+        .reserve       (advance & s14_descriptor_read),
+        .capture       (descriptor_capture),
+        .read_distance (read_distance),
+        .read_data     (record_read_data),
+        .dsc_tvalid    (dsc_tvalid),
+        .dsc_tready    (dsc_tready),
+        .dsc_tdata     (dsc_tdata),
+        .dsc_tlast     (dsc_tlast),
+        .dsc_room      (dsc_room)
     );
 
     // ========================================================================
