@@ -381,13 +381,21 @@ falls before step F5. Each read step reads the lowest-numbered label that holds 
 and the older of its two records where it holds both. Descriptors leave in the order of
 their read steps, three beats each, with ``dsc_tlast`` on the third. The read
 steps follow from the pixel stream alone, so the descriptor order and every
-label do not depend on stalls. If the descriptor queue is full at a read step,
-the pipeline stalls.
+label do not depend on stalls.
 
-The spacing of read steps keeps the queue from filling while ``dsc_tready`` is
-high. A row of width W can therefore read at most floor(W/3) blobs at full
-pixel rate. When more records wait, the reads spill into later rows, and no
-stall results while ``dsc_tready`` is high.
+The descriptor queue has four entries. The record of a read step is read with
+the next step, and its entry is taken from that read until the third beat of
+its descriptor moves into the ``dsc`` output register. The pipeline stalls at a
+step when all four entries are taken and the oldest one has more beats left to
+move than there are steps before the next record read. The next read is zero
+steps away at the step after a read step, one step away at a step three or more
+steps after the previous read step, and two steps away at the step two after
+it. A stall on the queue therefore ends in the cycle after a beat leaves, and
+none falls in a cycle after one with ``dsc_tready`` high.
+
+The spacing of read steps matches the queue's output of one descriptor in
+three cycles. A row of width W can therefore read at most floor(W/3) blobs at
+full pixel rate, and when more records wait, the reads spill into later rows.
 
 8.6 Capacity
 ------------
@@ -493,7 +501,9 @@ reads fall on read steps (section 8.5), so they are enabled with ``advance``. ``
 
 * the current skid buffer holds a beat, or the frame is being flushed,
 * the band holds every row that the next pixel can read,
-* the class FIFO and the descriptor queue have room.
+* the class FIFO has room,
+* the descriptor queue has a free entry, or its oldest entry has no more beats
+  left to move than there are steps before the next record read (section 8.5).
 
 No input port reaches ``advance`` combinationally. The outputs do not depend
 on the stall pattern.
@@ -648,7 +658,7 @@ The signals between units are listed below. A status flag that reaches
    prior_started           1      u_band          u_control       A prior frame has started since the core reset
    band_ok                 1      u_control       u_band          The band holds the next pixel's rows, registered
    cls_room                1      u_cls_fifo      u_control       Room for two beats
-   dsc_room                1      u_labeling      u_control       Room for two descriptors in the queue
+   dsc_room                1      u_labeling      u_control       Room in the queue by the rule of section 8.5
    flush_done              1      u_labeling      u_control       The flush is complete (one-cycle pulse)
    s8_prior_disp           8      u_band          u_test          Dp at S8
    s8_fetch_ok             1      u_band          u_test          Inside band and image at S8
