@@ -886,6 +886,99 @@ def case_bound(labels):
     return build
 
 
+# ----------------------------------------------------------------------------
+# restart: frames paired by their starts after a core reset
+# ----------------------------------------------------------------------------
+
+
+def case_restart(labels):
+    width, height = 16, 12
+    active = register_set(identity(), weights(0x0100, 0x0100), 16)
+    build = CaseBuild("restart", "four frames, each prior frame at its own depth",
+                      width, height, labels)
+    shapes = [
+        (["##", "##"], 2, 2), (["#.#", ".#."], 9, 1), (["###"], 4, 8), (["#", "#", "#"], 13, 6),
+        ([".#.", "###"], 1, 5), (["#..#"], 10, 9), (["##."], 6, 0), (["#", "#"], 0, 10),
+    ]
+    for number in range(4):
+        canvas = blank(width, height)
+        for pattern, left, top in shapes[number::4] + shapes[(number + 1) % 4::4][:1]:
+            paint(canvas, pattern, (left + 3 * number) % (width - len(pattern[0]) + 1), top)
+        build.add_frame(active if number == 0 else None,
+                        mask_scene(width, height, active, canvas, disparity=30 + 9 * number))
+
+    # Every current frame must come out otherwise with the prior frame
+    # before or after its own, so that a wrong pairing shows in the class
+    # beats.
+    def pairing(result):
+        pixels = width * height
+        for shift in (-1, 1):
+            frames = [k for k in range(4) if 0 <= k + shift < 4]
+            cur = [beat for k in frames
+                   for beat in standard_beats(build.scenes[k].current_words(), width)]
+            pri = [beat for k in frames
+                   for beat in standard_beats(build.scenes[k + shift].prior_words(), width // 8)]
+            other = run(labels, build.config(), cur, pri)
+            for index, k in enumerate(frames):
+                own = result.cls[k * pixels:(k + 1) * pixels]
+                moved = other.cls[index * pixels:(index + 1) * pixels]
+                if sum(a != b for a, b in zip(own, moved)) < pixels // 2:
+                    raise AssertionError(f"restart: frame {k} with prior frame {k + shift} "
+                                         "differs in too few class beats")
+
+    # The bench's first passes run at the reset frame size, on rows of
+    # disparity 40 with zero flow against prior rows of the same disparity.
+    # Under this set every such pixel is static with label 0, shown here on
+    # twelve rows of the full width.
+    def full_width(result):
+        full = 1280
+        cur = [(int(i == 0), int(i % full == full - 1), pack_pixel(40, 0, 0)) for i in range(12 * full)]
+        pri = [(int(i == 0), int(i % (full // 8) == full // 8 - 1), 0x2828282828282828)
+               for i in range(12 * full // 8)]
+        config = [(0, REG_FRAME_SIZE, frame_size_word(full, 12))]
+        config += [write for write in build.config() if write[1] != REG_FRAME_SIZE]
+        uniform = run(labels, config, cur, pri)
+        if any(data & 0xFFFF for _, _, data in uniform.cls):
+            raise AssertionError("restart: a uniform row of the full width is not static with label 0")
+    build.checks += [pairing, full_width]
+    return build
+
+
+# ----------------------------------------------------------------------------
+# stall: a descriptor every few steps
+# ----------------------------------------------------------------------------
+
+
+def case_stall(labels):
+    width, height = 128, 16
+    active = register_set(identity(), weights(0x0100, 0x0100), 16)
+    build = CaseBuild("stall", "one-pixel blobs at every even x of every even row, "
+                      "then speckle and odd columns", width, height, labels)
+    rng = random.Random(404)
+
+    def grid(offset):
+        canvas = blank(width, height)
+        for y in range(0, height, 2):
+            for x in range(offset, width, 2):
+                canvas[y][x] = "#"
+        return canvas
+
+    speckle = blank(width, height)
+    for y in range(height):
+        for x in range(width):
+            if rng.random() < 0.22:
+                speckle[y][x] = "#"
+
+    for number, canvas in enumerate((grid(0), grid(0), grid(0), speckle, grid(1))):
+        build.add_frame(active if number == 0 else None, mask_scene(width, height, active, canvas))
+
+    def no_refusal(result):
+        if result.refused_count or len(result.dsc) < 3 * 4 * (width // 2) * (height // 2):
+            raise AssertionError(f"stall: {result.refused_count} refused, {len(result.dsc) // 3} descriptors")
+    build.checks.append(no_refusal)
+    return build
+
+
 CASES = {
     "workload": case_workload,
     "shapes": case_shapes,
@@ -895,6 +988,8 @@ CASES = {
     "swap": case_swap,
     "band": case_band,
     "bound": case_bound,
+    "restart": case_restart,
+    "stall": case_stall,
 }
 
 
