@@ -54,8 +54,8 @@
       "+test=malformed",
       "+test=swap",
       "+test=band",
-      "+test=bound",
-      "+test=core_reset",
+      "+test=bound,descriptor_stall",
+      "+test=core_reset,restart",
       "+test=ring_reset",
       "+test=ring"
     ]

@@ -202,9 +202,13 @@ module alsephina_mos_tb;
         return -1;
     endfunction
 
+    int printed_lines  = 0;
+    int mismatch_limit = PRINT_LIMIT;
+
     task automatic fail(input string message);
         error_count++;
-        if (error_count <= 4 * PRINT_LIMIT)
+        printed_lines++;
+        if (printed_lines <= 4 * PRINT_LIMIT)
             $display("ERROR %0.1f ns: %s", $realtime, message);
     endtask
 
@@ -212,12 +216,16 @@ module alsephina_mos_tb;
         fail(subject == "" || !(in_subject || subject_labels) ? message : {subject, ": ", message});
     endtask
 
+    task automatic test_summary();
+        $display("SUMMARY test %s case %s: %0d cur, %0d pri, %0d cls, %0d dsc beats, %0d errors",
+                 test_name, case_name, cur_taken, pri_taken, cls_seen, dsc_seen, error_count);
+    endtask
+
     // the caller stops here, so no line follows the verdict
     task automatic finish_run();
         if (run_over) wait (!run_over);
         run_over = 1'b1;
-        $display("SUMMARY test %s case %s: %0d cur, %0d pri, %0d cls, %0d dsc beats, %0d errors",
-                 test_name, case_name, cur_taken, pri_taken, cls_seen, dsc_seen, error_count);
+        test_summary();
         $display("FIGURE cycles %0d", core_cycle);
         if (error_count == 0)
             $display("BENCH PASS");
@@ -435,13 +443,24 @@ module alsephina_mos_tb;
     logic        cur_starved     = 1'b0;
     int          cur_junk        = 0;
     logic [31:0] cur_random      = 32'h0000_0001;
+    int          cur_jump        = -1;
+    bit          cur_pause       = 1'b0;
+    bit          offer_in_reset  = 1'b0;
 
     function automatic int cur_window();
         return stall_window_at(cur_next < cur_count ? cur_pixel[cur_next] : -1);
     endfunction
 
     always @(posedge core_clk) begin
-        if (!core_rst_n) begin
+        if (!core_rst_n && cur_jump >= 0) begin
+            // a source that restarts elsewhere withdraws its beat in reset
+            cur_next    = cur_jump;
+            cur_jump    = -1;
+            cur_holding = 1'b0;
+            cur_tvalid  <= 1'b0;
+            cur_extra   <= 1'b0;
+            cur_starved <= 1'b0;
+        end else if (!core_rst_n && !offer_in_reset) begin
             // a dropped beat offered from reset on, taken when ready rises
             if (cur_restart) begin
                 cur_restart = 1'b0;
@@ -475,7 +494,7 @@ module alsephina_mos_tb;
                     cur_tdata   <= 32'h5A5A_0F0F;
                     cur_extra   <= 1'b1;
                     cur_starved <= 1'b0;
-                end else if (cur_next < cur_limit && cur_next < cur_count &&
+                end else if (!cur_pause && cur_next < cur_limit && cur_next < cur_count &&
                              (cur_window() >= 0 || !chance(cur_random, cur_gap_pct))) begin
                     cur_holding = 1'b1;
                     cur_tvalid  <= 1'b1;
@@ -509,6 +528,8 @@ module alsephina_mos_tb;
     bit          pri_paced       = 1'b0;
     int          pri_gate        = MAX_PRI;
     logic [31:0] pri_random      = 32'h0000_0002;
+    int          pri_jump        = -1;
+    bit          pri_pause       = 1'b0;
 
     // A paced DMA keeps prior rows up to PRIOR_LEAD_ROWS below the camera's
     // row on offer, across frame boundaries, as a real system's DMA does.
@@ -524,7 +545,14 @@ module alsephina_mos_tb;
     endfunction
 
     always @(posedge core_clk) begin
-        if (!core_rst_n) begin
+        if (!core_rst_n && pri_jump >= 0) begin
+            pri_next    = pri_jump;
+            pri_jump    = -1;
+            pri_holding = 1'b0;
+            pri_tvalid  <= 1'b0;
+            pri_extra   <= 1'b0;
+            pri_behind  <= 1'b0;
+        end else if (!core_rst_n && !offer_in_reset) begin
             if (pri_restart) begin
                 pri_restart = 1'b0;
                 pri_next    = 0;
@@ -548,7 +576,7 @@ module alsephina_mos_tb;
             end
             if (!pri_holding) begin
                 pri_random = next_random(pri_random);
-                if (pri_next < pri_limit && pri_next < pri_count && pri_next < pri_gate &&
+                if (!pri_pause && pri_next < pri_limit && pri_next < pri_count && pri_next < pri_gate &&
                     (!pri_paced || pri_next < paced_limit()) && !chance(pri_random, pri_gap_pct)) begin
                     pri_holding = 1'b1;
                     pri_tvalid  <= 1'b1;
@@ -581,6 +609,7 @@ module alsephina_mos_tb;
     bit          cls_waiting    = 1'b0;
     logic [17:0] cls_held       = '0;
     logic [31:0] cls_random     = 32'h0000_0003;
+    bit          cls_pause      = 1'b0;
 
     always @(posedge core_clk) begin
         int window;
@@ -600,7 +629,7 @@ module alsephina_mos_tb;
                     fail_tagged($sformatf("cls beat %0d beyond the %0d expected", cls_seen, cls_count), 1'b1);
                 else if ({cls_tuser, cls_tlast, cls_tdata} != cls_mem[cls_seen][17:0]) begin
                     cls_mismatches++;
-                    if (cls_mismatches <= PRINT_LIMIT)
+                    if (cls_mismatches <= mismatch_limit)
                         fail_tagged($sformatf("cls beat %0d (frame %0d x %0d y %0d): expected user %b last %b data %04h, got user %b last %b data %04h",
                                        cls_seen, cls_seen / frame_pixels, cls_seen % frame_width,
                                        (cls_seen % frame_pixels) / frame_width,
@@ -639,7 +668,7 @@ module alsephina_mos_tb;
             pattern_step = (pattern_step + 1) % stall_windows[window].period;
         end else begin
             pattern_window = -1;
-            cls_tready    <= !chance(cls_random, cls_stall_pct);
+            cls_tready    <= !cls_pause && !chance(cls_random, cls_stall_pct);
         end
     end
 
@@ -652,6 +681,7 @@ module alsephina_mos_tb;
     bit          dsc_waiting    = 1'b0;
     logic [32:0] dsc_held       = '0;
     logic [31:0] dsc_random     = 32'h0000_0004;
+    bit          dsc_pause      = 1'b0;
 
     always @(posedge core_clk) begin
         if (core_held()) begin
@@ -669,7 +699,7 @@ module alsephina_mos_tb;
                     fail_tagged($sformatf("dsc beat %0d beyond the %0d expected", dsc_seen, dsc_count), 1'b0);
                 else if ({dsc_tlast, dsc_tdata} != dsc_mem[dsc_seen][32:0]) begin
                     dsc_mismatches++;
-                    if (dsc_mismatches <= PRINT_LIMIT)
+                    if (dsc_mismatches <= mismatch_limit)
                         fail_tagged($sformatf("dsc beat %0d (descriptor %0d beat %0d): expected last %b data %08h, got last %b data %08h",
                                        dsc_seen, dsc_seen / 3, dsc_seen % 3,
                                        dsc_mem[dsc_seen][32], dsc_mem[dsc_seen][31:0], dsc_tlast, dsc_tdata),
@@ -686,7 +716,7 @@ module alsephina_mos_tb;
         end
 
         dsc_random = next_random(dsc_random);
-        dsc_tready <= cur_window() >= 0 || !chance(dsc_random, dsc_stall_pct);
+        dsc_tready <= !dsc_pause && (cur_window() >= 0 || !chance(dsc_random, dsc_stall_pct));
     end
 
     // ========================================================================
@@ -710,6 +740,165 @@ module alsephina_mos_tb;
                 fail("input ready high before the third core_clk edge after reset");
         end else if ($isunknown({cur_tready, pri_tready}))
             fail("unknown value on cur_tready or pri_tready");
+    end
+
+    // ========================================================================
+    // Bursts and descriptor stalls
+    // ========================================================================
+
+    // In a burst run each input gap, class stall and descriptor stall lasts
+    // a drawn number of cycles, and at least one free cycle follows it. The
+    // patterns are drawn at the falling edge, so the drivers and monitors
+    // read them at the rising edge without a race.
+    bit          bursts_on        = 1'b0;
+    int          burst_gap_pct    = 0;
+    int          burst_prior_pct  = 0;
+    int          burst_cls_pct    = 0;
+    int          burst_dsc_pct    = 0;
+    int          cur_burst        = 0;
+    int          pri_burst        = 0;
+    int          cls_burst        = 0;
+    int          dsc_burst        = 0;
+    logic [31:0] burst_random     = 32'h0000_0006;
+
+    localparam int GAP_LONGEST        = 6;
+    localparam int CLS_STALL_LONGEST  = 12;
+    localparam int DSC_STALL_SHORTEST = 4;
+    localparam int DSC_STALL_LONGEST  = 12;
+
+    // A value above 0 is the number of paused cycles left, this one
+    // included, and -1 marks the free cycle after a pause.
+    function automatic int burst_next(input int left, input int pct, input int shortest, input int longest);
+        burst_random = next_random(burst_random);
+        if (left > 1) return left - 1;
+        if (left == 1) return -1;
+        if (burst_random % 100 < pct) return shortest + (burst_random >> 8) % (longest - shortest + 1);
+        return 0;
+    endfunction
+
+    // The prior stream counts as ahead once the DMA has sent every prior
+    // row that the camera's next pixel needs, up to row min(y+5, H-1) of its
+    // frame, whether or not the band has written it yet.
+    bit prior_by_rows   = 1'b0;
+    bit prior_rows_sent = 1'b0;
+
+    function automatic bit prior_rows_needed_sent();
+        int pixel;
+        int rows;
+        if (cur_next >= cur_count || cur_pixel[cur_next] < 0) return 1'b1;
+        pixel = cur_pixel[cur_next];
+        rows  = (pixel % frame_pixels) / frame_width + 6;
+        if (rows > frame_height) rows = frame_height;
+        return pri_next >= pri_frame_start[pixel / frame_pixels] + rows * (frame_width / 8);
+    endfunction
+
+    // Directed descriptor stalls: dsc_tready falls at a drawn point of a
+    // frame and stays low until cur_tready has been low for eight cycles,
+    // then stays high until the next stall. The first pixel must transfer
+    // by the second edge after the first edge with dsc_tready high.
+    localparam int STALL_STOPPED_CYCLES = 8;
+    localparam int STALL_GIVE_UP_CYCLES = 600;
+    localparam int RESUME_LIMIT_EDGES   = 2;
+
+    typedef enum {STALL_FREE, STALL_HOLD, STALL_RESUME} stall_state_t;
+
+    bit           stall_steps_on  = 1'b0;
+    stall_state_t stall_state     = STALL_FREE;
+    int           stall_countdown = 0;
+    int           stall_cycles    = 0;
+    int           stall_low_run   = 0;
+    int           resume_edges    = 0;
+    int           stalls_done     = 0;
+    int           stalls_late     = 0;
+    int           stalls_unfelt   = 0;
+    int           resume_delays [8];
+
+    function automatic bit stall_may_start();
+        int pixel;
+        int row;
+        if (!cur_tvalid || cur_next >= cur_limit || cur_next >= cur_count || cur_pixel[cur_next] < 0)
+            return 1'b0;
+        pixel = cur_pixel[cur_next] % frame_pixels;
+        row   = pixel / frame_width;
+        return row >= 2 && row < frame_height - 3;
+    endfunction
+
+    function automatic int stall_spacing();
+        burst_random = next_random(burst_random);
+        return 16 + burst_random % 80;
+    endfunction
+
+    always @(negedge core_clk) begin
+        bit stall_low;
+
+        if (bursts_on) begin
+            cur_burst = burst_next(cur_burst, burst_gap_pct, 1, GAP_LONGEST);
+            pri_burst = burst_next(pri_burst, burst_prior_pct, 1, GAP_LONGEST);
+            cls_burst = burst_next(cls_burst, burst_cls_pct, 1, CLS_STALL_LONGEST);
+            dsc_burst = burst_next(dsc_burst, burst_dsc_pct, DSC_STALL_SHORTEST, DSC_STALL_LONGEST);
+        end else begin
+            cur_burst = 0;
+            pri_burst = 0;
+            cls_burst = 0;
+            dsc_burst = 0;
+        end
+
+        // stall sequence, one step per cycle
+        stall_low = 1'b0;
+        if (!stall_steps_on || core_held())
+            stall_state = STALL_FREE;
+        else case (stall_state)
+            STALL_FREE: begin
+                if (stall_countdown > 0)
+                    stall_countdown--;
+                else if (stall_may_start()) begin
+                    stall_state   = STALL_HOLD;
+                    stall_cycles  = 0;
+                    stall_low_run = 0;
+                    stall_low     = 1'b1;
+                end
+            end
+            STALL_HOLD: begin
+                stall_cycles++;
+                stall_low_run = cur_tready ? 0 : stall_low_run + 1;
+                if (stall_low_run >= STALL_STOPPED_CYCLES) begin
+                    stall_state  = STALL_RESUME;
+                    resume_edges = -1;
+                end else if (stall_cycles >= STALL_GIVE_UP_CYCLES) begin
+                    stalls_unfelt++;
+                    stall_state     = STALL_FREE;
+                    stall_countdown = stall_spacing();
+                end else
+                    stall_low = 1'b1;
+            end
+            STALL_RESUME: begin
+                if (dsc_tready) resume_edges++;
+                if (resume_edges >= 0 && cur_tvalid && cur_tready) begin
+                    stalls_done++;
+                    resume_delays[resume_edges < 7 ? resume_edges : 7]++;
+                    if (resume_edges > RESUME_LIMIT_EDGES) begin
+                        stalls_late++;
+                        fail_tagged($sformatf("descriptor stall %0d: first pixel %0d edges after the first edge with dsc_tready high, limit %0d (camera at beat %0d)",
+                                              stalls_done, resume_edges, RESUME_LIMIT_EDGES, cur_next), 1'b1);
+                    end
+                    stall_state     = STALL_FREE;
+                    stall_countdown = stall_spacing();
+                end else if (resume_edges > 40) begin
+                    stalls_done++;
+                    stalls_late++;
+                    fail_tagged($sformatf("descriptor stall %0d: no pixel within 40 edges after dsc_tready rose", stalls_done), 1'b1);
+                    stall_state     = STALL_FREE;
+                    stall_countdown = stall_spacing();
+                end
+            end
+            default: stall_state = STALL_FREE;
+        endcase
+
+        cur_pause       = cur_burst > 0;
+        pri_pause       = pri_burst > 0;
+        cls_pause       = cls_burst > 0;
+        dsc_pause       = dsc_burst > 0 || stall_low;
+        prior_rows_sent = prior_rows_needed_sent();
     end
 
     // ========================================================================
@@ -765,7 +954,7 @@ module alsephina_mos_tb;
 
         if (!core_held()) begin
             stall_now   = cur_starved || !cls_tready || !dsc_tready || pri_behind;
-            open_now    = cur_tvalid && cls_tready && dsc_tready && !pri_behind;
+            open_now    = cur_tvalid && cls_tready && dsc_tready && (prior_by_rows ? prior_rows_sent : !pri_behind);
             open_history = {open_history[1:0], open_now};
             open_now    = &open_history;
             pixel_taken = 1'b0;
@@ -1992,6 +2181,469 @@ module alsephina_mos_tb;
         mid_core_reset();
     endtask
 
+    // ========================================================================
+    // Restart pairing
+    // ========================================================================
+
+    // cycle and edge of the last start taken on each input, E1 being the
+    // first core_clk edge after the release
+    longint pri_start_cycle = -1;
+    longint cur_start_cycle = -1;
+    int     pri_start_edge  = 0;
+    int     cur_start_edge  = 0;
+    int     pass_errors     = 0;
+
+    always @(posedge core_clk) begin
+        if (core_rst_n && pri_tvalid && pri_tready && pri_tuser && !pri_extra) begin
+            pri_start_cycle <= core_cycle;
+            pri_start_edge  <= core_high_edges + 1;
+        end
+        if (core_rst_n && cur_tvalid && cur_tready && cur_tuser && !cur_extra) begin
+            cur_start_cycle <= core_cycle;
+            cur_start_edge  <= core_high_edges + 1;
+        end
+    end
+
+    function automatic bit stuck();
+        return core_cycle - last_progress > HANG_LIMIT_CYCLES;
+    endfunction
+
+    task automatic report_stuck(input string what);
+        fail($sformatf("%s: no transfer for %0d cycles, %0d of %0d class and %0d of %0d descriptor beats, camera at beat %0d of %0d, DMA at beat %0d of %0d",
+                       what, HANG_LIMIT_CYCLES, cls_seen, cls_count, dsc_seen, dsc_count, cur_next, cur_count,
+                       pri_next, pri_count));
+    endtask
+
+    // each pass prints its own first errors
+    task automatic pass_begin(input string what);
+        subject        = what;
+        subject_labels = 1'b1;
+        pass_errors    = error_count;
+        printed_lines  = 0;
+        mismatch_limit = 4;
+        cls_mismatches = 0;
+        dsc_mismatches = 0;
+    endtask
+
+    task automatic pass_end();
+        $display("NOTE %s: %0d errors, %0d class and %0d descriptor beats wrong", subject,
+                 error_count - pass_errors, cls_mismatches, dsc_mismatches);
+        subject        = "";
+        subject_labels = 1'b0;
+        mismatch_limit = PRINT_LIMIT;
+    endtask
+
+    // Core reset with both sources rewound to the start of the case and the
+    // bench's counts started afresh
+    task automatic restart_assert();
+        @(posedge core_clk);
+        #(core_period_ns * 0.37);
+        core_rst_n     = 1'b0;
+        cur_jump       = 0;
+        pri_jump       = 0;
+        cur_limit      = 0;
+        pri_limit      = 0;
+        pri_gate       = MAX_PRI;
+        pri_paced      = 1'b0;
+        cur_taken      = 0;
+        pri_taken      = 0;
+        cls_seen       = 0;
+        dsc_seen       = 0;
+        pri_start_edge = 0;
+        cur_start_edge = 0;
+        ring_served    = 0;
+        measure_restart();
+        foreach (config_done[i]) config_done[i] = 1'b0;
+        mirror_reset();
+        core_cycles(2);
+        if (cur_next != 0 || pri_next != 0)
+            fail($sformatf("%s: sources at beats %0d and %0d after the rewind", subject, cur_next, pri_next));
+    endtask
+
+    task automatic plain_release();
+        core_cycles(3);
+        #(core_period_ns * 0.41);
+        core_rst_n = 1'b1;
+    endtask
+
+    task automatic restart_configure();
+        ring_wait_core();
+        ring_write(REG_RING_STATUS, 32'h1);
+        apply_config(0);
+    endtask
+
+    // The first beat of each input is offered from a given edge on, 0 while
+    // the core is still in reset and n right after edge En, and held until
+    // it transfers. The next beats wait for the caller.
+    task automatic release_with_starts(input int pri_edge, input int cur_edge);
+        offer_in_reset = 1'b1;
+        if (pri_edge == 0) pri_limit = pri_frame_start[0] + 1;
+        if (cur_edge == 0) cur_limit = cur_frame_start[0] + 1;
+        plain_release();
+        for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+            @(negedge core_clk);
+            if (pri_edge == edge_number) pri_limit = pri_frame_start[0] + 1;
+            if (cur_edge == edge_number) cur_limit = cur_frame_start[0] + 1;
+            @(posedge core_clk);
+        end
+        offer_in_reset = 1'b0;
+        core_cycles(8);
+        @(negedge core_clk);
+    endtask
+
+    // Both inputs open at one falling edge, the current one lead cycles
+    // after the prior one, so that the starts transfer in one cycle or the
+    // prior start lead cycles earlier.
+    task automatic offer_starts(input int cur_to, input int pri_to, input int lead);
+        longint cur_before;
+        longint pri_before;
+
+        cur_before = cur_start_cycle;
+        pri_before = pri_start_cycle;
+        @(negedge core_clk);
+        pri_gate = pri_to;
+        repeat (lead) @(negedge core_clk);
+        cur_limit = cur_to;
+        for (int i = 0; i < 40 && (cur_start_cycle == cur_before || pri_start_cycle == pri_before); i++)
+            @(negedge core_clk);
+        if (cur_start_cycle == cur_before || pri_start_cycle == pri_before)
+            fail($sformatf("%s: the starts were not both taken within 40 cycles", subject));
+        else if (cur_start_cycle - pri_start_cycle != lead)
+            fail($sformatf("%s: prior start taken %0d cycles before the current start, the case has %0d",
+                           subject, cur_start_cycle - pri_start_cycle, lead));
+        else
+            $display("NOTE %s: prior start taken %0d cycles before the current start at %0.1f ns",
+                     subject, lead, $realtime);
+    endtask
+
+    // Every beat of the frames before the given one has left, and
+    // FRAME_COUNT shows their flush ended.
+    task automatic frame_flushed(input int frame, output bit ok);
+        logic [31:0] value;
+        logic        error;
+        int          beats;
+
+        ok    = 1'b0;
+        beats = descriptor_beats_before(frame);
+        while (cur_next < cur_frame_start[frame] || cls_seen < frame * frame_pixels || dsc_seen < beats) begin
+            if (stuck()) begin
+                report_stuck($sformatf("%s, before frame %0d", subject, frame));
+                return;
+            end
+            @(posedge core_clk);
+        end
+        for (int i = 0; i < 60; i++) begin
+            ring_read(REG_FRAME_COUNT, value, error);
+            if (!error && value[15:0] == frame) begin
+                ok = 1'b1;
+                return;
+            end
+            core_cycles(20);
+        end
+        fail($sformatf("%s: FRAME_COUNT read %0d, not %0d, after every beat of frame %0d left",
+                       subject, value[15:0], frame, frame - 1));
+    endtask
+
+    // The run ends with every beat of both inputs taken, the DMA's last
+    // prior frame included, and every output beat checked.
+    task automatic restart_finish(input int first_frame, input logic [31:0] drops);
+        while (cls_seen < cls_count || dsc_seen < dsc_count || cur_next < cur_count || pri_next < pri_count) begin
+            if (stuck()) begin
+                report_stuck(subject);
+                if (pri_next < pri_count)
+                    fail($sformatf("%s: the DMA's last prior frame was not taken (DMA at beat %0d, prior frame %0d starts at beat %0d)",
+                                   subject, pri_next, frame_total - 1, pri_frame_start[frame_total - 1]));
+                break;
+            end
+            @(posedge core_clk);
+        end
+        core_cycles(6 * labels + 200);
+        ring_expect(REG_FRAME_COUNT, frame_total - first_frame, 32'h0000_FFFF, {subject, ": FRAME_COUNT"});
+        ring_expect(REG_DROP_COUNT, drops, 32'hFFFF_FFFF, {subject, ": DROP_COUNT"});
+        ring_expect(REG_STATUS, 32'h0, STATUS_CHECKED, {subject, ": STATUS"});
+        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, {subject, ": RING_STATUS"});
+    endtask
+
+    // Starts that transfer at E4 meet the reset FRAME_SIZE, 1280 x 720,
+    // because the ring cannot reach the core before. These passes stream
+    // the first rows of such a frame, of disparity 40 and zero flow, and
+    // prior rows of the same disparity, so that under the case's set every
+    // pixel of frame 0 is static with label 0. One more row follows the
+    // checked ones to push their class beats out of the pipeline.
+    localparam int FULL_ROWS      = 8;
+    localparam int FULL_DISPARITY = 40;
+
+    task automatic load_full_rows();
+        int width;
+        int row_beats;
+
+        width        = FRAME_SIZE_RESET[10:0];
+        row_beats    = width / 8;
+        frame_width  = width;
+        frame_height = FRAME_SIZE_RESET[25:16];
+        frame_pixels = frame_width * frame_height;
+        frame_total  = 1;
+        cur_count    = (FULL_ROWS + 1) * width;
+        pri_count    = (FULL_ROWS + 6) * row_beats;
+        cls_count    = cur_count;
+        dsc_count    = 0;
+        for (int i = 0; i < cur_count; i++) begin
+            cur_mem[i]   = {2'b00, i == 0, i % width == width - 1, 32'(FULL_DISPARITY)};
+            cls_mem[i]   = {2'b00, i == 0, i % width == width - 1, 16'h0000};
+            cur_pixel[i] = i;
+        end
+        for (int i = 0; i < pri_count; i++)
+            pri_mem[i] = {2'b00, i == 0, i % row_beats == row_beats - 1, {8{8'(FULL_DISPARITY)}}};
+        foreach (cur_frame_start[i]) cur_frame_start[i] = i == 0 ? 0 : cur_count;
+        foreach (pri_frame_start[i]) pri_frame_start[i] = i == 0 ? 0 : pri_count;
+    endtask
+
+    // the case's set and commit, FRAME_SIZE left at its reset value
+    task automatic apply_set_only();
+        logic [31:0] value;
+        logic        error;
+        for (int i = 0; i < config_count; i++)
+            if (config_mem[i][63:48] == 0 && config_mem[i][41:32] != REG_FRAME_SIZE)
+                ring_write(config_mem[i][41:32], config_mem[i][31:0]);
+        ring_read(REG_CONTROL, value, error);
+        if (error || !value[0])
+            fail($sformatf("%s: CONTROL read %08h error %b after the set", subject, value, error));
+    endtask
+
+    // Both inputs hold their second beats until the set and its commit are
+    // in, so that pixel (0, 0) meets them at the swap.
+    task automatic restart_at_release(input int pri_edge, input int cur_edge, input string what);
+        pass_begin(what);
+        restart_assert();
+        release_with_starts(pri_edge, cur_edge);
+        if (pri_start_edge != 4 || cur_start_edge != 4)
+            fail($sformatf("%s: prior start taken at E%0d and current start at E%0d, both expected at E4",
+                           what, pri_start_edge, cur_start_edge));
+        ring_wait_core();
+        ring_write(REG_RING_STATUS, 32'h1);
+        apply_set_only();
+        pri_limit = pri_count;
+        cur_limit = cur_count;
+        while (cls_seen < FULL_ROWS * frame_width || cur_next < cur_count || pri_next < pri_count) begin
+            if (stuck()) begin
+                report_stuck(what);
+                break;
+            end
+            @(posedge core_clk);
+        end
+        ring_expect(REG_DROP_COUNT, 32'h0, 32'hFFFF_FFFF, {what, ": DROP_COUNT"});
+        ring_expect(REG_STATUS, 32'h0000_0020, STATUS_CHECKED, {what, ": STATUS in frame 0"});
+        ring_expect(REG_RING_STATUS, 32'h0, 32'h7, {what, ": RING_STATUS"});
+        pass_end();
+    endtask
+
+    task automatic restart_after_configuration();
+        pass_begin("restart, starts in one cycle after the configuration");
+        restart_assert();
+        plain_release();
+        restart_configure();
+        pri_paced = 1'b1;
+        pri_gate  = 0;
+        pri_limit = pri_count;
+        offer_starts(cur_count, MAX_PRI, 0);
+        restart_finish(0, 32'h0);
+        pass_end();
+    endtask
+
+    // In normal operation the DMA holds each prior start until the frame
+    // before has been flushed, then offers it in the camera's cycle, or one
+    // or two cycles ahead.
+    task automatic restart_frame_boundaries();
+        bit ok;
+
+        pass_begin("frame boundaries, starts in one cycle or the prior start ahead");
+        restart_assert();
+        plain_release();
+        restart_configure();
+        pri_paced = 1'b1;
+        pri_gate  = pri_frame_start[1];
+        pri_limit = pri_count;
+        wait_prior_rows(0, 7);
+        core_cycles(16);
+        cur_limit = cur_frame_start[1];
+        for (int frame = 1; frame < frame_total; frame++) begin
+            frame_flushed(frame, ok);
+            if (!ok) break;
+            if (frame + 1 < frame_total)
+                offer_starts(cur_frame_start[frame + 1], pri_frame_start[frame + 1], frame - 1);
+            else
+                offer_starts(cur_count, MAX_PRI, frame - 1);
+        end
+        restart_finish(0, 32'h0);
+        pass_end();
+    endtask
+
+    // A core reset in row 4 of frame 1, with the DMA still in prior frame 1.
+    // Both sources restart at frame 2, after sending the rest of frame 1 or
+    // not, and offer their starts in one cycle once the block is configured.
+    task automatic restart_mid_frame(input bit rest_sent, input string what);
+        int cur_dropped;
+        int pri_dropped;
+
+        pass_begin(what);
+        restart_assert();
+        plain_release();
+        restart_configure();
+        pri_paced = 1'b1;
+        pri_limit = pri_count;
+        wait_prior_rows(0, 7);
+        core_cycles(16);
+        cur_limit = cur_count;
+        while (cur_next < cur_frame_start[1] + 4 * frame_width + 5) begin
+            if (stuck()) begin
+                report_stuck({what, ", before the core reset"});
+                pass_end();
+                return;
+            end
+            @(posedge core_clk);
+        end
+
+        @(posedge core_clk);
+        #(core_period_ns * 0.29);
+        core_rst_n = 1'b0;
+        if (pri_next >= pri_frame_start[2])
+            fail($sformatf("%s: the DMA is at beat %0d, past the start of prior frame 2, at the core reset", what, pri_next));
+        cur_dropped = rest_sent ? cur_frame_start[2] - cur_next : 0;
+        pri_dropped = rest_sent ? pri_frame_start[2] - pri_next : 0;
+        $display("NOTE %s: core reset at %0.1f ns with the camera at beat %0d and the DMA at beat %0d",
+                 what, $realtime, cur_next, pri_next);
+        if (!rest_sent) begin
+            cur_jump = cur_frame_start[2];
+            pri_jump = pri_frame_start[2];
+        end
+        cur_limit   = cur_frame_start[2];
+        pri_gate    = pri_frame_start[2];
+        cls_seen    = 2 * frame_pixels;
+        dsc_seen    = descriptor_beats_before(2);
+        ring_served = 0;
+        measure_restart();
+        measure_cur = rest_sent ? cur_next : cur_frame_start[2];
+        measure_cls = cls_seen;
+        mirror_reset();
+        foreach (config_done[i]) config_done[i] = 1'b0;
+        core_cycles(12);
+        #(core_period_ns * 0.53);
+        core_rst_n = 1'b1;
+
+        restart_configure();
+        while (cur_next < cur_frame_start[2] || pri_next < pri_frame_start[2]) begin
+            if (stuck()) begin
+                report_stuck({what, ", sending the rest of frame 1"});
+                break;
+            end
+            @(posedge core_clk);
+        end
+        offer_starts(cur_count, MAX_PRI, 0);
+        restart_finish(2, cur_dropped | pri_dropped << 16);
+        pass_end();
+    endtask
+
+    // Camera frame k must be processed with prior frame k in every pass. In
+    // the first pass the DMA offers its start right after E1 and the camera
+    // right after E2, and both transfer at E4.
+    task automatic run_restart();
+        bench_reset();
+        load_full_rows();
+        restart_at_release(1, 2, "restart, prior start after E1, current start after E2");
+        restart_at_release(0, 0, "restart, both starts offered in core reset");
+        load_case();
+        restart_after_configuration();
+        restart_frame_boundaries();
+        restart_mid_frame(1'b1, "restart in frame 1, rest of the frame sent");
+        restart_mid_frame(1'b0, "restart in frame 1, rest of the frame skipped");
+    endtask
+
+    // ========================================================================
+    // Descriptor stalls
+    // ========================================================================
+
+    localparam int DIRECTED_FRAMES = 2;
+    localparam int STALLS_NEEDED   = 12;
+    localparam int OPEN_NEEDED     = 2000;
+
+    task automatic wait_outputs(input int frames, output bit ok);
+        int beats;
+        beats = descriptor_beats_before(frames);
+        ok    = 1'b0;
+        while (cls_seen < frames * frame_pixels || dsc_seen < beats) begin
+            if (stuck()) begin
+                report_stuck(subject);
+                return;
+            end
+            @(posedge core_clk);
+        end
+        ok = 1'b1;
+    endtask
+
+    // Frames 0 and 1 take the directed stalls with every other input
+    // free. The later frames run with input gaps, class stalls and
+    // descriptor stalls in bursts, each frame started once the one before
+    // has been flushed, so that open cycles fall inside frames only.
+    task automatic run_descriptor_stall();
+        bit  ok;
+        real share;
+
+        bench_reset();
+        apply_config(0);
+        pri_limit = pri_count;
+
+        pass_begin("descriptor stall");
+        wait_prior_rows(0, 7);
+        core_cycles(16);
+        stall_steps_on = 1'b1;
+        cur_limit      = cur_frame_start[DIRECTED_FRAMES];
+        wait_outputs(DIRECTED_FRAMES, ok);
+        stall_steps_on = 1'b0;
+        $display("NOTE descriptor stall: %0d stalls stopped the pipeline, %0d resumed late, %0d never stopped it",
+                 stalls_done, stalls_late, stalls_unfelt);
+        $display("NOTE descriptor stall: first pixel 0, 1, 2, 3, 4, 5, 6 and 7 or more edges after dsc_tready rose: %0d %0d %0d %0d %0d %0d %0d %0d",
+                 resume_delays[0], resume_delays[1], resume_delays[2], resume_delays[3], resume_delays[4],
+                 resume_delays[5], resume_delays[6], resume_delays[7]);
+        if (stalls_done < STALLS_NEEDED)
+            fail($sformatf("descriptor stall: %0d stalls stopped the pipeline, %0d needed", stalls_done, STALLS_NEEDED));
+        pass_end();
+
+        pass_begin("sustained stalls");
+        open_cycles     = 0;
+        open_accepts    = 0;
+        open_idle       = 0;
+        frame_accepts   = 0;
+        burst_gap_pct   = 5;
+        burst_prior_pct = 2;
+        burst_cls_pct   = 4;
+        burst_dsc_pct   = 5;
+        bursts_on       = 1'b1;
+        prior_by_rows   = 1'b1;
+        for (int frame = DIRECTED_FRAMES; ok && frame < frame_total; frame++) begin
+            frame_flushed(frame, ok);
+            if (!ok) break;
+            wait_prior_rows(frame, 7);
+            core_cycles(16);
+            cur_limit = frame + 1 < frame_total ? cur_frame_start[frame + 1] : cur_count;
+        end
+        if (ok) wait_outputs(frame_total, ok);
+        bursts_on     = 1'b0;
+        prior_by_rows = 1'b0;
+
+        share = open_cycles == 0 ? 0.0 : 100.0 * real'(open_accepts) / real'(open_cycles);
+        $display("NOTE sustained stalls: %0d pixels, %0d of them in the %0d open cycles (%0.2f%%)",
+                 frame_accepts, open_accepts, open_cycles, share);
+        if (open_cycles < OPEN_NEEDED)
+            fail($sformatf("sustained stalls: %0d open cycles, %0d needed for the measure", open_cycles, OPEN_NEEDED));
+        if (open_accepts != open_cycles)
+            fail($sformatf("sustained stalls: %0d of %0d open cycles took no pixel (%0.2f%%)",
+                           open_cycles - open_accepts, open_cycles, share));
+        pass_end();
+
+        core_cycles(6 * labels + 200);
+        check_registers(32'h0);
+    endtask
+
     bit stream_done = 1'b0;
 
     // Ring reset alone, with and without a read outstanding. The reset comes
@@ -2142,13 +2794,65 @@ module alsephina_mos_tb;
     // Main
     // ========================================================================
 
-    initial begin
-        real period;
+    // Between two tests of one run the core is held in reset, both sources
+    // are rewound and every count starts afresh.
+    task automatic bench_clear();
+        @(posedge core_clk);
+        #(core_period_ns * 0.37);
+        core_rst_n = 1'b0;
+        cur_jump   = 0;
+        pri_jump   = 0;
+        core_cycles(2);
 
-        void'($value$plusargs("test=%s", test_name));
-        void'($value$plusargs("seed=%d", seed));
-        if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
+        cur_limit       = 0;
+        pri_limit       = 0;
+        pri_gate        = MAX_PRI;
+        pri_paced       = 1'b0;
+        cur_taken       = 0;
+        pri_taken       = 0;
+        cur_junk        = 0;
+        cur_restart     = 1'b0;
+        pri_restart     = 1'b0;
+        cls_seen        = 0;
+        dsc_seen        = 0;
+        cls_mismatches  = 0;
+        dsc_mismatches  = 0;
+        cls_hold        = 1'b0;
+        hold_beat       = -1;
+        hold_cycles     = 0;
+        pattern_window  = -1;
+        stall_windows.delete();
+        subject         = "";
+        subject_labels  = 1'b0;
+        stall_total     = 0;
+        open_cycles     = 0;
+        open_accepts    = 0;
+        frame_accepts   = 0;
+        open_idle       = 0;
+        latency_max     = -1;
+        latency_min     = 1 << 30;
+        latency_beats   = 0;
+        measure_restart();
+        ring_responses.delete();
+        ring_reads_open = 0;
+        ring_served     = 0;
+        stream_done     = 1'b0;
+        bursts_on       = 1'b0;
+        stall_steps_on  = 1'b0;
+        prior_by_rows   = 1'b0;
+        offer_in_reset  = 1'b0;
+        foreach (config_done[i]) config_done[i] = 1'b0;
+        mirror_reset();
+    endtask
 
+    task automatic test_settings();
+        case_name     = "";
+        cur_gap_pct   = 0;
+        pri_gap_pct   = 0;
+        cls_stall_pct = 0;
+        dsc_stall_pct = 0;
+        noise_window  = 0;
+        prior_lead    = 1'b1;
         case (test_name)
             "workload":   begin case_name = "workload";  cur_gap_pct = 30; pri_gap_pct = 20; cls_stall_pct = 30; dsc_stall_pct = 30; noise_window = 700; end
             "shapes":     begin case_name = "shapes";    cur_gap_pct = 10; pri_gap_pct = 10; cls_stall_pct = 10; dsc_stall_pct = 10; end
@@ -2163,6 +2867,8 @@ module alsephina_mos_tb;
             "core_reset": begin case_name = "shapes";    cur_gap_pct = 15; pri_gap_pct = 15; cls_stall_pct = 15; dsc_stall_pct = 15; end
             "ring_reset": begin case_name = "random";    cur_gap_pct = 15; pri_gap_pct = 15; cls_stall_pct = 15; dsc_stall_pct = 15; end
             "ring":       begin case_name = "shapes"; end
+            "restart":    begin case_name = "restart";   cls_stall_pct = 10; dsc_stall_pct = 10; end
+            "descriptor_stall": case_name = "stall";
             default: begin
                 $display("ERROR unknown test %s", test_name);
                 error_count++;
@@ -2170,38 +2876,72 @@ module alsephina_mos_tb;
             end
         endcase
         void'($value$plusargs("case=%s", case_name));
-        verbose = $test$plusargs("verbose");
         if ($value$plusargs("gap_pct=%d", cur_gap_pct)) pri_gap_pct = cur_gap_pct;
         if ($value$plusargs("stall_pct=%d", cls_stall_pct)) dsc_stall_pct = cls_stall_pct;
 
-        cur_random  = next_random(32'h1357_9BDF ^ seed);
-        pri_random  = next_random(32'h2468_ACE0 ^ (seed << 8));
-        cls_random  = next_random(32'h0F1E_2D3C ^ (seed << 16));
-        dsc_random  = next_random(32'h4B5A_6978 ^ (seed << 4));
-        ring_random = next_random(32'h8796_A5B4 ^ (seed << 12));
+        cur_random   = next_random(32'h1357_9BDF ^ seed);
+        pri_random   = next_random(32'h2468_ACE0 ^ (seed << 8));
+        cls_random   = next_random(32'h0F1E_2D3C ^ (seed << 16));
+        dsc_random   = next_random(32'h4B5A_6978 ^ (seed << 4));
+        ring_random  = next_random(32'h8796_A5B4 ^ (seed << 12));
+        burst_random = next_random(32'h5C4D_3E2F ^ (seed << 20));
+    endtask
 
-        $display("RUN test %s case %s seed %0d core_clk %0.3f ns: gaps cur %0d%% pri %0d%%, stalls cls %0d%% dsc %0d%%, window %0d",
-                 test_name, case_name, seed, core_period_ns, cur_gap_pct, pri_gap_pct, cls_stall_pct,
-                 dsc_stall_pct, noise_window);
-
-        load_case();
-        clocks_on = 1'b1;
-
+    task automatic run_test();
         case (test_name)
-            "workload":   run_workload();
-            "malformed":  run_malformed();
-            "exhaust":    run_exhaust();
-            "bound":      run_bound();
-            "band":       run_band();
-            "ring":       run_ring();
-            "core_reset": run_core_reset();
-            "ring_reset": run_ring_reset();
-            default:      run_plain();
+            "workload":         run_workload();
+            "malformed":        run_malformed();
+            "exhaust":          run_exhaust();
+            "bound":            run_bound();
+            "band":             run_band();
+            "ring":             run_ring();
+            "core_reset":       run_core_reset();
+            "ring_reset":       run_ring_reset();
+            "restart":          run_restart();
+            "descriptor_stall": run_descriptor_stall();
+            default:            run_plain();
         endcase
 
         if (cls_seen != cls_count || dsc_seen != dsc_count)
             fail($sformatf("%0d of %0d class and %0d of %0d descriptor beats received",
                            cls_seen, cls_count, dsc_seen, dsc_count));
+    endtask
+
+    // +test takes one test or several, separated by commas, which run one
+    // after the other in the same simulation.
+    initial begin
+        real   period;
+        string tests;
+        string names [$];
+        int    first;
+
+        tests = test_name;
+        void'($value$plusargs("test=%s", tests));
+        void'($value$plusargs("seed=%d", seed));
+        if ($value$plusargs("period_ns=%f", period)) core_period_ns = period;
+        verbose = $test$plusargs("verbose");
+
+        first = 0;
+        for (int i = 0; i <= tests.len(); i++)
+            if (i == tests.len() || tests[i] == ",") begin
+                names.push_back(tests.substr(first, i - 1));
+                first = i + 1;
+            end
+
+        foreach (names[i]) begin
+            if (i > 0) begin
+                test_summary();
+                bench_clear();
+            end
+            test_name = names[i];
+            test_settings();
+            $display("RUN test %s case %s seed %0d core_clk %0.3f ns: gaps cur %0d%% pri %0d%%, stalls cls %0d%% dsc %0d%%, window %0d",
+                     test_name, case_name, seed, core_period_ns, cur_gap_pct, pri_gap_pct, cls_stall_pct,
+                     dsc_stall_pct, noise_window);
+            load_case();
+            clocks_on = 1'b1;
+            run_test();
+        end
         finish_run();
     end
 
