@@ -776,22 +776,6 @@ module alsephina_mos_tb;
         return 0;
     endfunction
 
-    // The prior stream counts as ahead once the DMA has sent every prior
-    // row that the camera's next pixel needs, up to row min(y+5, H-1) of its
-    // frame, whether or not the band has written it yet.
-    bit prior_by_rows   = 1'b0;
-    bit prior_rows_sent = 1'b0;
-
-    function automatic bit prior_rows_needed_sent();
-        int pixel;
-        int rows;
-        if (cur_next >= cur_count || cur_pixel[cur_next] < 0) return 1'b1;
-        pixel = cur_pixel[cur_next];
-        rows  = (pixel % frame_pixels) / frame_width + 6;
-        if (rows > frame_height) rows = frame_height;
-        return pri_next >= pri_frame_start[pixel / frame_pixels] + rows * (frame_width / 8);
-    endfunction
-
     // Directed descriptor stalls: dsc_tready falls at a drawn point of a
     // frame and stays low until cur_tready has been low for eight cycles,
     // then stays high until the next stall. The first pixel must transfer
@@ -898,7 +882,6 @@ module alsephina_mos_tb;
         pri_pause       = pri_burst > 0;
         cls_pause       = cls_burst > 0;
         dsc_pause       = dsc_burst > 0 || stall_low;
-        prior_rows_sent = prior_rows_needed_sent();
     end
 
     // ========================================================================
@@ -912,7 +895,8 @@ module alsephina_mos_tb;
     // with no outside stall from two cycles before their acceptance to their
     // class beat. A cycle is open when it and the two cycles before it have
     // cur_tvalid, cls_tready and dsc_tready high and the prior stream not
-    // behind. Throughput is the share of open cycles that take a pixel, so
+    // behind, that is, a prior beat offered or none left to send, whatever
+    // the band holds (specification section 11). Throughput is the share of open cycles that take a pixel, so
     // beats taken while an output stalls cannot make up for open cycles lost
     // elsewhere.
     longint accept_cycle [MAX_CLS];
@@ -954,7 +938,7 @@ module alsephina_mos_tb;
 
         if (!core_held()) begin
             stall_now   = cur_starved || !cls_tready || !dsc_tready || pri_behind;
-            open_now    = cur_tvalid && cls_tready && dsc_tready && (prior_by_rows ? prior_rows_sent : !pri_behind);
+            open_now    = cur_tvalid && cls_tready && dsc_tready && !pri_behind;
             open_history = {open_history[1:0], open_now};
             open_now    = &open_history;
             pixel_taken = 1'b0;
@@ -2618,7 +2602,6 @@ module alsephina_mos_tb;
         burst_cls_pct   = 4;
         burst_dsc_pct   = 5;
         bursts_on       = 1'b1;
-        prior_by_rows   = 1'b1;
         for (int frame = DIRECTED_FRAMES; ok && frame < frame_total; frame++) begin
             frame_flushed(frame, ok);
             if (!ok) break;
@@ -2628,7 +2611,6 @@ module alsephina_mos_tb;
         end
         if (ok) wait_outputs(frame_total, ok);
         bursts_on     = 1'b0;
-        prior_by_rows = 1'b0;
 
         share = open_cycles == 0 ? 0.0 : 100.0 * real'(open_accepts) / real'(open_cycles);
         $display("NOTE sustained stalls: %0d pixels, %0d of them in the %0d open cycles (%0.2f%%)",
@@ -2839,7 +2821,6 @@ module alsephina_mos_tb;
         stream_done     = 1'b0;
         bursts_on       = 1'b0;
         stall_steps_on  = 1'b0;
-        prior_by_rows   = 1'b0;
         offer_in_reset  = 1'b0;
         foreach (config_done[i]) config_done[i] = 1'b0;
         mirror_reset();
