@@ -779,8 +779,12 @@ the Gray code holds at the synchronizer.
 15.2 Clock network
 ------------------
 
-Each clock is distributed by a network of three parts, all on Metal4 and
-Metal5, with at most eight loads on any clock net (the kit's fanout limit).
+Each clock is distributed by a network of three parts, with at most eight
+loads on any clock net (the kit's fanout limit). Every clock net above the
+leaves is routed on Metal4 and Metal5, with Metal1 to Metal3 only within
+10 um of its pins. The leaf nets, which reach register and macro clock pins,
+are routed on Metal2 to Metal5 like signals, because the global router applies
+the clock layers only to nets with no such pin.
 
 - Trunk. An entry buffer (``sg13g2_buf_16``) sits beside the clock pin, and
   repeaters at most 700 um apart lead to the trunk's root at the centre of

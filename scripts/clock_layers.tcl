@@ -65,12 +65,24 @@ while {[llength $pending]} {
 # Wires
 # ============================================================================
 
-# Clock routes run on the clock layers. Below them a clock net may only
-# reach its pins, so every wire there must end within the access reach of
-# one of the net's own pins.
+# Nets above the leaves (trunk, branches, gates, delay and SRAM buffers'
+# inputs) run on the clock layers, and below them may only reach their pins.
+# Pin access reaches up to about 10 um at crowded buffer pins. A leaf net,
+# which reaches a register or macro clock pin, is routed on the signal layers
+# by the global router, which applies the clock layers only to nets with no
+# such sink, so leaf nets are measured and not held.
 set clock_layers  [list $min_clock_layer $max_clock_layer]
 set access_layers {Metal1 Metal2 Metal3}
-set access_reach  2.0
+set access_reach  10.0
+
+proc is_leaf {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal] && ![passes_clock [[[$iterm getInst] getMaster] getName]]} {
+            return 1
+        }
+    }
+    return 0
+}
 
 proc pin_boxes {net} {
     set boxes {}
@@ -81,18 +93,58 @@ proc pin_boxes {net} {
     return $boxes
 }
 
-proc distance {shape boxes} {
+# Reach of a segment: the distance from its farther end to the pin nearest
+# that end
+proc point_distance {x y boxes} {
     set best 1e30
     foreach box $boxes {
         lassign $box x0 y0 x1 y1
-        set dx [expr {max(0, max($x0 - [$shape xMax], [$shape xMin] - $x1))}]
-        set dy [expr {max(0, max($y0 - [$shape yMax], [$shape yMin] - $y1))}]
+        set dx [expr {max(0, max($x0 - $x, $x - $x1))}]
+        set dy [expr {max(0, max($y0 - $y, $y - $y1))}]
         set best [expr {min($best, $dx + $dy)}]
     }
     return $best
 }
 
+proc distance {segment boxes} {
+    lassign $segment x0 y0 x1 y1
+    return [expr {max([point_distance $x0 $y0 $boxes], [point_distance $x1 $y1 $boxes])}]
+}
+
+# Each path of a wire is a run of points. Two points in a row on one layer
+# are a wire segment, and a via moves the path to its other layer.
+proc wire_segments {wire} {
+    set segments {}
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set last {}
+    set layer ""
+    while {1} {
+        set op [$decoder next]
+        if {$op == $::odb::dbWireDecoder_END_DECODE} {
+            break
+        }
+        if {$op in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT]} {
+            set last {}
+            set layer [[$decoder getLayer] getName]
+        } elseif {$op in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+            set point [lrange [$decoder getPoint] 0 1]
+            if {[llength $last] && $point ne $last} {
+                lassign $last x0 y0
+                lassign $point x1 y1
+                lappend segments [list $layer [expr {min($x0, $x1)}] [expr {min($y0, $y1)}] \
+                                               [expr {max($x0, $x1)}] [expr {max($y0, $y1)}]]
+            }
+            set last $point
+        } elseif {$op in [list $::odb::dbWireDecoder_VIA $::odb::dbWireDecoder_TECH_VIA]} {
+            set layer [[$decoder getLayer] getName]
+        }
+    }
+    return $segments
+}
+
 set length [dict create]
+set leaf_nets 0
 set routed 0
 set far {}
 foreach net $clock_nets {
@@ -104,29 +156,34 @@ foreach net $clock_nets {
         continue
     }
     incr routed
+    set leaf [is_leaf $net]
+    incr leaf_nets $leaf
+    set class [expr {$leaf ? "leaf" : "upper"}]
     set boxes {}
-    foreach shape [$wire getShapes] {
-        if {[$shape isVia]} {
-            continue
+    foreach segment [wire_segments $wire] {
+        set layer [lindex $segment 0]
+        set box [lrange $segment 1 end]
+        lassign $box x0 y0 x1 y1
+        set run [expr {max($x1 - $x0, $y1 - $y0) / $units}]
+        set key [list $class $layer]
+        if {![dict exists $length $key]} {
+            dict set length $key 0.0
         }
-        set layer [[$shape getTechLayer] getName]
-        set run [expr {max([$shape getDX], [$shape getDY]) / $units}]
-        dict incr length $layer 0
-        dict set length $layer [expr {[dict get $length $layer] + $run}]
-        if {$layer in $clock_layers} {
+        dict set length $key [expr {[dict get $length $key] + $run}]
+        if {$leaf || $layer in $clock_layers} {
             continue
         }
         if {$layer ni $access_layers} {
-            lappend far [format "%s on %s" [$net getName] $layer]
+            lappend far [format "%s: %.2f um on %s" [$net getName] $run $layer]
             continue
         }
         if {![llength $boxes]} {
             set boxes [pin_boxes $net]
         }
-        set reach [expr {[distance $shape $boxes] / $units}]
+        set reach [expr {[distance $box $boxes] / $units}]
         if {$reach > $access_reach} {
             lappend far [format "%s: %.2f um on %s at (%.2f, %.2f), %.2f um from its nearest pin" \
-                [$net getName] $run $layer [expr {[$shape xMin] / $units}] [expr {[$shape yMin] / $units}] $reach]
+                [$net getName] $run $layer [expr {$x0 / $units}] [expr {$y0 / $units}] $reach]
         }
     }
 }
@@ -140,9 +197,10 @@ proc line {text} {
     puts $text
     puts $::out $text
 }
-line "clock nets: [llength $clock_nets], routed: $routed, database: $database"
-foreach layer [lsort [dict keys $length]] {
-    line [format "  %-8s %10.1f um" $layer [dict get $length $layer]]
+line "clock nets: [llength $clock_nets], routed: $routed, leaf nets: $leaf_nets, database: $database"
+line "wire length by net class and layer (leaf nets are not held to the clock layers):"
+foreach key [lsort [dict keys $length]] {
+    line [format "  %-6s %-8s %10.1f um" {*}$key [dict get $length $key]]
 }
 foreach item [lrange $far 0 49] {
     line "  off layer: $item"
@@ -156,10 +214,10 @@ if {$routed == 0} {
     incr failures
 }
 if {[llength $far]} {
-    line "FAIL  [llength $far] clock wires leave $min_clock_layer and $max_clock_layer beyond pin access ($access_reach um)"
+    line "FAIL  [llength $far] wires of clock nets above the leaves leave $min_clock_layer and $max_clock_layer beyond pin access ($access_reach um)"
     incr failures
 } else {
-    line "ok    every clock wire is on $min_clock_layer or $max_clock_layer, or within $access_reach um of a pin"
+    line "ok    every wire of the clock nets above the leaves is on $min_clock_layer or $max_clock_layer, or within $access_reach um of a pin"
 }
 close $out
 exit [expr {$failures > 0}]

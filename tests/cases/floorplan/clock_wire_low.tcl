@@ -1,26 +1,25 @@
 # ============================================================================
-# clock_wire_low.tcl    Bad case: a clock net rerouted on Metal2
+# clock_wire_low.tcl    Bad case: a trunk net rerouted on Metal2
 # ============================================================================
 
-# The first routed net below a clock gate gets a 40 um Metal2 wire from
-# its first pin, far beyond pin access.
-foreach inst [$block getInsts] {
-    if {![regexp {^sg13g2_s?lgcp_} [[$inst getMaster] getName]]} {
-        continue
-    }
-    set net [[$inst findITerm GCLK] getNet]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+# The first routed trunk net gets a 40 um Metal2 wire from its driver's pin,
+# far beyond pin access.
+foreach net [$block getNets] {
+    if {[string match clkbuf_core_t_*_clk [$net getName]] && [$net getWire] ne "NULL"} {
         break
     }
 }
-set box [[lindex [$net getITerms] 0] getBBox]
+foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        set box [$iterm getBBox]
+    }
+}
 set x [$box xMin]
 set y [$box yMin]
-set wire [$net getWire]
 set encoder [odb::dbWireEncoder]
-$encoder begin $wire
+$encoder begin [$net getWire]
 $encoder newPath [[$db getTech] findLayer Metal2] ROUTED
 $encoder addPoint $x $y
-$encoder addPoint [expr {$x + 40 * int($units)}] $y
+$encoder addPoint $x [expr {$y + 40 * int($units)}]
 $encoder end
 puts "bad case: [$net getName] rerouted on Metal2"
