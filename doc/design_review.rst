@@ -110,14 +110,14 @@ or run that covers it. The column "Status" gives the state of that test at the l
      - A core reset in the last six rows of frame N, after the band took the start of prior frame N+1, leaves the current stream starting at N+1 against prior frame N+2, or hangs the block.
      - Serious
      - Both sources must restart at a frame boundary after a core reset, with the DMA's first prior frame being the one for the camera's first current frame. The block pairs the first prior and current starts after the release, starts that transfer in the same cycle included, and every later pair in order (specification 10.1). It cannot tell which current frame a prior frame belongs to, so the rule, not the block, keeps the streams paired after a reset in the last six rows of a frame.
-     - Bench run ``core_reset``, whose late reset drops a current start that transfers before any prior start and whose mid-frame reset restarts at a frame boundary
-     - Passing. No bench run has starts that transfer in the same cycle
+     - Bench run ``core_reset,restart``: the late reset drops a current start that transfers before any prior start, the mid-frame resets restart at a frame boundary, and the restart passes have starts that transfer in the same cycle
+     - Passing; the restart passes failed before the RTL change
    * - R15
      - A reset of one domain clears one FIFO pointer, so the other side sees entries that were executed already, or a short core reset between two ring edges is never seen by the ring side.
      - Serious
-     - Either reset clears both sides of the FIFO at its assertion through reset synchronizers that assert at once (specification 10). The RTL had this before the finding.
-     - Bench runs ``core_reset`` and ``ring_reset``
-     - Passing before and after the RTL changes
+     - Neither reset clears a flop of the other domain. Each side flushes its side of the FIFO and of the read return while it sees the other's ready flag low, the core's flag waits after a core reset until the ring side has flushed, and the write pointer and acknowledge cross into the core domain through three-stage synchronizers (specification 10).
+     - Bench runs ``core_reset`` and ``ring_reset``; ``make reset-crossings``
+     - Passing. The earlier design, which cleared both sides at either reset's assertion, failed the reset-domain crossing check
    * - R16
      - With zero flow, a stall after pixel 8's read of a new word lets that word replace the word that pixel 7 still selects from.
      - Serious
