@@ -52,9 +52,11 @@ proc pin_distance {a b} {
     return [expr {(abs($ax - $bx) + abs($ay - $by)) / double($::units)}]
 }
 
-# Far outputs, and far inputs grouped by net and macro
-set far_outputs {}
-set far_inputs  [dict create]
+# Far outputs, and inputs grouped by net and macro
+set far_outputs  {}
+set far_inputs   [dict create]
+set macro_inputs [dict create]
+set far_keys     [dict create]
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} {
         continue
@@ -77,10 +79,24 @@ foreach inst [$block getInsts] {
             if {$far > $sram_reach} {
                 lappend far_outputs $iterm
             }
-        } elseif {$driver ne "" && [[[$driver getInst] getMaster] getName] ni $ties
-                  && [pin_distance $iterm $driver] > $sram_reach} {
-            dict lappend far_inputs [list [$net getName] [$inst getName]] $iterm
+        } elseif {$driver ne "" && [[[$driver getInst] getMaster] getName] ni $ties} {
+            set key [list [$net getName] [$inst getName]]
+            dict lappend macro_inputs $key $iterm
+            if {[pin_distance $iterm $driver] > $sram_reach} {
+                dict set far_keys $key 1
+            }
         }
+    }
+}
+
+# A net with one far pin on a macro has all its pins there buffered, so that
+# no net drives both a pin buffer and macro pins. The resizer cannot split
+# such a net later, because it would have to buffer in front of the
+# dont_touch pin buffer (RSZ-3006, seen at global routing on the line
+# macro's byte masks).
+dict for {key iterms} $macro_inputs {
+    if {[dict exists $far_keys $key]} {
+        dict set far_inputs $key $iterms
     }
 }
 
