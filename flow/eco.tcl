@@ -133,7 +133,13 @@ repair_design -slew_margin [expr {2 * $repair_margin}] -cap_margin [expr {2 * $r
 read_sdc $sdc_file
 
 repair_timing -setup -repair_tns 100
+# The SRAM pin buffers are freed for hold repair alone. Hold repair
+# delays a buffer's input where the macro pin needs it, and with the
+# buffer dont_touch it stops with RSZ-3009 (run R8, global routing).
+set pin_buffers [get_cells -quiet {sram_input_buffer_* sram_output_buffer_*}]
+unset_dont_touch $pin_buffers
 repair_timing -hold -hold_margin $hold_margin
+set_dont_touch $pin_buffers
 
 # No power recovery here: in run R2, repair_timing -recover_power resized
 # 1,051 cells down, took setup from +0.006 to -0.216 ns on the ECO's own

@@ -44,7 +44,13 @@ global_route -end_incremental -congestion_report_file $build_dir/10_congestion_r
 
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
+# The SRAM pin buffers are freed for hold repair alone. Hold repair
+# delays a buffer's input where the macro pin needs it, and with the
+# buffer dont_touch it stops with RSZ-3009 (run R8, global routing).
+set pin_buffers [get_cells -quiet {sram_input_buffer_* sram_output_buffer_*}]
+unset_dont_touch $pin_buffers
 repair_timing -hold -hold_margin $hold_margin
+set_dont_touch $pin_buffers
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/10_congestion_repair_timing.rpt
