@@ -31,6 +31,12 @@ verdict. Release 1.1 is therefore not signed off.
 Release 1.0's figures (run C3, commit 255ceed) are in this file at that
 commit.
 
+The behaviour in sections 9 and 10 is that of release 1.2, whose repaired
+RTL was laid out in run R9 (release runs record of release 1.2). The
+views committed with this file are R9's, but the tables of figures below
+have not yet been taken again from R9 and remain R3's. R9's clock, slack
+and power figures are in that record.
+
 .. table:: Slack of run R3 by mode and corner
 
    =====  ===============  ============  ============

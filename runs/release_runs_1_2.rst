@@ -116,3 +116,58 @@ From commit dfe1af3 the pin buffers are freed for hold repair alone, at
 global routing and in the ECO. Setup repair before it had taken the worst
 slack from -1.329 to +0.002 ns, the worst endpoint being the label table's
 ``waiting_label`` before and the record accumulator after.
+
+4. Run R9: the layout of the repaired RTL
+-----------------------------------------
+
+R9 went on in the same build folder from global routing at commit dfe1af3,
+with 8 threads. Its views and the pending list were committed at 286950c,
+and ``make signoff THREADS=8`` at that commit over R9's build redid no flow
+stage. Stage times are the tools' own elapsed times; the first stages are
+R7's and R8's.
+
+.. table:: Run R9 by stage
+
+   =========================  ========  ============  ===========  ==========================================
+   Stage                      Minutes   Setup WNS     Hold WNS     Result
+   =========================  ========  ============  ===========  ==========================================
+   Global placement (R7)      3         --            --           placement estimate
+   Detailed placement (R8)    1         -0.008 ns     -0.306 ns    placement estimate
+   Clock tree (R8)            3         0 ns          +0.018 ns    403 delay buffers in the second round
+   Global route               8         -0.034 ns     +0.017 ns    no overflow, 805 hold buffers
+   Detailed route             11        --            --           0 violations
+   Finish                     6         0 ns          -0.028 ns    flow's own extraction
+   ECO                        11        0 ns          +0.050 ns    ECO's estimate after its repair
+   =========================  ========  ============  ===========  ==========================================
+
+Before the ECO, on the sign-off extraction of the finished block:
+
+.. code-block:: text
+
+   make correlation (OpenROAD with sign-off's SPEF, slow corner)
+     WNS estimate -0.034 ns, sign-off 0.178 ns
+     slack, estimate minus sign-off: mean -0.319 ns, median -0.345 ns, min -0.697, max 0.262
+     nets compared 3871, wire capacitance sign-off / estimate: median 0.724, 10% 0.310, 90% 1.087
+
+The clock report on the final database, with sign-off's extraction:
+
+.. code-block:: text
+
+   clock     corner sinks       count     mean      min      max   spread
+   core_clk  slow  registers    8053    2.306    2.067    2.548    0.481
+   core_clk  fast  registers    8053    1.038    0.894    1.204    0.309
+   ring_clk  slow  registers     462    1.121    1.014    1.170    0.156
+   target  core_clk mean register insertion     0.000 to 2.000 ns  measured 2.306  MISSED
+   target  core_clk register spread             0.000 to 0.400 ns  measured 0.481  MISSED
+   target  SRAM clock advance, earliest pin     0.700 to 0.900 ns  measured 0.886  met
+   target  SRAM clock advance, latest pin       0.700 to 0.900 ns  measured 0.654  MISSED
+
+The network is release 1.1's (R3: mean 2.168 ns, spread 0.361 ns), built on
+the repaired RTL's placement, and the spread and the line macro's early
+clock (0.654 ns ahead) were missed there. They were not worked on in this
+release.
+
+``make clock-layers`` on R9's final database failed with 23 segments of
+nets above the leaves more than 10 um from their pins, and measured the
+leaf nets on Metal2 and Metal3 as in X1 (section 2). Before the ECO,
+sign-off's electrical check was not run on R9.

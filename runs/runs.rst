@@ -101,6 +101,14 @@ route is the router's own count.
    R6     1b474ee    global route       -0.161 ns    -0.910 ns   +0.050 ns   0         --      --            Release runs 1.1
    R6     1b474ee    ECO, before        +0.199 ns    0 ns        +0.016 ns   --        0       --            Release runs 1.1
                      (sign-off)         (sign-off)
+   X1     bf8d71d    ECO                0 ns         0 ns        -0.023 ns   0         0       --            Release runs 1.2
+   R7     a605878    global route       --           --          --          0         --      --            Release runs 1.2
+   R8     bfab495    global route       --           --          --          0         --      --            Release runs 1.2
+   R9     dfe1af3    global route       -0.034 ns    -0.160 ns   +0.017 ns   0         --      --            Release runs 1.2
+   R9     dfe1af3    ECO, before        +0.178 ns    --          --          --        0       --            Release runs 1.2
+                     (sign-off)         (sign-off)
+   R9     286950c    sign-off           R9_SETUP_T   --          R9_HOLD_T   0         0       R9_AREA_T     Release runs 1.2
+                                        (sign-off)                                             um2
    =====  =========  =================  ===========  ==========  ==========  ========  ======  ============  ===================
 
 R2 and R3 are the full runs of release 1.1 (release runs record of release
@@ -115,7 +123,12 @@ with 4 threads. R4 is ``make signoff`` from an empty build folder at commit
 when sign-off's extraction failed on its trunk nets; the 0 in its DRC
 column is the router's own count. R6 ran the same recipe at commit
 1b474ee; its sign-off at commit c67a656 over R6's build is in its record.
-P1 reports hold with ideal clocks. F1, F2, C1, C2 and C3 were made from an empty build
+X1 ran with 6 threads on release 1.1's RTL with the clock layer range in
+detailed routing, and no sign-off; its ECO row is the ECO's own estimate.
+R7, R8 and R9 ran in one build folder of the repaired RTL: R7 from empty,
+stopped in global routing's electrical repair, R8 from placement, stopped in
+its hold repair, and R9 from global routing; R9's sign-off is ``make
+signoff`` at commit 286950c over that build. P1 reports hold with ideal clocks. F1, F2, C1, C2 and C3 were made from an empty build
 folder, and C3 is the only one made by one ``make signoff`` with no step by hand. C1a stopped in the clock tree stage, and C1 went on from there with
 the stage's fix; its ECO stopped at once (trial run C1). C2's ECO stage
 stopped three times and was started again on the same database after each

@@ -11,16 +11,114 @@ SRAM macros and about 48,000 logic cells.
 
 ![Routed block](runs/routed.png)
 
-The picture is the routed block of run R3 of release 1.1, which release
-run R4 reproduced exactly (runs/release_runs_1_1.rst): the SRAM macros in
+The picture is the routed block of run R9 of release 1.2
+(runs/release_runs_1_2.rst): the SRAM macros in
 rows on the east side and across the middle, the logic in the west strip
 and the channels, and the Metal5 and TopMetal1 supply straps.
 
 ## Status
 
+### Release 1.2, not signed off
+
+Release 1.2 repairs three faults of the RTL and one of the flow, and lays
+out the repaired block again (runs/release_runs_1_2.rst):
+
+- Restart pairing. A current start that transfers in the same cycle as the
+  prior start, as after a core reset, now pairs with it. The restart rule
+  after a core reset is stated in interface specification section 2, block
+  specification section 10.1 and integration datasheet section 9: both
+  sources restart at a frame boundary, and where they do not, frames pair in
+  the order of their starts.
+- Descriptor stalls. The descriptor queue stalls the pipeline only when a
+  read could not find an entry in time, so the block resumes two cycles
+  after a descriptor stall, as after a class stall (block specification
+  sections 8.5 and 11).
+- Reset crossings. Neither reset clears a flop of the other domain. Each
+  side of the ring link flushes on the other's ready flag, and the write
+  pointer and acknowledge enter the core domain through three stages
+  (block specification section 10). `core_clk` must now run through a ring
+  reset (integration datasheet section 9).
+- Clock layers. Detailed routing and the finish stage route clock nets with
+  the clock layer range, and `make clock-layers` measures the routed clock
+  nets by layer (block specification section 15.2).
+
+The specifications also state eleven points that a verifier had to guess
+or that were wrong (label numbers, the index of a response, own headers
+before an idle cycle, the readies' release, the ring's first cycle, writes
+to RING_STATUS in a core reset, output draining, BUSY, reads that have left
+the FIFO, the open-cycle rule's prior stream, and refill waits).
+
+Run R9 is the layout of the repaired RTL. Its stages ran with 8 threads in
+one build folder: run R7 from an empty folder at commit a605878 (stopped at
+global routing, RSZ-3006), R8 from placement at bfab495 (stopped at global
+routing, RSZ-3009), and R9 from global routing at dfe1af3. The views and
+pending list of R9 were committed at 286950c, and `make signoff THREADS=8`
+at that commit over R9's build, which redid no flow stage, gave
+SIGNOFF_VERDICT. **Release 1.2 is not signed off.**
+
+The table gives R9's figures against the targets. Clock figures come from
+scripts/clock_report.tcl on R9's final database with sign-off's extraction,
+the correlation from `make correlation`, and the rest from R9's sign-off.
+
+| Target | Release 1.1 (R4) | Target | Run R9 | Met |
+|---|---|---|---|---|
+| Power on the locked workload | 27.4 mW | at most 34.0 mW | R9_POWER | R9_POWER_MET |
+| core_clk spread over the registers, slow corner | 0.361 ns | at most 0.40 ns | 0.481 ns (fast corner 0.309 ns) | no, pending |
+| core_clk mean insertion, slow corner | 2.168 ns | at most 2.0 ns | 2.306 ns | no, pending after four attempts |
+| Early SRAM clock (review R9), after routing | 0.714 to 0.864 ns ahead | 0.8 ns ahead, within 0.1 ns | 0.654 to 0.886 ns ahead | no |
+| Setup at sign-off | +0.327 ns | at least +0.063 ns | R9_SETUP | R9_SETUP_MET |
+| Hold at sign-off, every mode and corner | +0.063 ns | at least 0 | R9_HOLD | R9_HOLD_MET |
+| Before the ECO, WNS on the sign-off extraction | +0.106 ns | at least -0.15 ns | +0.178 ns | yes |
+| Global-route WNS against the pre-ECO sign-off WNS | 0.137 ns apart | within 0.1 ns | 0.212 ns apart (-0.034 against +0.178 ns) | no |
+| ECO rounds | 1 | 1 | 1 | yes |
+| Throughput, sustained workload, share of open cycles (specification section 11) | 100% | 100% | 100% | yes |
+| Resume after a descriptor stall | up to 4 edges | 2 edges | 2 edges in all 42 stalls of the bench | yes |
+| Clock nets above the leaves on Metal4 and Metal5 | not measured | beyond 10 um of their pins, none | 23 segments | no |
+| Every other check of the sign-off | passed | unchanged | R9_OTHER | R9_OTHER_MET |
+
+Closed in release 1.2:
+
+- The three RTL repairs, each with a check that failed on release 1.1's
+  RTL and passes now: bench runs `core_reset,restart` and
+  `bound,descriptor_stall`, and the reset-domain crossing check
+  (`make reset-crossings`, with its bad case).
+- Detailed routing and the finish stage on the clock layer range.
+- The specifications' eleven clarifications, and the restart, descriptor
+  stall and reset rules stated once each.
+- Placement buffers every pin of a net on a macro once one pin is far, and
+  hold repair may delay an SRAM pin buffer's input (the two faults that
+  stopped R7 and R8).
+- The views of R9, rebuilt equal by its sign-off.
+
+Open in release 1.2:
+
+- Mean insertion of core_clk, 2.306 ns against 2.0 ns, and the register
+  spread, 0.481 ns against 0.40 ns, both pending in signoff/pending. R9's
+  clock network is release 1.1's, on the repaired RTL's placement; its
+  spread and the early SRAM clock's latest pin (0.654 ns ahead, 0.7 ns at
+  least) were not worked on.
+- Leaf clock nets run on Metal2 and Metal3 (about 144 mm, 94% of their
+  wire), because global routing gives the clock layers only to clock nets
+  with no register or macro pin, and 23 segments of the nets above the
+  leaves lie more than 10 um from their pins on Metal2 or Metal3 (one branch
+  net's global route already had Metal3 guides). `make clock-layers` fails
+  on R9 and stands as a listed miss.
+- A ring reset while `core_clk` is stopped is not seen by the core side,
+  which then takes the ring's cleared write pointer as new entries. The
+  integration datasheet asks for `core_clk` to run through a ring reset.
+- Correlation: global route read R9's worst slack 0.212 ns below the
+  extraction's.
+- The integration datasheet's tables of slack, view check, antenna areas,
+  IR drop, clock insertion, timing models and scan chains are still those
+  of run R3 (release 1.1's RTL).
+- As before: no power recovery stage; the flow never repairs mode shift; two
+  surviving mutants (registers never reset in the projection and the record
+  pipeline); the label-skip allocation path without a bench case; sign-off
+  DRC with SRAMs as black boxes and no density.
+
 ### Release 1.1, not signed off
 
-Release 1.1 keeps the function, RTL and outline of release 1.0 and replaces
+This section is true of release 1.1 at commit 9d4d0ab. Release 1.1 keeps the function, RTL and outline of release 1.0 and replaces
 its clock network, to lower power and insertion and to close in one ECO
 round. **It is not signed off.** Its release run, R4, is `make signoff
 THREADS=8` from an empty build folder at commit 9d4d0ab, with no step by
