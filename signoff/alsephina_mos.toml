@@ -133,8 +133,8 @@ reason = "the write FIFO's Gray-coded write pointer and the read return's acknow
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_ring.u_fifo.read_gray", "u_ring.u_response.request", "u_ring.core_ready", "u_ring.ring_ready"]
-reason = "the read pointer and the request toggle, which have no reset and move at a core reset only after core_ready has fallen, and each domain's ready flag, each through a two-stage synchronizer; no flop of one domain is cleared by the other domain's reset (specification sections 10 and 15.1)"
+from   = ["u_ring.u_fifo.read_gray", "u_ring.u_fifo.read_binary[3]", "u_ring.u_response.request", "u_ring.core_ready", "u_ring.ring_ready"]
+reason = "the read pointer and the request toggle, which have no reset and move at a core reset only after core_ready has fallen, and each domain's ready flag, each through a two-stage synchronizer; no flop of one domain is cleared by the other domain's reset (specification sections 10 and 15.1); the Gray pointer's top bit equals the binary pointer's, and synthesis keeps it as read_binary[3] in the netlist of run R9"
 
 [[crossing]]
 scheme = "qualified"
