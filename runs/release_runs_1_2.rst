@@ -171,3 +171,33 @@ release.
 nets above the leaves more than 10 um from their pins, and measured the
 leaf nets on Metal2 and Metal3 as in X1 (section 2). Before the ECO,
 sign-off's electrical check was not run on R9.
+
+5. Sign-off of R9
+-----------------
+
+``make signoff THREADS=8`` at commit 286950c over R9's build ran the
+project's checks, rebuilt the views equal to the committed ones, and gave:
+
+.. code-block:: text
+
+   FAIL  crossings    8 of 9 items passed, 304 s
+     fail unlisted/func: 1 crossings with no [[crossing]] entry:
+       u_ring.u_fifo.read_binary[3] (core_clk) to
+       u_ring.u_fifo.u_read_pointer_sync.first_stage[3] (ring_clk)
+   PASS  drc          3 of 3 items passed, 1991 s
+   OPEN  goals        5 of 7 items passed
+     fail clock_arrival_core_clk_func_slow_1p08V_125C_ns: 2.3069 (at most 2) [open]
+     fail clock_skew_ns: 0.48165 (at most 0.4) [open]
+   figures: power_mw=27.22 setup_slack_ns=0.23742 hold_slack_ns=0.065767
+            cell_area_um2=1.1259e+06 synth_cells=98035
+   SIGNOFF FAIL alsephina_mos (not signed off): 28 passed; failed: crossings;
+       open: goals
+
+The read pointer's top Gray bit equals its binary one, and with the read
+side no longer reset, synthesis kept the binary register for both. Commit
+9de36e6 names ``read_binary[3]`` in the synchroniser entry, and
+``signoff run --only crossings`` at that commit passed 9 of 9 items.
+``make signoff THREADS=8`` at 9de36e6 over the same build then gave the
+same figures and ``SIGNOFF OPEN alsephina_mos (not signed off): 29 passed;
+open: goals``, with the two pending goals above. Its recipe ends with ``make
+clock-layers``, which fails on R9 (section 4).

@@ -107,7 +107,7 @@ route is the router's own count.
    R9     dfe1af3    global route       -0.034 ns    -0.160 ns   +0.017 ns   0         --      --            Release runs 1.2
    R9     dfe1af3    ECO, before        +0.178 ns    --          --          --        0       --            Release runs 1.2
                      (sign-off)         (sign-off)
-   R9     286950c    sign-off           R9_SETUP_T   --          R9_HOLD_T   0         0       R9_AREA_T     Release runs 1.2
+   R9     9de36e6    sign-off           +0.237 ns    --          +0.066 ns   0         0       1,125,900     Release runs 1.2
                                         (sign-off)                                             um2
    =====  =========  =================  ===========  ==========  ==========  ========  ======  ============  ===================
 
@@ -127,8 +127,8 @@ X1 ran with 6 threads on release 1.1's RTL with the clock layer range in
 detailed routing, and no sign-off; its ECO row is the ECO's own estimate.
 R7, R8 and R9 ran in one build folder of the repaired RTL: R7 from empty,
 stopped in global routing's electrical repair, R8 from placement, stopped in
-its hold repair, and R9 from global routing; R9's sign-off is ``make
-signoff`` at commit 286950c over that build. P1 reports hold with ideal clocks. F1, F2, C1, C2 and C3 were made from an empty build
+its hold repair, and R9 from global routing; R9's sign-off row is ``make
+signoff`` at commit 9de36e6 over that build. P1 reports hold with ideal clocks. F1, F2, C1, C2 and C3 were made from an empty build
 folder, and C3 is the only one made by one ``make signoff`` with no step by hand. C1a stopped in the clock tree stage, and C1 went on from there with
 the stage's fix; its ECO stopped at once (trial run C1). C2's ECO stage
 stopped three times and was started again on the same database after each

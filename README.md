@@ -52,9 +52,15 @@ Run R9 is the layout of the repaired RTL. Its stages ran with 8 threads in
 one build folder: run R7 from an empty folder at commit a605878 (stopped at
 global routing, RSZ-3006), R8 from placement at bfab495 (stopped at global
 routing, RSZ-3009), and R9 from global routing at dfe1af3. The views and
-pending list of R9 were committed at 286950c, and `make signoff THREADS=8`
-at that commit over R9's build, which redid no flow stage, gave
-SIGNOFF_VERDICT. **Release 1.2 is not signed off.**
+pending list of R9 were committed at 286950c. `make signoff THREADS=8` at
+that commit over R9's build, which redid no flow stage, gave SIGNOFF FAIL:
+its crossings check found the read pointer's top bit crossing from
+`read_binary[3]`, which synthesis kept for the equal Gray bit, and which the
+crossing list did not name. Commit 9de36e6 adds it, and `make signoff
+THREADS=8` at 9de36e6 over the same build gave SIGNOFF OPEN: 29 checks
+passed, and the open items are the two pending goals (mean insertion 2.307 ns,
+spread 0.482 ns). **Release
+1.2 is not signed off.** Its figures below come from that run.
 
 The table gives R9's figures against the targets. Clock figures come from
 scripts/clock_report.tcl on R9's final database with sign-off's extraction,
@@ -62,19 +68,19 @@ the correlation from `make correlation`, and the rest from R9's sign-off.
 
 | Target | Release 1.1 (R4) | Target | Run R9 | Met |
 |---|---|---|---|---|
-| Power on the locked workload | 27.4 mW | at most 34.0 mW | R9_POWER | R9_POWER_MET |
+| Power on the locked workload | 27.4 mW | at most 34.0 mW | 27.2 mW | yes |
 | core_clk spread over the registers, slow corner | 0.361 ns | at most 0.40 ns | 0.481 ns (fast corner 0.309 ns) | no, pending |
 | core_clk mean insertion, slow corner | 2.168 ns | at most 2.0 ns | 2.306 ns | no, pending after four attempts |
 | Early SRAM clock (review R9), after routing | 0.714 to 0.864 ns ahead | 0.8 ns ahead, within 0.1 ns | 0.654 to 0.886 ns ahead | no |
-| Setup at sign-off | +0.327 ns | at least +0.063 ns | R9_SETUP | R9_SETUP_MET |
-| Hold at sign-off, every mode and corner | +0.063 ns | at least 0 | R9_HOLD | R9_HOLD_MET |
+| Setup at sign-off | +0.327 ns | at least +0.063 ns | +0.237 ns | yes |
+| Hold at sign-off, every mode and corner | +0.063 ns | at least 0 | +0.066 ns | yes |
 | Before the ECO, WNS on the sign-off extraction | +0.106 ns | at least -0.15 ns | +0.178 ns | yes |
 | Global-route WNS against the pre-ECO sign-off WNS | 0.137 ns apart | within 0.1 ns | 0.212 ns apart (-0.034 against +0.178 ns) | no |
 | ECO rounds | 1 | 1 | 1 | yes |
 | Throughput, sustained workload, share of open cycles (specification section 11) | 100% | 100% | 100% | yes |
 | Resume after a descriptor stall | up to 4 edges | 2 edges | 2 edges in all 42 stalls of the bench | yes |
 | Clock nets above the leaves on Metal4 and Metal5 | not measured | beyond 10 um of their pins, none | 23 segments | no |
-| Every other check of the sign-off | passed | unchanged | R9_OTHER | R9_OTHER_MET |
+| Every other check of the sign-off | passed | unchanged | passed (DRC, LVS, antenna, IR, bench, coverage, mutants, equivalence, crossings, views rebuilt) | yes |
 
 Closed in release 1.2:
 
