@@ -78,6 +78,9 @@ $(STAMPS)/stream_gds: flow/stream_gds.py
 $(STAMPS)/detail_place: flow/detail_place.tcl flow/spare_cells.tcl $(STAGE_DEPS)
 	$(stamp)
 
+$(STAMPS)/eco: flow/eco.tcl flow/clock_balance.tcl scripts/clock_wires.tcl $(STAGE_DEPS)
+	$(stamp)
+
 $(STAMPS)/%: flow/%.tcl $(STAGE_DEPS)
 	$(stamp)
 

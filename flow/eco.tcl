@@ -62,19 +62,27 @@ foreach net [$block getNets] {
 # Repair
 # ============================================================================
 
-# Nets that the repair makes or changes are estimated from their global
-# routes, never from wire-load models, and every other net keeps the
-# sign-off extraction. Only the first round has the flow's own global
-# routes. The nets that an ECO round routed again keep guides that miss
-# some of their pins (RSZ-0074 in the second round of run C2), so later
-# rounds estimate changed nets from their placement.
-set estimate [expr {$eco_input eq "12_finish" ? "global_routing" : "placement"}]
+# Nets that the repair makes or changes are estimated from their
+# placement, never from wire-load models, and every other net keeps the
+# sign-off extraction. The clock balance of the first round makes nets
+# that have no global route yet, and the global-route estimate then stops
+# (EST-0005); the nets that an ECO round routed again keep guides that miss
+# some of their pins (RSZ-0074 in the second round of run C2).
+set estimate placement
 remove_fillers
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 global_route -start_incremental
+
+# Clock branches and SRAM clock pins balanced on the sign-off extraction, in
+# the first round only, ahead of the repairs that follow the clock. The
+# edits come before the changed nets are estimated, since an edit after that
+# estimate leaves it inconsistent (EST-0104 in insert_buffer).
+if {$eco_input eq "12_finish"} {
+    source flow/clock_balance.tcl
+}
 estimate_parasitics -$estimate
 read_signoff_parasitics
 report_parasitic_annotation
@@ -160,13 +168,34 @@ report_worst_slack -min -digits 3
 # Routing of the changed nets
 # ============================================================================
 
+# Clock nets above the leaves whose wires leave Metal4 and Metal5 beyond pin
+# access (23 such wires on run R9's final block) are routed again. Their
+# driver is connected anew, so that incremental global routing routes them
+# again on the clock layers, and their old wires go.
+source scripts/clock_wires.tcl
+set off_layer {}
+foreach net [clock_nets_of $block] {
+    if {![llength [off_layer_wires $net [expr {double($units)}]]]} {
+        continue
+    }
+    lappend off_layer $net
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            $iterm disconnect
+            $iterm connect $net
+        }
+    }
+}
+puts "ECO: [llength $off_layer] clock nets off the clock layers to route again: [join [lmap net $off_layer {$net getName}] {, }]"
+
 set changed 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
         continue
     }
     set name [$net getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]} {
+    if {[dict exists $before $name] && [dict get $before $name] eq [net_signature $net]
+            && $net ni $off_layer} {
         continue
     }
     set wire [$net getWire]
