@@ -826,6 +826,18 @@ then sized (``sg13g2_buf_2`` to ``sg13g2_buf_8``), given delay buffers in
 front, or moved to an earlier trunk node within 1,000 um, until its pins lie
 within 0.05 ns of the target at the tree stage.
 
+The tree stage balances on the placement estimate, which reads the trunk's
+long nets short, so branches move apart once routed. The first ECO round
+therefore balances again on sign-off's extraction of the routed block. Each
+core_clk branch moves by whole delay buffers, taken out of the chain below
+its gate or added after it, towards one target: the lowest at which the
+predicted register spread stays 0.05 ns inside the goal. A branch that is
+later than the target with no delay buffer left keeps its place. Each SRAM
+clock buffer is then moved the same way, by the delay buffers in front of it,
+to 0.8 ns ahead of the predicted register mean, within 0.05 ns. Clock nets
+above the leaves whose wires leave Metal4 and Metal5 beyond 10 um of their
+pins are routed again in the same round.
+
 The table below gives the network's targets at sign-off, at the slow corner
 unless stated.
 
