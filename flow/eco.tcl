@@ -62,27 +62,30 @@ foreach net [$block getNets] {
 # Repair
 # ============================================================================
 
-# Nets that the repair makes or changes are estimated from their
-# placement, never from wire-load models, and every other net keeps the
-# sign-off extraction. The clock balance of the first round makes nets
-# that have no global route yet, and the global-route estimate then stops
-# (EST-0005); the nets that an ECO round routed again keep guides that miss
-# some of their pins (RSZ-0074 in the second round of run C2).
-set estimate placement
+# Nets that the repair makes or changes are estimated from their global
+# routes, never from wire-load models, and every other net keeps the
+# sign-off extraction. Only the first round has the flow's own global
+# routes. The nets that an ECO round routed again keep guides that miss
+# some of their pins (RSZ-0074 in the second round of run C2), so later
+# rounds estimate changed nets from their placement.
+set estimate [expr {$eco_input eq "12_finish" ? "global_routing" : "placement"}]
 remove_fillers
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_clock_layer
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-global_route -start_incremental
-
 # Clock branches and SRAM clock pins balanced on the sign-off extraction, in
-# the first round only, ahead of the repairs that follow the clock. The
-# edits come before the changed nets are estimated, since an edit after that
-# estimate leaves it inconsistent (EST-0104 in insert_buffer).
+# the first round only, ahead of the repairs that follow the clock. Their
+# nets are routed globally before the repair's estimate, which stops on a
+# net with no global route (EST-0005). With the changed nets estimated from
+# their placement instead, the repair left a 550 um net of a new fanout
+# buffer at 1.081 ns of slew at sign-off (run R10).
 if {$eco_input eq "12_finish"} {
+    global_route -start_incremental
     source flow/clock_balance.tcl
+    global_route -end_incremental -congestion_report_file $build_dir/${eco_output}_eco_clock_congestion.rpt
 }
+global_route -start_incremental
 estimate_parasitics -$estimate
 read_signoff_parasitics
 report_parasitic_annotation
