@@ -127,18 +127,21 @@ proc balance_buffer_delay {inst} {
     return [expr {[balance_arrival [$inst findITerm X]] - [balance_arrival [$inst findITerm A]]}]
 }
 
-# A buffer taken out of its chain: its loads move to its input net
+# Edits go through the resizer, so that its parasitics stay consistent with
+# the netlist (raw database edits here stopped the next insert_buffer with
+# EST-0104). A buffer taken out of its chain leaves its loads on its input
+# net. remove_buffers strips every buffer when no name matches, so each
+# name is checked first.
 proc balance_remove {inst} {
-    set input  [[$inst findITerm A] getNet]
-    set output [[$inst findITerm X] getNet]
-    foreach iterm [balance_loads $output] {
-        $iterm disconnect
-        $iterm connect $input
+    set name [$inst getName]
+    set cells [get_cells -quiet $name]
+    if {[llength $cells] != 1} {
+        error "clock balance: delay buffer $name not found"
     }
-    [$inst findITerm A] disconnect
-    [$inst findITerm X] disconnect
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+    remove_buffers $cells
+    if {[$::block findInst $name] ne "NULL"} {
+        error "clock balance: delay buffer $name was not removed"
+    }
 }
 
 # A delay buffer that takes every load of a net, placed at its first load
@@ -146,38 +149,25 @@ set balance_added 0
 proc balance_add_after {net} {
     set loads [balance_loads $net]
     lassign [[lindex $loads 0] getAvgXY] found x y
-    set master [[ord::get_db] findMaster $::clock_pad_buffer]
     set name "clkdly_eco_[incr ::balance_added]"
-    set inst [odb::dbInst_create $::block $master $name]
-    set output [odb::dbNet_create $::block "${name}_clk"]
-    $output setSigType CLOCK
-    [$inst findITerm X] connect $output
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $output
+    insert_buffer -buffer_cell $::clock_pad_buffer -net [$net getName] \
+        -location [list [expr {$x / double($::units)}] [expr {$y / double($::units)}]] \
+        -buffer_name $name -net_name ${name}_clk
+    set loads [balance_loads $net]
+    if {[llength $loads] != 1} {
+        error "clock balance: [$net getName] has [llength $loads] loads after a delay buffer was added"
     }
-    [$inst findITerm A] connect $net
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-    return $inst
+    return [[lindex $loads 0] getInst]
 }
 
 # A delay buffer in front of one input pin
 proc balance_add_before {iterm} {
-    set net [$iterm getNet]
     lassign [$iterm getAvgXY] found x y
-    set master [[ord::get_db] findMaster $::clock_pad_buffer]
     set name "clkdly_eco_[incr ::balance_added]"
-    set inst [odb::dbInst_create $::block $master $name]
-    set output [odb::dbNet_create $::block "${name}_clk"]
-    $output setSigType CLOCK
-    [$inst findITerm X] connect $output
-    $iterm disconnect
-    $iterm connect $output
-    [$inst findITerm A] connect $net
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
-    $inst setPlacementStatus PLACED
-    return $inst
+    insert_buffer -buffer_cell $::clock_pad_buffer -load_pins [get_pins [$iterm getName]] \
+        -location [list [expr {$x / double($::units)}] [expr {$y / double($::units)}]] \
+        -buffer_name $name -net_name ${name}_clk
+    return [[balance_driver [$iterm getNet]] getInst]
 }
 
 # ============================================================================
