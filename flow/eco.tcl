@@ -74,17 +74,6 @@ set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock
 foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
-# Clock branches and SRAM clock pins balanced on the sign-off extraction, in
-# the first round only, ahead of the repairs that follow the clock. Their
-# nets are routed globally before the repair's estimate, which stops on a
-# net with no global route (EST-0005). With the changed nets estimated from
-# their placement instead, the repair left a 550 um net of a new fanout
-# buffer at 1.081 ns of slew at sign-off (run R10).
-if {$eco_input eq "12_finish"} {
-    global_route -start_incremental
-    source flow/clock_balance.tcl
-    global_route -end_incremental -congestion_report_file $build_dir/${eco_output}_eco_clock_congestion.rpt
-}
 global_route -start_incremental
 estimate_parasitics -$estimate
 read_signoff_parasitics
@@ -97,6 +86,12 @@ report_tns -max -digits 3
 # legalizes each new buffer on it and stopped on a division by zero
 # (pointOffMacro) without it. Every cell is legal already, so nothing moves.
 detailed_placement
+
+# Clock branches and SRAM clock pins balanced on the sign-off extraction,
+# in the first round only, ahead of the repairs that follow the clock
+if {$eco_input eq "12_finish"} {
+    source flow/clock_balance.tcl
+}
 
 # SRAM outputs drive hold registers that the placer may leave hundreds of
 # microns away, past the macros' 64 fF limit (99 fF in sign-off on run F2).
