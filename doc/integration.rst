@@ -32,10 +32,11 @@ Release 1.0's figures (run C3, commit 255ceed) are in this file at that
 commit.
 
 The behaviour in sections 9 and 10 is that of release 1.2, whose repaired
-RTL was laid out in run R9 (release runs record of release 1.2). The
-views committed with this file are R9's, but the tables of figures below
-have not yet been taken again from R9 and remain R3's. R9's clock, slack
-and power figures are in that record.
+RTL was laid out in run R9 and given the ECO with the routed-block clock
+balance in run R11 (release runs record of release 1.2). The views
+committed with this file are R11's, but the tables of figures below have
+not yet been taken again from R11 and remain R3's. R11's clock, slack and
+power figures are in that record.
 
 .. table:: Slack of run R3 by mode and corner
 

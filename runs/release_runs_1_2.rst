@@ -1,9 +1,9 @@
 .. ============================================================================
-.. release_runs_1_2.rst    Repairs of release 1.2 and runs X1, R7 to R9
+.. release_runs_1_2.rst    Repairs of release 1.2 and runs X1, R7 to R11
 .. ============================================================================
 
-Release 1.2: repairs and runs X1, R7 to R9
-==========================================
+Release 1.2: repairs and runs X1, R7 to R11
+===========================================
 
 1. Repairs
 ----------
@@ -201,3 +201,136 @@ side no longer reset, synthesis kept the binary register for both. Commit
 same figures and ``SIGNOFF OPEN alsephina_mos (not signed off): 29 passed;
 open: goals``, with the two pending goals above. Its recipe ends with ``make
 clock-layers``, which fails on R9 (section 4).
+
+6. Runs R10 and R11: the clock balance on the routed block
+-----------------------------------------------------------
+
+R9's spread (0.481 ns) comes from the tree stage's balance, not from the
+branches' own width. The network script of the tree stage and the same
+script on R9's final database (``scripts/clock_network.tcl``, run by hand
+with the placement estimate on ``9_clock_tree.odb``, with the global-route
+estimate on ``10_global_route.odb`` and with sign-off's extraction on
+``final.odb``) gave, for the 280 core_clk branches:
+
+.. code-block:: text
+
+   estimate           register mean  spread   branch means     branch shift to the extraction
+   tree stage         2.268 ns       0.298    2.173 to 2.397   mean +0.017, sd 0.072, -0.115 to +0.259 ns
+   global route       2.580 ns       0.639    2.398 to 2.931   mean -0.266, sd 0.063, -0.494 to -0.173 ns
+   extraction         2.306 ns       0.481    2.152 to 2.525
+
+The placement estimate reads the trunk's long nets short: on the
+extraction, the root net carries 0.627 pF and its wires take 0.165 ns to
+the next level, with 0.41 ns of slew there, against 0.09 pF on the estimate.
+Each branch inherits the error of its trunk path, so the branches that were
+balanced to within 0.08 ns at the tree stage lie 0.37 ns apart once routed.
+Neither estimate predicts a branch's place well enough to balance on it.
+
+The first ECO round therefore balances again on sign-off's extraction of the
+routed block (``flow/clock_balance.tcl``, sourced by ``flow/eco.tcl``): each
+branch moves by whole delay buffers, taken out of the chain below its gate
+or added after it, to the lowest target at which the predicted spread keeps
+0.05 ns inside the goal; the SRAM clock buffers then move to 0.8 ns ahead of
+the predicted mean by the delay buffers in front of them. The same round
+routes again the clock nets above the leaves whose wires leave Metal4 and
+Metal5 beyond 10 um of their pins (scripts/clock_wires.tcl holds the wire
+walk that ``make clock-layers`` uses).
+
+Both runs are ``make`` over R9's build folder, copied to a new one, with 8
+threads. Every stage up to the finish kept its content stamp, so only the
+ECO and the stages after it ran.
+
+- R10, commit 4e64f30. The balance predicted a spread of 0.338 ns and a mean
+  of 2.230 ns at a target of 2.217 ns: 150 branches moved, 191 delay buffers
+  taken out, 5 added. Editing the database directly stopped the next
+  ``insert_buffer`` (EST-0104), and the estimate from global routes then
+  stopped on the new nets (EST-0005), so R10's ECO estimated changed nets
+  from their placement. On its extraction the spread was 0.347 ns and the
+  mean 2.229 ns, but its sign-off (stopped after the first checks) failed
+  the electrical check: 9 pins over the 1.0 ns slew limit at the slow corner
+  (1.081 ns), on the 550 um net of a fanout buffer that the ECO's repair had
+  added on the placement estimate. A pass that routed the balance's nets
+  globally before the repair (commit 97a51dc) stopped the repair with
+  RSZ-0074.
+- R11, the tree of commit 782e3d0 (its ECO script was committed as the
+  sign-off below started, with the content that the ECO had run). The balance edits through the resizer
+  (``remove_buffers`` one checked name at a time, ``insert_buffer``), and
+  the ECO keeps the global-route estimate for changed nets, as in R9. The
+  ECO took 595 s: the same plan as R10, then 14 repair buffers, 29 hold
+  buffers, 490 nets routed again and 0 violations of the detailed router.
+  Sign-off's electrical check passed before the views were written.
+
+The clock report of R11's final block, with sign-off's extraction:
+
+.. code-block:: text
+
+   clock     corner sinks       count     mean      min      max   spread
+   core_clk  slow  registers    8053    2.230    2.102    2.460    0.358
+   ring_clk  slow  registers     462    1.121    1.014    1.170    0.156
+   target  core_clk mean register insertion     0.000 to 2.000 ns  measured 2.230  MISSED
+   target  core_clk register spread             0.000 to 0.400 ns  measured 0.358  met
+   target  SRAM clock advance, earliest pin     0.700 to 0.900 ns  measured 0.811  met
+   target  SRAM clock advance, latest pin       0.700 to 0.900 ns  measured 0.584  MISSED
+
+The balance met its prediction within 0.02 ns, and the spread is back
+inside the goal. The mean fell by 0.076 ns, because the late branches gave
+up delay buffers; the latest branches have none to give (the record
+macro's capture and hold gates, ``u_test.u_s10_gate``, the label table's
+state gate), so they now set the target, and the mean insertion goal stays
+pending. The line macro's clock buffer has no delay buffer in front of it
+and could not move earlier: its pins lie 0.584 ns ahead of the mean, short
+of the flow's 0.7 ns.
+
+``make clock-layers`` on R11 failed with 24 wires off the clock layers (R9:
+23). Routing the flagged nets again did not move them: global routing gives
+them Metal3 again at the same places. Those places lie beside the Metal5
+supply straps and the via stacks down from the TopMetal1 straps (the
+straps at y = 443.6 um, 284.8 um, 310.3 um and 1131.5 um run beside four of
+them), which take Metal5 tracks from the global router's cells there; this
+cause is read from the layout, not proved by a run. The check stays a
+listed miss.
+
+``make correlation`` on R11 compares global route with the extraction before
+the ECO, which R11 did not change: 0.212 ns apart, as R9.
+
+7. Sign-off of R11
+------------------
+
+The views of R11 were committed at a12bd39 (the ECO script that made them
+followed at 782e3d0), and ``make signoff THREADS=8`` over R11's build, which
+redid no stage of the flow, rebuilt them equal and gave:
+
+.. code-block:: text
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  lvs          12 of 12 items passed, 632 s
+   PASS  drc          3 of 3 items passed, 2125 s
+   OPEN  goals        6 of 7 items passed
+     fail clock_arrival_core_clk_func_slow_1p08V_125C_ns: 2.2307 (at most 2) [open]
+   figures: power_mw=26.984 setup_slack_ns=0.13901 hold_slack_ns=0.065935
+            cell_area_um2=1.1245e+06 clock_skew_ns=0.357 clock_slew_ps=84.5
+            clock_power_mw=9.80
+   SIGNOFF OPEN alsephina_mos (not signed off): 29 passed; open: goals;
+       not applicable: frozen, levels, faults, record
+
+Against R9, the spread goal passes (0.357 against 0.482 ns) and leaves the
+pending list, the mean insertion falls from 2.307 to 2.231 ns, power from
+27.22 to 26.98 mW, and setup slack from +0.237 to +0.139 ns (still over
+the +0.063 ns target); hold is unchanged at +0.066 ns. The recipe then
+stops at ``make clock-layers`` (section 6). ``runs/signoff.csv`` is from
+this run.
+
+8. Where the clock layer misses come from
+-----------------------------------------
+
+A trial session on R9's tree-stage database, with global routing's own
+settings, counted the guides longer than 8 um on Metal2 or Metal3 of clock
+nets above the leaves: none after ``global_route``, and nine (410 um, on
+the trunk nets ``clkbuf_core_t_2459_clk`` and ``clkbuf_core_t_2458_clk``
+among them) after ``repair_antennas`` with its default jumpers, which
+inserted 41 jumpers for 37 nets. A run with diode-only antenna repair was
+started from R11's tree-stage database in a build folder of its own; its global route still
+had ten such guides (353 um), so the stage's repair passes before the
+antenna repair add some too. That run had not finished when this record
+was written, and no figure of it stands here.

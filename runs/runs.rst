@@ -109,6 +109,12 @@ route is the router's own count.
                      (sign-off)         (sign-off)
    R9     9de36e6    sign-off           +0.237 ns    --          +0.066 ns   0         0       1,125,900     Release runs 1.2
                                         (sign-off)                                             um2
+   R10    4e64f30    sign-off, first    --           --          --          --        --      --            Release runs 1.2
+                     checks (slew
+                     failed, stopped)
+   R11    782e3d0    ECO, after         0 ns         0 ns        +0.051 ns   --        0       --            Release runs 1.2
+   R11    782e3d0    sign-off           +0.139 ns    --          +0.066 ns   0         0       1,124,450     Release runs 1.2
+                                        (sign-off)                                             um2
    =====  =========  =================  ===========  ==========  ==========  ========  ======  ============  ===================
 
 R2 and R3 are the full runs of release 1.1 (release runs record of release
@@ -128,7 +134,10 @@ detailed routing, and no sign-off; its ECO row is the ECO's own estimate.
 R7, R8 and R9 ran in one build folder of the repaired RTL: R7 from empty,
 stopped in global routing's electrical repair, R8 from placement, stopped in
 its hold repair, and R9 from global routing; R9's sign-off row is ``make
-signoff`` at commit 9de36e6 over that build. P1 reports hold with ideal clocks. F1, F2, C1, C2 and C3 were made from an empty build
+signoff`` at commit 9de36e6 over that build. R10 and R11 ran the ECO again
+over a copy of R9's build with the clock balance; R10's sign-off was
+stopped once its slew check had failed, and R11's sign-off row is ``make
+signoff`` over the tree of commit 782e3d0. P1 reports hold with ideal clocks. F1, F2, C1, C2 and C3 were made from an empty build
 folder, and C3 is the only one made by one ``make signoff`` with no step by hand. C1a stopped in the clock tree stage, and C1 went on from there with
 the stage's fix; its ECO stopped at once (trial run C1). C2's ECO stage
 stopped three times and was started again on the same database after each

@@ -11,7 +11,7 @@ SRAM macros and about 48,000 logic cells.
 
 ![Routed block](runs/routed.png)
 
-The picture is the routed block of run R9 of release 1.2
+The picture is the routed block of run R11 of release 1.2
 (runs/release_runs_1_2.rst): the SRAM macros in
 rows on the east side and across the middle, the logic in the west strip
 and the channels, and the Metal5 and TopMetal1 supply straps.
@@ -41,6 +41,11 @@ out the repaired block again (runs/release_runs_1_2.rst):
 - Clock layers. Detailed routing and the finish stage route clock nets with
   the clock layer range, and `make clock-layers` measures the routed clock
   nets by layer (block specification section 15.2).
+- Clock balance on the routed block. The first ECO round balances the
+  core_clk branches and the SRAM clock pins again on sign-off's extraction,
+  by whole delay buffers (block specification section 15.2), because the
+  tree stage's estimate reads the trunk's long nets short and the routed
+  branches of run R9 lay 0.37 ns apart.
 
 The specifications also state eleven points that a verifier had to guess
 or that were wrong (label numbers, the index of a response, own headers
@@ -48,39 +53,37 @@ before an idle cycle, the readies' release, the ring's first cycle, writes
 to RING_STATUS in a core reset, output draining, BUSY, reads that have left
 the FIFO, the open-cycle rule's prior stream, and refill waits).
 
-Run R9 is the layout of the repaired RTL. Its stages ran with 8 threads in
-one build folder: run R7 from an empty folder at commit a605878 (stopped at
-global routing, RSZ-3006), R8 from placement at bfab495 (stopped at global
-routing, RSZ-3009), and R9 from global routing at dfe1af3. The views and
-pending list of R9 were committed at 286950c. `make signoff THREADS=8` at
-that commit over R9's build, which redid no flow stage, gave SIGNOFF FAIL:
-its crossings check found the read pointer's top bit crossing from
-`read_binary[3]`, which synthesis kept for the equal Gray bit, and which the
-crossing list did not name. Commit 9de36e6 adds it, and `make signoff
-THREADS=8` at 9de36e6 over the same build gave SIGNOFF OPEN: 29 checks
-passed, and the open items are the two pending goals (mean insertion 2.307 ns,
-spread 0.482 ns). **Release
-1.2 is not signed off.** Its figures below come from that run.
+Run R11 is the layout of release 1.2: run R9's stages up to the finish
+(R7 from an empty build folder at commit a605878, R8 from placement at
+bfab495, R9 from global routing at dfe1af3, all with 8 threads), and the
+ECO of commit 782e3d0 over a copy of R9's build folder, which redid no
+stage before the ECO since their content stamps were unchanged. R9's own
+sign-off (SIGNOFF OPEN, spread 0.482 ns and mean insertion 2.307 ns
+pending) and run R10 (the balance on the placement estimate, which failed
+sign-off's slew check) are in the run record. `make signoff THREADS=8` at
+the tree of commit 782e3d0 over R11's build (started as that commit's ECO script was being committed, with the same content) gave SIGNOFF OPEN: 29 checks passed, and the one open item is the pending mean insertion goal (2.231 ns against 2.0 ns); the spread goal, pending in R9, passed at 0.357 ns. **Release 1.2 is
+not signed off.** Its figures below come from that run.
 
-The table gives R9's figures against the targets. Clock figures come from
-scripts/clock_report.tcl on R9's final database with sign-off's extraction,
-the correlation from `make correlation`, and the rest from R9's sign-off.
+The table gives R11's figures against the targets. Clock figures come from
+scripts/clock_report.tcl on R11's final database with sign-off's
+extraction, the correlation from `make correlation`, and the rest from
+R11's sign-off.
 
-| Target | Release 1.1 (R4) | Target | Run R9 | Met |
+| Target | Release 1.1 (R4) | Target | Run R11 | Met |
 |---|---|---|---|---|
-| Power on the locked workload | 27.4 mW | at most 34.0 mW | 27.2 mW | yes |
-| core_clk spread over the registers, slow corner | 0.361 ns | at most 0.40 ns | 0.481 ns (fast corner 0.309 ns) | no, pending |
-| core_clk mean insertion, slow corner | 2.168 ns | at most 2.0 ns | 2.306 ns | no, pending after four attempts |
-| Early SRAM clock (review R9), after routing | 0.714 to 0.864 ns ahead | 0.8 ns ahead, within 0.1 ns | 0.654 to 0.886 ns ahead | no |
-| Setup at sign-off | +0.327 ns | at least +0.063 ns | +0.237 ns | yes |
+| Power on the locked workload | 27.4 mW | at most 34.0 mW | 27.0 mW (clock network 9.8 mW) | yes |
+| core_clk spread over the registers, slow corner | 0.361 ns | at most 0.40 ns | 0.358 ns (sign-off 0.357 ns; fast corner 0.20 ns) | yes |
+| core_clk mean insertion, slow corner | 2.168 ns | at most 2.0 ns | 2.230 ns | no, pending after five attempts |
+| Early SRAM clock (review R9), after routing | 0.714 to 0.864 ns ahead | 0.8 ns ahead, within 0.1 ns | 0.584 to 0.811 ns ahead | no |
+| Setup at sign-off | +0.327 ns | at least +0.063 ns | +0.139 ns | yes |
 | Hold at sign-off, every mode and corner | +0.063 ns | at least 0 | +0.066 ns | yes |
-| Before the ECO, WNS on the sign-off extraction | +0.106 ns | at least -0.15 ns | +0.178 ns | yes |
+| Before the ECO, WNS on the sign-off extraction | +0.106 ns | at least -0.15 ns | +0.178 ns (R9's finish) | yes |
 | Global-route WNS against the pre-ECO sign-off WNS | 0.137 ns apart | within 0.1 ns | 0.212 ns apart (-0.034 against +0.178 ns) | no |
 | ECO rounds | 1 | 1 | 1 | yes |
 | Throughput, sustained workload, share of open cycles (specification section 11) | 100% | 100% | 100% | yes |
 | Resume after a descriptor stall | up to 4 edges | 2 edges | 2 edges in all 42 stalls of the bench | yes |
-| Clock nets above the leaves on Metal4 and Metal5 | not measured | beyond 10 um of their pins, none | 23 segments | no |
-| Every other check of the sign-off | passed | unchanged | passed (DRC, LVS, antenna, IR, bench, coverage, mutants, equivalence, crossings, views rebuilt) | yes |
+| Clock nets above the leaves on Metal4 and Metal5 | not measured | beyond 10 um of their pins, none | 24 wires | no |
+| Every other check of the sign-off | passed | unchanged | passed (DRC, LVS, antenna, IR, electrical, bench, coverage, mutants, equivalence, crossings, views rebuilt) | yes |
 
 Closed in release 1.2:
 
@@ -89,31 +92,41 @@ Closed in release 1.2:
   `bound,descriptor_stall`, and the reset-domain crossing check
   (`make reset-crossings`, with its bad case).
 - Detailed routing and the finish stage on the clock layer range.
+- The register spread back inside its goal (0.358 ns against 0.40 ns) by
+  the ECO's clock balance, which also took the mean insertion from 2.306 to
+  2.230 ns.
 - The specifications' eleven clarifications, and the restart, descriptor
   stall and reset rules stated once each.
 - Placement buffers every pin of a net on a macro once one pin is far, and
   hold repair may delay an SRAM pin buffer's input (the two faults that
   stopped R7 and R8).
-- The views of R9, rebuilt equal by its sign-off.
+- The views of R11, rebuilt equal by its sign-off.
 
 Open in release 1.2:
 
-- Mean insertion of core_clk, 2.306 ns against 2.0 ns, and the register
-  spread, 0.481 ns against 0.40 ns, both pending in signoff/pending. R9's
-  clock network is release 1.1's, on the repaired RTL's placement; its
-  spread and the early SRAM clock's latest pin (0.654 ns ahead, 0.7 ns at
-  least) were not worked on.
-- Leaf clock nets run on Metal2 and Metal3 (about 144 mm, 94% of their
+- Mean insertion of core_clk, 2.230 ns against 2.0 ns, pending in
+  signoff/pending. The latest branches (the record macro's capture and hold
+  gates, `u_test.u_s10_gate`, the label table's state gate) have no delay
+  buffer to give up; on the extraction the trunk takes 1.4 to 1.6 ns to the
+  gates, with up to 0.19 ns on each of the root's and the second level's
+  nets and slews of 0.4 ns at their far ends.
+- The line macro's clock pins lie 0.584 ns ahead of the register mean (the
+  flow's own target is 0.7 to 0.9 ns): its clock buffer has no delay buffer
+  in front of it, and the ECO does not move it to an earlier trunk node.
+- Leaf clock nets run on Metal2 and Metal3 (about 145 mm, 94% of their
   wire), because global routing gives the clock layers only to clock nets
-  with no register or macro pin, and 23 segments of the nets above the
-  leaves lie more than 10 um from their pins on Metal2 or Metal3 (one branch
-  net's global route already had Metal3 guides). `make clock-layers` fails
-  on R9 and stands as a listed miss.
+  with no register or macro pin, and 24 wires of the nets above the leaves
+  lie more than 10 um from their pins on Metal2 or Metal3. The global
+  route has none right after routing; they come from the stage's later
+  passes (the antenna repair's jumpers added 410 um of such guides in a
+  trial on R9's tree). The ECO's attempt to route the flagged nets again
+  left their global routes unchanged. `make clock-layers` fails on R11 and
+  stands as a listed miss.
 - A ring reset while `core_clk` is stopped is not seen by the core side,
   which then takes the ring's cleared write pointer as new entries. The
   integration datasheet asks for `core_clk` to run through a ring reset.
-- Correlation: global route read R9's worst slack 0.212 ns below the
-  extraction's.
+- Correlation: global route read the worst slack 0.212 ns below the
+  extraction's (R9's stages, which R11 kept).
 - The integration datasheet's tables of slack, view check, antenna areas,
   IR drop, clock insertion, timing models and scan chains are still those
   of run R3 (release 1.1's RTL).
