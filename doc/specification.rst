@@ -834,9 +834,7 @@ its gate or added after it, towards one target: the lowest at which the
 predicted register spread stays 0.05 ns inside the goal. A branch that is
 later than the target with no delay buffer left keeps its place. Each SRAM
 clock buffer is then moved the same way, by the delay buffers in front of it,
-to 0.8 ns ahead of the predicted register mean, within 0.05 ns. Clock nets
-above the leaves whose wires leave Metal4 and Metal5 beyond 10 um of their
-pins are routed again in the same round.
+to 0.8 ns ahead of the predicted register mean, within 0.05 ns.
 
 The table below gives the network's targets at sign-off, at the slow corner
 unless stated.

@@ -167,9 +167,11 @@ report_worst_slack -min -digits 3
 # ============================================================================
 
 # Clock nets above the leaves whose wires leave Metal4 and Metal5 beyond pin
-# access (23 such wires on run R9's final block) are routed again. Their
-# driver is connected anew, so that incremental global routing routes them
-# again on the clock layers, and their old wires go.
+# access (23 such wires on run R9's final block) lose their wires and their
+# driver is connected anew. This was meant to make incremental global
+# routing route them again on the clock layers, but it kept their global
+# routes, whose Metal3 parts came back (24 such wires on run R11), so this
+# part does not mend them; it stays because run R11 ran it.
 source scripts/clock_wires.tcl
 set off_layer {}
 foreach net [clock_nets_of $block] {

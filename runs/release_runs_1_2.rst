@@ -282,12 +282,11 @@ and could not move earlier: its pins lie 0.584 ns ahead of the mean, short
 of the flow's 0.7 ns.
 
 ``make clock-layers`` on R11 failed with 24 wires off the clock layers (R9:
-23). Routing the flagged nets again did not move them: global routing gives
-them Metal3 again at the same places. Those places lie beside the Metal5
-supply straps and the via stacks down from the TopMetal1 straps (the
-straps at y = 443.6 um, 284.8 um, 310.3 um and 1131.5 um run beside four of
-them), which take Metal5 tracks from the global router's cells there; this
-cause is read from the layout, not proved by a run. The check stays a
+23). The ECO's attempt to route the flagged nets again did not move them: their
+global routes came out unchanged (``clkbuf_core_t_2459_clk`` keeps its
+Metal3 guide at 453.6 to 482.4 um), so their wires came back. Several lie beside the Metal5 supply straps
+(y = 443.6 um, 284.8 um, 310.3 um and 1131.5 um); section 8 finds where
+global routing puts them on Metal3. The check stays a
 listed miss.
 
 ``make correlation`` on R11 compares global route with the extraction before
