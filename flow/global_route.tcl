@@ -55,6 +55,17 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/10_congestion_repair_timing.rpt
 
+# The hold repair and the legalization and rerouting above cost the worst
+# setup paths up to 0.018 ns (run R15: +0.005 ns after the setup repair,
+# -0.013 ns at the end of the stage). A second setup pass on the rerouted
+# wires takes that back, so that the stage ends at the slack that its
+# repair reached. Its own moves are few and are routed again in turn.
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build_dir/10_congestion_repair_final.rpt
+
 # ============================================================================
 # Antennas
 # ============================================================================
