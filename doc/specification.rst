@@ -782,7 +782,7 @@ the Gray code holds at the synchronizer.
 Each clock is distributed by a network of three parts, with at most eight
 loads on any clock net (the kit's fanout limit). Clock nets above the leaves
 are routed on Metal4 and Metal5, with Metal1 to Metal3 within 10 um of their
-pins, except for 29 wires of 17 such nets in run R15 (374 um in all, on
+pins, except for 31 wires of 19 such nets in run R16 (414 um in all, on
 Metal3 and in one place Metal2), which the routers put there. ``make
 clock-layers`` lists them. The leaf nets, which reach register and macro
 clock pins, are routed on Metal2 to Metal5 like signals, because the global

@@ -1,8 +1,8 @@
 .. ============================================================================
-.. release_runs_1_2.rst    Repairs of release 1.2 and runs X1, R7 to R14
+.. release_runs_1_2.rst    Repairs of release 1.2 and runs X1, R7 to R16
 .. ============================================================================
 
-Release 1.2: repairs and runs X1, R7 to R14
+Release 1.2: repairs and runs X1, R7 to R16
 ===========================================
 
 1. Repairs
@@ -607,3 +607,116 @@ commit 4dfe3cb in a fresh clone with an empty build folder. Its
 byte equal to R15's, so the sign-off above stands for that commit. Its
 extraction for the ECO differs from R15's only in the SPEF header's date.
 No sign-off was run on that folder.
+
+12. Run R16: the global-route stage ends at its repair's slack
+--------------------------------------------------------------
+
+On R15 the global route's worst slack lay 0.142 ns below the pre-ECO
+extraction's, against 0.137 ns on release 1.1's R3. The stage's own log
+shows where 0.018 ns of it came from: the setup repair ended at +0.005 ns,
+and the hold repair, the legalization and the incremental routing after it
+left ``u_labeling.north_east_root[4]`` at -0.013 ns when the stage wrote
+its database. The extraction's worst endpoint was another one,
+``u_labeling.u_table.free_label[5]``, at +0.129 ns, which the estimate read
+at +0.030 ns.
+
+A first change aimed the setup repair 0.05 ns above zero. Its global route
+ended at +0.029 ns, again at ``north_east_root[4]``, but it had lifted the
+``free_label`` endpoints to +0.057 to +0.104 ns as well, and with their
+estimate about 0.1 to 0.14 ns below the extraction (R15) that predicted a
+gap of about 0.15 ns. It was stopped in detailed routing and taken out
+before commit.
+
+Commit b39a698 instead runs a second setup repair at the end of the stage,
+on the estimate of the rerouted wires, and routes its few moves again. R16
+is ``make`` with 8 threads at that commit in R15's build folder (kept as a
+copy): the stage's content changed, so make redid global routing and every
+stage after it, and kept R14's clock tree and R12's synthesis to placement.
+The second pass found two endpoints below zero and removed a buffer,
+inserted one, resized one cell and swapped one pair of pins.
+
+.. table:: Run R16 by stage
+
+   =========================  ========  ============  ===========  ==========================================
+   Stage                      Minutes   Setup WNS     Hold WNS     Result
+   =========================  ========  ============  ===========  ==========================================
+   Global route               7         -0.003 ns     +0.018 ns    no overflow; -0.747 ns before repair
+   Detailed route             10        --            --           0 violations; 3,844,344 um of wire
+   Finish                     5         0 ns          -0.061 ns    flow's own extraction
+   ECO                        11        0 ns          +0.051 ns    ECO's estimate after its repair
+   =========================  ========  ============  ===========  ==========================================
+
+Before the ECO, on sign-off's extraction of R16's finished block:
+
+.. code-block:: text
+
+   make correlation
+     WNS estimate -0.003 ns, sign-off 0.079 ns
+     slack, estimate minus sign-off: mean -0.347 ns, median -0.329 ns, min -0.754, max 0.168
+     nets compared 3867, wire capacitance sign-off / estimate: median 0.725, 10% 0.305, 90% 1.090
+   make pre-eco-checks
+     PASS  electrical  19 of 19 items passed
+     FAIL  slack       hold/func/fast_1p32V_m40C: -0.029 ns,
+                       u_band.u_refill.g_entry[3].data[12] to u_band.u_band_0.u_sram/A_DIN[12];
+                       3 of 17782 endpoints miss
+     figures: setup_slack_ns=0.26831 hold_slack_ns=-0.029486
+
+The global route's worst slack now lies 0.082 ns below the extraction's,
+inside the goal of 0.1 ns. Of the 0.060 ns that the gap fell from R15,
+0.010 ns is the second setup pass (-0.013 to -0.003 ns on the estimate).
+The other 0.050 ns is not the estimate's doing. The extraction's worst
+endpoint is now ``u_labeling.u_table.waiting_label[0]`` at +0.079 ns,
+which R15 had at +0.276 ns with the same estimate of +0.109 ns on both
+global routes. Its path is the same cells in both runs; two of its nets,
+``_113106_`` and ``_113108_``, came out of detailed routing with 10 and
+4 fF more than in R15 (0.052 and 0.050 pF), and their two stages take
+0.18 ns longer. The ``free_label`` endpoints, with the same estimate as in
+R15, came out 0.05 ns faster (+0.177 to +0.199 ns). The estimate's
+pessimism is unchanged: on average it reads the 1,200 endpoints 0.347 ns
+slow (R15 0.330 ns). So the figure of this run meets the goal, but one
+detailed route can move a single endpoint's extraction by 0.2 ns, and
+another run of the same flow may read above 0.1 ns again.
+
+The cause of the pessimism was measured on R15's global route. Each net's
+estimated capacitance split by layer (the estimate run with one layer's
+capacitance at a time) against its extracted capacitance, over 66,542
+nets, fits Metal2 at 0.674 of its value and Metal3 to Metal5 at 0.92 to
+1.0: the extra wire is on Metal2. The estimate's Metal1 value changes no
+net, and a two-pin net whose global route is 14.4 um of Metal2 between
+cell centres was estimated as 20.5 um of Metal2 (routed 17.6 um), which
+fits each pin's connection to the centre of its 7.2 um routing cell being
+counted on Metal2. Global routing's length report gives two-pin nets
+8.1 um more than their routed length on average, and each further pin
+4 to 7 um more. A
+Metal2 value scaled to that fit read the endpoints 0.05 ns slow on
+average, but the label table's and the configuration's paths, whose long
+Metal2 wires are real, 0.2 to 0.34 ns fast, so it was not put into the
+flow; the tool's estimate has no term for a connection apart from the
+layer values.
+
+The clock report on R16's final database, with sign-off's extraction:
+
+.. table:: Clock figures of R15 and R16 (slow corner)
+
+   ============================================  ==================  ==================  ===============
+   Figure                                        R15                 R16                 Target
+   ============================================  ==================  ==================  ===============
+   core_clk mean register insertion              1.930 ns            1.934 ns            at most 2.0 ns
+   core_clk register spread                      0.364 ns            0.368 ns            at most 0.40 ns
+   core_clk spread, fast corner                  0.163 ns            0.165 ns            --
+   SRAM clock pins ahead of the register mean    0.759 to 0.842 ns   0.747 to 0.846 ns   0.7 to 0.9 ns
+   ring_clk register spread                      0.174 ns            0.174 ns            --
+   ============================================  ==================  ==================  ===============
+
+The ECO's balance on R16's extraction measured a register mean of
+1.911 ns and a spread of 0.408 ns, chose a target of 1.939 ns with a
+predicted spread of 0.344 ns and mean of 1.945 ns, and moved 126 branches
+(12 delay buffers out, 119 in).
+
+``make clock-layers`` on R16's final database fails with 31 wires of 19
+clock nets above the leaves, 30 on Metal3 and one on Metal2, more than
+10 um from their pins (414 um in all; R15 29 wires of 17 nets, 374 um),
+among them again 50 um of the entry net and two pieces of the trunk net
+``clkbuf_core_t_2457_clk``. Block specification 15.2 states the count of
+R16.
+

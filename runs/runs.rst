@@ -127,6 +127,10 @@ route is the router's own count.
    R15    0f8c1c5    ECO, after         0 ns         0 ns        +0.050 ns   --        0       --            Release runs 1.2
    R15    3f52f12    sign-off           +0.311 ns    --          +0.057 ns   0         0       1,124,358     Release runs 1.2
                                         (sign-off)                                             um2
+   R16    b39a698    global route       -0.003 ns    -0.003 ns   +0.018 ns   0         --      --            Release runs 1.2
+   R16    b39a698    ECO, before        +0.079 ns    --          -0.029 ns   --        0       --            Release runs 1.2
+                     (sign-off)         (sign-off)               (sign-off)
+   R16    b39a698    ECO, after         0 ns         0 ns        +0.051 ns   --        0       --            Release runs 1.2
    =====  =========  =================  ===========  ==========  ==========  ========  ======  ============  ===================
 
 R2 and R3 are the full runs of release 1.1 (release runs record of release
@@ -152,7 +156,7 @@ stopped once its slew check had failed, and R11's sign-off row is ``make
 signoff`` over the tree of commit 782e3d0. R12 ran from an empty build
 folder, stopped and started again while its tree stage changed; R13 redid
 every stage in a folder of its own; R14 went on in R12's folder from the
-clock tree stage and R15 from the ECO. The setup column of their "ECO,
+clock tree stage, R15 from the ECO and R16 from global routing. The setup column of their "ECO,
 before" rows is OpenROAD's worst slack on sign-off's extraction (``make
 correlation``), and the hold column sign-off's own slack check before the
 ECO. R15's sign-off row is ``make signoff`` at commit 3f52f12 over R15's build, which gave SIGNOFF PASS. P1 reports hold with ideal clocks. F1, F2, C1, C2 and C3 were made from an empty build
