@@ -81,7 +81,7 @@ or run that covers it. The column "Status" gives the state of that test at the l
      - Serious
      - The SRAM clock pins are taken about 0.8 ns early at the slow corner.
      - Clock-tree timing of the first full pass, sign-off timing
-     - Passing: on run R15's final block with sign-off's extraction the SRAM clock pins lie 0.759 to 0.842 ns ahead of the register mean at the slow corner, and hold is +0.057 ns at sign-off
+     - Passing: on run R16's final block with sign-off's extraction the SRAM clock pins lie 0.747 to 0.846 ns ahead of the register mean at the slow corner, and hold is +0.058 ns at sign-off
    * - R10
      - The ring domain's flops cannot be balanced within 10% with the core chains without crossing domains.
      - Minor
@@ -129,25 +129,25 @@ or run that covers it. The column "Status" gives the state of that test at the l
      - Serious
      - Every hold path of mode ``func`` is repaired at both corners after the tree and after global routing, and sign-off times mode ``shift`` at every corner. The spread at the fast corner is reported with the slow one.
      - Tree stage and sign-off clock report at both corners, sign-off hold in both modes
-     - Met at sign-off: on run R15's final block with sign-off's extraction the spread is 0.364 ns at the slow corner and 0.163 ns at the fast one, and sign-off's hold is +0.057 ns at worst over both modes and every corner. Before the ECO three SRAM data inputs missed hold at the fast corner by up to 0.038 ns, which the ECO mended (release runs record of release 1.2)
+     - Met at sign-off: on run R16's final block with sign-off's extraction the spread is 0.368 ns at the slow corner and 0.165 ns at the fast one, and sign-off's hold is +0.058 ns at worst over both modes and every corner. Before the ECO three SRAM data inputs missed hold at the fast corner by up to 0.029 ns, which the ECO mended (release runs record of release 1.2)
    * - R18
      - With a ``sg13g2_buf_8`` root driving about 550 fF, the longest branch reaches its registers at 2.76 ns at the slow corner, against the 2.0 ns target for the mean.
      - Serious
      - The root and every trunk level use ``sg13g2_buf_16``, the trunk keeps at most seven loads a node, and only the leaf level is bounded in span, so the largest branch needs four levels.
      - Tree stage and sign-off clock report
-     - Met: the mean insertion is 1.930 ns on run R15's final block with sign-off's extraction (sign-off's goal 1.931 ns), against the 2.0 ns target. Leaf and branch buffers sized to their loads, one entry buffer, the latest branches moved to earlier trunk nodes and the ECO's balance on the extraction brought it down from 2.168 ns in release 1.1 (release runs record of release 1.2). The trunk nets keep the default width, since the detailed router left trunk nets at twice the width open in run R5
+     - Met: the mean insertion is 1.934 ns on run R16's final block with sign-off's extraction (sign-off's goal 1.935 ns), against the 2.0 ns target. Leaf and branch buffers sized to their loads, one entry buffer, the latest branches moved to earlier trunk nodes and the ECO's balance on the extraction brought it down from 2.168 ns in release 1.1 (release runs record of release 1.2). The trunk nets keep the default width, since the detailed router left trunk nets at twice the width open in run R5
    * - R19
      - Each gate's clock pin leads its registers by the branch latency (about 1.0 ns), so every clock gate enable has that much less time than a register path, the label table's entry gates among them.
      - Moderate
      - Clock gate enables are timed as single-cycle paths like the stall enable (section 15.2), and the flow repairs them with every other path.
      - Setup at global route and sign-off
-     - Met before the ECO in run R14, whose finished block R15 kept (sign-off's slack check, setup +0.333 ns); at sign-off of R15 setup is +0.311 ns
+     - Met before the ECO in run R16 (sign-off's slack check, setup +0.268 ns); at sign-off of R16 setup is +0.345 ns
    * - R20
      - The SRAM inputs need 1.03 to 1.05 ns of hold at the slow corner, so with the 0.8 ns advance a launching register at the mean leaves -0.16 ns plus its data delay.
      - Moderate
      - The advance of R9 stays, and hold repair adds delay on the SRAM input paths that need it, as in release 1.0.
      - Hold at the SRAM inputs after the tree and at sign-off
-     - Met at sign-off of R15 (hold +0.057 ns at worst). Before the ECO three SRAM data inputs missed hold at the fast corner by up to 0.038 ns on R14's finished block, which the ECO's hold repair mended
+     - Met at sign-off of R16 (hold +0.058 ns at worst). Before the ECO three SRAM data inputs missed hold at the fast corner by up to 0.029 ns on R16's finished block, which the ECO's hold repair mended
    * - R21
      - Leaf groups formed by count alone put eight registers over up to 800 x 400 um on one ``sg13g2_buf_4``, whose far register sees 0.34 ns of clock slew at the slow corner.
      - Moderate
@@ -159,13 +159,13 @@ or run that covers it. The column "Status" gives the state of that test at the l
      - Moderate
      - The budgets count from the register nearest the mean at every corner (the sign-off SDC helper's reference pin), as in release 1.0, and the port registers lie within the network's spread.
      - Sign-off port skew and port hold at every corner
-     - Met at sign-off of R15: port skew passed in both modes at every corner (core_clk, slow: 0.161 ns, at most 0.5 ns), and the ports' hold within the slack check
+     - Met at sign-off of R16: port skew passed in both modes at every corner (core_clk, slow: 0.158 ns, at most 0.5 ns), and the ports' hold within the slack check
    * - R23
      - The plan gives no power figure, and its single delay buffers cost about 2 mW.
      - Moderate
      - Power is estimated at the tree stage with the workload's activity (``scripts/power_estimate.tcl``), and the goal of 34.0 mW is judged by sign-off.
      - Tree-stage estimate, sign-off power
-     - Met: run R2's sign-off gave 28.028 mW (clock network 10.875 mW) against 42.108 mW in release 1.0; R15's sign-off gave 28.600 mW (clock network 11.384 mW)
+     - Met: run R2's sign-off gave 28.028 mW (clock network 10.875 mW) against 42.108 mW in release 1.0; R16's sign-off gave 28.604 mW (clock network 11.388 mW)
    * - R24
      - All clock wire (about 285 mm) runs on Metal4 and Metal5, which also carry the supply straps and cross the SRAM rows.
      - Minor
@@ -183,7 +183,7 @@ or run that covers it. The column "Status" gives the state of that test at the l
      - Minor
      - The clock report of the routed block with sign-off's extraction is a release figure, and a miss stands in the run record.
      - Sign-off clock report
-     - Closed: the clock report of each release run's final block with sign-off's extraction is part of ``make signoff``, and the first ECO round balances the branches again on that extraction; on run R15 it took the finished block's 1.908 ns mean and 0.405 ns spread to 1.930 and 0.364 ns
+     - Closed: the clock report of each release run's final block with sign-off's extraction is part of ``make signoff``, and the first ECO round balances the branches again on that extraction; on run R16 it took the finished block's 1.911 ns mean and 0.408 ns spread to 1.934 and 0.368 ns
 
 2. Changes in the specification
 ===============================

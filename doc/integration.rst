@@ -17,42 +17,44 @@ function, ports and registers are given in the Alsephina-MOS block
 specification and the Alsephina-MOS interface specification. This datasheet
 gives what the top level needs to place, connect, time and test the macro.
 
-Every figure below comes from run R15 of release 1.2 unless its row or
-sentence names another run (release runs record of release 1.2). Run R15's
-layout is ``make`` with 8 threads, built in three steps in one build folder.
-Run R12 is ``make`` from an empty build folder. Run R14 is ``make`` at
-commit 8d609ac in R12's folder, which redid the stages from the clock tree
-stage on and kept R12's synthesis to placement, whose inputs had the same
+Every figure below comes from run R16 of release 1.2 unless its row or
+sentence names another run (release runs record of release 1.2). Run R16's
+layout is ``make`` with 8 threads, built in steps in one build folder. Run
+R12 is ``make`` from an empty build folder. Run R14 is ``make`` at commit
+8d609ac in R12's folder, which redid the stages from the clock tree stage
+on and kept R12's synthesis to placement, whose inputs had the same
 content. Run R15 is ``make`` at commit 0f8c1c5 in the same folder, which
-redid only the ECO. ``make`` from an empty build folder at commit 4dfe3cb
-later wrote the same final database, byte for byte. R15's views, the
-project's own checks and the full sign-off come from ``make signoff
-THREADS=8`` over that build folder. That sign-off gave SIGNOFF PASS, with 30
-checks passed and frozen, levels, faults and record not applicable, and the
-slack below. Release 1.0's figures (run C3) are in this file at commit
-255ceed, and release 1.1's (run R3) at commit 9d4d0ab.
+redid only the ECO, and run R16 is ``make`` at commit b39a698 in the same
+folder, which redid global routing and every stage after it. ``make`` from
+an empty build folder at commit 3543134 later wrote the same final
+database, byte for byte. R16's views, the project's own checks and the
+full sign-off come from ``make signoff THREADS=8`` over that build folder.
+That sign-off gave SIGNOFF PASS, with 30 checks passed and frozen, levels,
+faults and record not applicable, and the slack below. Release 1.0's
+figures (run C3) are in this file at commit 255ceed, and release 1.1's (run
+R3) at commit 9d4d0ab.
 
 The behaviour in sections 9 and 10 is that of release 1.2, whose repaired
-RTL run R15 lays out.
+RTL run R16 lays out.
 
-.. table:: Slack of run R15 by mode and corner
+.. table:: Slack of run R16 by mode and corner
 
    =====  ===============  ============  ============
    Mode   Corner           Setup         Hold
    =====  ===============  ============  ============
-   func   slow_1p08V_125C  +0.311 ns     +0.222 ns
-   func   typ_1p20V_25C    +1.768 ns     +0.117 ns
-   func   fast_1p32V_m40C  +2.459 ns     +0.057 ns
-   shift  slow_1p08V_125C  +1.689 ns     +0.222 ns
-   shift  typ_1p20V_25C    +4.328 ns     +0.117 ns
-   shift  fast_1p32V_m40C  +5.851 ns     +0.057 ns
+   func   slow_1p08V_125C  +0.345 ns     +0.223 ns
+   func   typ_1p20V_25C    +1.757 ns     +0.118 ns
+   func   fast_1p32V_m40C  +2.456 ns     +0.058 ns
+   shift  slow_1p08V_125C  +1.731 ns     +0.223 ns
+   shift  typ_1p20V_25C    +4.350 ns     +0.118 ns
+   shift  fast_1p32V_m40C  +5.863 ns     +0.058 ns
    =====  ===============  ============  ============
 
 Setup counts setup, recovery and output setup, and hold counts hold, removal
 and output hold. The worst setup path ends at
-``u_labeling.u_table.free_label[2]$_DFF_PN0_/D``. No pin is over its slew,
+``u_labeling.north_east_root[5]$_DFF_PN0_/D``. No pin is over its slew,
 capacitance or fanout limit at any corner. The clock slew at the registers
-is 47.1 ps at most, at the typical corner where sign-off's clock check
+is 47.6 ps at most, at the typical corner where sign-off's clock check
 measures it. DRC, LVS and the antenna check passed on the GDS of section 2.
 
 2. Views
@@ -85,12 +87,12 @@ The parasitics are sign-off's extraction of the same layout when it is present
 and newer than the database (``make signoff`` makes it first). Otherwise the
 block is extracted in the session with the platform's nominal rules, and both
 corners get that one extraction. build/views/parasitics.txt says which was
-used. The views of run R15 were written by ``make views
+used. The views of run R16 were written by ``make views
 VIEWS_PARASITICS=build/signoff-views/parasitics`` from the final database and
 its GDS, on sign-off's extraction of that database (``signoff run --only
 parasitics --out build/signoff-views``), the two steps that ``make signoff``
 takes before its full run. They were committed, and ``make signoff`` over
-R15's build wrote them again byte for byte equal.
+R16's build wrote them again byte for byte equal.
 
 The constraints of each mode are the block's own, read in a session with both
 corners and their parasitics and written out whole. The port budgets then
@@ -140,9 +142,9 @@ must see the check reject a model whose clock-to-output of ``cls_tvalid`` is
 abstract in which ``pri_tvalid`` has no antenna data. Both targets run in
 ``make signoff``.
 
-The view check in the sign-off of run R15 gave the figures below.
+The view check in the sign-off of run R16 gave the figures below.
 
-.. table:: View check of run R15
+.. table:: View check of run R16
 
    ===============  =======  =====================  ==================  ======================
    Corner           Figures  Untimed on both sides  Largest difference  Port and figure
@@ -299,12 +301,12 @@ input carries the summed gate area of every cell input on its net. An output
 carries the diffusion area of its driver (``ANTENNADIFFAREA``) and would also
 carry the gate area of any other cell input on its net. The diffusion area of
 an antenna diode on a pin net would be added in the same way, but no pin net
-of run R15 holds a diode or a second cell on an output. The areas are the
-values of the kit's cell LEF, summed over run R15's final database by
+of run R16 holds a diode or a second cell on an output. The areas are the
+values of the kit's cell LEF, summed over run R16's final database by
 flow/views/lef.tcl, and its read-back check recomputes them and rejects a pin
 that lacks them.
 
-The table below gives the areas of run R15's abstract by group of pins.
+The table below gives the areas of run R16's abstract by group of pins.
 
 .. table:: Antenna areas of the signal pins
 
@@ -346,13 +348,13 @@ what is left for the top from its supply to the block's TopMetal1 pins.
    Share                           Drop             Run
    ==============================  ===============  ============
    Limit, each rail                3%, 36 mV        --
-   Block, pins to cells            0.09%, 1.05 mV   R15 sign-off
-   Top, supply to block pins       2.91%, 34.95 mV  R15 sign-off
+   Block, pins to cells            0.09%, 1.04 mV   R16 sign-off
+   Top, supply to block pins       2.91%, 34.96 mV  R16 sign-off
    ==============================  ===============  ============
 
-The block's figure is the larger rail's in run R15's sign-off, static, with
+The block's figure is the larger rail's in run R16's sign-off, static, with
 each rail fed over its 31 TopMetal1 pin shapes, on the workload's power of
-28.6 mW. VDD drops by 0.0875% (1.05 mV) and VSS by 0.0783% (0.94 mV).
+28.6 mW. VDD drops by 0.087% (1.04 mV) and VSS by 0.0778% (0.93 mV).
 
 7. Clocks
 =========
@@ -362,23 +364,23 @@ Each clock pin drives the clock network of the block specification, section
 below each gate, and the SRAM clock pins about 0.8 ns ahead of the registers
 at the slow corner. The table gives the insertion delay from the clock pin
 to the registers at each corner, as scripts/clock_report.tcl measures it on
-run R15's final database with sign-off's extraction of each corner
+run R16's final database with sign-off's extraction of each corner
 (``make clock-report``). The latency of a register is taken midway between
 early and late, with the sign-off driver (``sg13g2_buf_8``) at the pin and
 the 5% derates. Spread is the latest register less the earliest, and port
 registers are those that take data from or give data to a stream or ring
 port.
 
-.. table:: Clock insertion and skew of run R15
+.. table:: Clock insertion and skew of run R16
 
    ========  ===============  =======  =======  =======  =======  ================  ==============
    Clock     Corner           Mean     Min      Max      Spread   Port registers    SRAM pins
    ========  ===============  =======  =======  =======  =======  ================  ==============
-   core_clk  slow_1p08V_125C  1.930    1.798    2.163    0.364    within 0.051      -0.842 to
-                                                                                    -0.759
-   core_clk  fast_1p32V_m40C  0.889    0.830    0.993    0.163    within 0.030      -0.396 to
-                                                                                    -0.273
-   ring_clk  slow_1p08V_125C  1.039    0.981    1.154    0.174    within 0.113      --
+   core_clk  slow_1p08V_125C  1.934    1.800    2.168    0.368    within 0.052      -0.846 to
+                                                                                    -0.747
+   core_clk  fast_1p32V_m40C  0.891    0.831    0.996    0.165    within 0.029      -0.398 to
+                                                                                    -0.263
+   ring_clk  slow_1p08V_125C  1.040    0.982    1.156    0.174    within 0.113      --
    ring_clk  fast_1p32V_m40C  0.452    0.428    0.494    0.066    within 0.042      --
    ========  ===============  =======  =======  =======  =======  ================  ==============
 
@@ -386,43 +388,43 @@ Times are in ns. The port registers lie within the given distance of the mean
 of all registers, and the SRAM clock pins are given as their offset from that
 mean. Sign-off's clock check counts the registers at the scan ports as port
 registers too (282 of ``core_clk``), and finds the farthest,
-``u_band.u_fetch.g_hold[1].word_data[5]$_DFF_P_``, 0.161 ns from the mean of
+``u_band.u_fetch.g_hold[1].word_data[5]$_DFF_P_``, 0.158 ns from the mean of
 ``core_clk`` at the slow corner, within its limit of 0.5 ns.
 
 The offset of each SRAM macro's clock pins from the register mean is given
 below. The A and B clock pins of a two-port macro lie within 1 ps of each
 other, and the table gives the offset of A_CLK.
 
-.. table:: SRAM clock pins of run R15
+.. table:: SRAM clock pins of run R16
 
    ================================  ============  ===============  ===============
    Macro                             Clock pins    slow_1p08V_125C  fast_1p32V_m40C
    ================================  ============  ===============  ===============
-   ``u_band.u_band_0.u_sram``        A_CLK         -0.769           -0.282
-   ``u_band.u_band_1.u_sram``        A_CLK         -0.792           -0.290
-   ``u_band.u_band_2.u_sram``        A_CLK         -0.784           -0.287
-   ``u_band.u_band_3.u_sram``        A_CLK         -0.792           -0.291
-   ``u_labeling.u_line.u_sram``      A_CLK, B_CLK  -0.842           -0.396
-   ``u_labeling.u_record_0.u_sram``  A_CLK, B_CLK  -0.762           -0.277
-   ``u_labeling.u_record_1.u_sram``  A_CLK, B_CLK  -0.839           -0.392
-   ``u_labeling.u_record_2.u_sram``  A_CLK, B_CLK  -0.759           -0.273
+   ``u_band.u_band_0.u_sram``        A_CLK         -0.780           -0.287
+   ``u_band.u_band_1.u_sram``        A_CLK         -0.803           -0.296
+   ``u_band.u_band_2.u_sram``        A_CLK         -0.795           -0.292
+   ``u_band.u_band_3.u_sram``        A_CLK         -0.803           -0.297
+   ``u_labeling.u_line.u_sram``      A_CLK, B_CLK  -0.846           -0.398
+   ``u_labeling.u_record_0.u_sram``  A_CLK, B_CLK  -0.749           -0.267
+   ``u_labeling.u_record_1.u_sram``  A_CLK, B_CLK  -0.748           -0.353
+   ``u_labeling.u_record_2.u_sram``  A_CLK, B_CLK  -0.748           -0.263
    ================================  ============  ===============  ===============
 
-Times are in ns. At the slow corner the SRAM clock pins are 0.759 to
-0.842 ns ahead of the register mean, within 0.1 ns of the 0.8 ns of section
+Times are in ns. At the slow corner the SRAM clock pins are 0.747 to
+0.846 ns ahead of the register mean, within 0.1 ns of the 0.8 ns of section
 15.2 of the block specification.
 
 The timing models give the insertion delay without the driver and without
 derates, as their clock tree path arcs.
 
-.. table:: Insertion delay in the timing models of run R15
+.. table:: Insertion delay in the timing models of run R16
 
    ========  ===============  ===================  ===================
    Clock     Corner           Minimum, rise/fall   Maximum, rise/fall
    ========  ===============  ===================  ===================
-   core_clk  slow_1p08V_125C  1.050 / 1.060        2.154 / 2.026
-   core_clk  fast_1p32V_m40C  0.476 / 0.486        0.997 / 0.952
-   ring_clk  slow_1p08V_125C  0.933 / 0.916        1.140 / 1.079
+   core_clk  slow_1p08V_125C  1.050 / 1.059        2.158 / 2.030
+   core_clk  fast_1p32V_m40C  0.476 / 0.486        1.000 / 0.955
+   ring_clk  slow_1p08V_125C  0.935 / 0.918        1.142 / 1.080
    ring_clk  fast_1p32V_m40C  0.409 / 0.401        0.493 / 0.467
    ========  ===============  ===================  ===================
 
@@ -459,9 +461,9 @@ that of an output the time that the top needs before the next edge. Both count
 from the mean clock arrival at the block's registers, not from the clock pin,
 and the earliest arrival is 0 ns from that reference. In the constraints of
 build/views the reference is the clock pin of the register nearest the mean
-at both corners, given as ``-reference_pin``. In run R15 these are
-``u_config.g_weight[9].weight[6]$_DFF_PN0_/CLK`` for ``core_clk`` and
-``u_ring.u_fifo.write_gray[2]$_DFFE_PN0P_/CLK`` for ``ring_clk``. Counted
+at both corners, given as ``-reference_pin``. In run R16 these are
+``u_config.g_weight[2].weight[25]$_DFF_PN0_/CLK`` for ``core_clk`` and
+``u_ring.u_fifo.g_entry[5].word[19]$_DFF_P_/CLK`` for ``ring_clk``. Counted
 from the edge at the block's clock pin, as a timing model is, an input's
 outside delay is its budget plus the mean insertion delay of section 7, and
 an output's required time moves later by the same amount. In mode
@@ -533,7 +535,7 @@ interface specification, sections 3 to 5.
 Every flop of the block is a scan flop on one of nine chains, stitched by
 placement. The SRAM macros and the spare flops are on no chain.
 
-.. table:: Scan chains of run R15
+.. table:: Scan chains of run R16
 
    =======  ==========  ==========  ===========  ============
    Chain    Clock       Flops       Input        Output
@@ -556,7 +558,7 @@ held released while a pattern shifts. In mode ``func`` both pins are held at
 0. The scan ports take 16 ns outside delay in ``shift`` (section 8). No chain
 starts or ends on the first stage of a synchronizer. The scan shift
 simulation (``make scan-sim``) passed a pattern through every chain of run
-R15's final netlist, 8,515 flops in all, with no mismatch.
+R16's final netlist, 8,515 flops in all, with no mismatch.
 
 12. SRAM test pins
 ==================
@@ -610,13 +612,13 @@ A spare cell is named ``spare_<region>_<cluster>_<cell>``, its tie cell
    tie      sg13g2_tielo
    =======  ==================
 
-Run R15 holds 19 clusters in each region, 57 in all, with 570 spare cells and
+Run R16 holds 19 clusters in each region, 57 in all, with 570 spare cells and
 57 tie cells.
 
 14. Open items
 ==============
 
-The items below are open for release 1.2, whose views run R15 wrote.
+The items below are open for release 1.2, whose views run R16 wrote.
 
 .. table:: Open items
 
@@ -631,12 +633,10 @@ The items below are open for release 1.2, whose views run R15 wrote.
                                    always-true ``sdf_cond`` for OpenSTA. How other tools
                                    read it was not tried.
    Antenna data                    The abstract carries gate and diffusion areas per pin
-                                   from run R15's final database (section 5.1). It carries no
+                                   from run R16's final database (section 5.1). It carries no
                                    partial metal area of the block's wire on a pin net.
    Pins inside the obstruction     The supply pins lie inside the TopMetal1 obstruction. A
                                    top-level grid that reaches them by TopVia2 was not built.
    ==============================  ==========================================================
 
-The sign-off of run R15 passed every goal with nothing pending, and
-``signoff run --release``, which allows nothing open, passed on the same
-build.
+The sign-off of run R16 passed every goal with nothing pending.
