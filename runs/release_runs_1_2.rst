@@ -720,3 +720,52 @@ among them again 50 um of the entry net and two pieces of the trunk net
 ``clkbuf_core_t_2457_clk``. Block specification 15.2 states the count of
 R16.
 
+13. Sign-off of R16
+-------------------
+
+R16's views were committed with the flow change at b39a698. ``make signoff
+THREADS=8`` at that commit over R16's build redid no flow stage, rebuilt
+the views equal and gave (commit 3543134, made while it ran, changes only
+documents and the picture):
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        39 of 39 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  power        4 of 4 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  lvs          12 of 12 items passed, 661 s
+   PASS  drc          3 of 3 items passed, 2180 s
+   PASS  goals        7 of 7 items passed
+   figures: power_mw=28.604 clock_power_mw=11.388 setup_slack_ns=0.344804
+            hold_slack_ns=0.058004 clock_arrival_core_clk_func_slow_1p08V_125C_ns=1.935
+            clock_skew_ns=0.368 clock_slew_ps=47.6 port_skew_ns=0.158
+            cell_area_um2=1.1244e+06 ir_drop_pct=0.087
+   SIGNOFF PASS alsephina_mos: 30 passed; not applicable: frozen, levels, faults, record
+
+Every other check passed too (lock, design, structure, size, placement,
+antenna, equiv, bench, grid, crossings, parasitics, corners, coverage,
+exceptions, constrained, sdc, gatesim, macros, routing, rtl). Against R15,
+setup rises from +0.311 to +0.345 ns (worst path now to
+``u_labeling.north_east_root[5]``), hold is +0.058 ns (+0.057 ns), power
+28.604 mW (28.600 mW) with the clock network at 11.388 mW, and cell area
+1,124,445 um2 (1,124,358 um2). ``runs/signoff.csv`` is from this run
+(commit a0338f3).
+
+After the full run the recipe went on to ``make pre-eco-checks``, which
+failed on the three hold misses before the ECO (section 12), and to ``make
+clock-layers``, which failed on the 31 wires of section 12, so ``make
+signoff`` exited with an error. Both are listed misses of the project's own
+checks.
+
+R16 was made in steps in one build folder. ``make build/flow/final.odb
+THREADS=8`` at commit 3543134 in a fresh clone with an empty build folder
+took about 45 minutes, and its ``synth.v``, ``10_global_route.odb``,
+``11_detail_route.odb``, ``12_finish.odb``, ``final.odb``, ``final.def``
+and ``final.v`` are byte for byte equal to R16's, so the sign-off above
+stands for that commit. Its extraction for the ECO differs from R16's only
+in the SPEF header's date. No sign-off was run on that folder.
+
