@@ -662,7 +662,12 @@ Before the ECO, on sign-off's extraction of R16's finished block:
      figures: setup_slack_ns=0.26831 hold_slack_ns=-0.029486
 
 The global route's worst slack now lies 0.082 ns below the extraction's,
-inside the goal of 0.1 ns. Of the 0.060 ns that the gap fell from R15,
+inside the goal of 0.1 ns. ``make correlation`` now ends with that goal's
+verdict, as the clock report ends with its targets, and reports a miss
+without stopping the recipe. Run by hand on R15's global-route and
+finished databases with R15's extraction, it gave ``target global-route
+WNS against sign-off WNS at most 0.100 ns measured 0.142 MISSED``; on R16
+it gives ``measured 0.082 met`` and ``CORRELATION TARGET MET``. Of the 0.060 ns that the gap fell from R15,
 0.010 ns is the second setup pass (-0.013 to -0.003 ns on the estimate).
 The other 0.050 ns is not the estimate's doing. The extraction's worst
 endpoint is now ``u_labeling.u_table.waiting_label[0]`` at +0.079 ns,

@@ -15,6 +15,7 @@ set spef         $::env(SIGNOFF_SPEF)
 set phase        $::env(PHASE)
 set output       $::env(CORRELATION_OUT)
 set endpoint_count 300
+set correlation_goal 0.1
 
 # ============================================================================
 # Endpoints and nets
@@ -114,6 +115,15 @@ if {$phase eq "routed"} {
         [format "nets compared %d, wire capacitance sign-off / estimate: median %.3f, 10%% %.3f, 90%% %.3f" \
              [llength $ratios] [lindex $ratios [expr {[llength $ratios] / 2}]] \
              [lindex $ratios [expr {[llength $ratios] / 10}]] [lindex $ratios [expr {9 * [llength $ratios] / 10}]]]]
+    # The goal: global routing's worst slack within 0.1 ns of the
+    # extraction's before the ECO (README, targets of release 1.2). Like the
+    # clock report, the script reports a miss and does not stop the recipe.
+    set gap [expr {abs([worst_slack -max] - $wns_routed)}]
+    set met [expr {$gap <= $::correlation_goal}]
+    lappend summary \
+        [format "target  global-route WNS against sign-off WNS  at most %.3f ns  measured %.3f  %s" \
+             $::correlation_goal $gap [expr {$met ? "met" : "MISSED"}]] \
+        [expr {$met ? "CORRELATION TARGET MET" : "CORRELATION TARGET MISSED"}]
     foreach line $summary {
         puts $handle $line
         puts $line
