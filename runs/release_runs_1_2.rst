@@ -774,3 +774,18 @@ and ``final.v`` are byte for byte equal to R16's, so the sign-off above
 stands for that commit. Its extraction for the ECO differs from R16's only
 in the SPEF header's date. No sign-off was run on that folder.
 
+``signoff run signoff/alsephina_mos.toml -j 7 --release --out
+build/signoff-release`` over the same build, at commit a0338f3 (which adds
+``runs/signoff.csv`` of the run above; the commits after it change only
+documents and the verdict line of ``make correlation``), applies the
+release bars, allows nothing open and compares the run's main figures with
+``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  lvs          12 of 12 items passed, 689 s
+   PASS  drc          3 of 3 items passed, 727 s
+   PASS  goals        7 of 7 items passed
+   PASS  record       21 of 21 items passed
+   SIGNOFF PASS alsephina_mos: 31 passed; not applicable: frozen, levels, faults
+

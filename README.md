@@ -11,7 +11,7 @@ SRAM macros and about 48,000 logic cells.
 
 ![Routed block](runs/routed.png)
 
-The picture is the routed block of run R15 of release 1.2
+The picture is the routed block of run R16 of release 1.2
 (runs/release_runs_1_2.rst): the SRAM macros in
 rows on the east side and across the middle, the logic in the west strip
 and the channels, and the Metal5 and TopMetal1 supply straps.
@@ -57,45 +57,51 @@ before an idle cycle, the readies' release, the ring's first cycle, writes
 to RING_STATUS in a core reset, output draining, BUSY, reads that have left
 the FIFO, the open-cycle rule's prior stream, and refill waits).
 
-Run R15 is the layout of release 1.2. Run R12 is `make` with 8 threads from
+Run R16 is the layout of release 1.2. Run R12 is `make` with 8 threads from
 an empty build folder, with the flow of commit 011f3b0 from synthesis to
 the ECO. Run R14 is `make` at commit 8d609ac in R12's build folder, which
 redid the stages from the clock tree stage on and kept R12's synthesis to
 placement, whose inputs had the same content. R15 is `make` at commit
-0f8c1c5 in the same folder, which redid only the ECO. `make signoff
-THREADS=8` at commit 3f52f12 over R15's build (the commits made while it
-ran, b166134 and 7d4e685, change only documents) gave SIGNOFF PASS: 30
-checks passed, with frozen, levels, faults and record not applicable, and
-nothing pending. **Release 1.2 is signed off** on that run. The recipe of
-`make signoff` then ends with two listed misses of the project's own
+0f8c1c5 in the same folder, which redid only the ECO, and R16 is `make` at
+commit b39a698 in the same folder (R15's kept as a copy), which redid
+global routing and every stage after it. `make build/flow/final.odb THREADS=8` at commit
+3543134 in a fresh clone with an empty build folder then wrote R16's
+synthesis netlist, global-route, detailed-route, finished and final
+databases, final DEF and netlist byte for byte again. `make signoff
+THREADS=8` at commit b39a698 over R16's build (the commit made while it
+ran, 3543134, changes only documents and the picture) gave SIGNOFF PASS:
+30 checks passed, with frozen, levels, faults and record not applicable,
+and nothing pending. **Release 1.2 is signed off** on that run. The recipe
+of `make signoff` then ends with two listed misses of the project's own
 checks, `make pre-eco-checks` (hold before the ECO) and `make
-clock-layers`, so the command exits with an error. `signoff run --release`,
-which allows nothing open and compares the run's figures with
+clock-layers`, so the command exits with an error. `signoff run
+--release`, which allows nothing open and compares the run's figures with
 runs/signoff.csv, then gave SIGNOFF PASS over the same build (31 checks
-passed, frozen, levels and faults not applicable), at commit 46fdf87, whose
-later commits change only documents.
+passed, frozen, levels and faults not applicable) at commit a0338f3, whose
+later commits change only documents and the verdict line of `make
+correlation`.
 
-The table gives R15's figures against the targets. Clock figures come from
-`make clock-report` on R15's final database with sign-off's extraction, the
-correlation and the figures before the ECO from `make correlation` and
-`make pre-eco-checks` on the finished block of R14 (the ECO is the only
-stage that R15 redid), and the rest from R15's sign-off.
+The table gives R16's figures against the targets. Clock figures come from
+`make clock-report` on R16's final database with sign-off's extraction,
+the correlation and the figures before the ECO from `make correlation` and
+`make pre-eco-checks` on R16's finished block, and the rest from R16's
+sign-off.
 
-| Target | Release 1.1 (R4) | Target | Run R15 | Met |
+| Target | Release 1.1 (R4) | Target | Run R16 | Met |
 |---|---|---|---|---|
 | Power on the locked workload | 27.4 mW | at most 34.0 mW | 28.6 mW (clock network 11.4 mW) | yes |
-| core_clk spread over the registers, slow corner | 0.361 ns | at most 0.40 ns | 0.364 ns (sign-off 0.364 ns; fast corner 0.163 ns) | yes |
-| core_clk mean insertion, slow corner | 2.168 ns | at most 2.0 ns | 1.930 ns (sign-off 1.931 ns) | yes |
-| Early SRAM clock (review R9), after routing | 0.714 to 0.864 ns ahead | 0.8 ns ahead, within 0.1 ns | 0.759 to 0.842 ns ahead | yes |
-| Setup at sign-off | +0.327 ns | at least +0.063 ns | +0.311 ns | yes |
-| Hold at sign-off, every mode and corner | +0.063 ns | at least 0 | +0.057 ns | yes |
-| Before the ECO, WNS on the sign-off extraction | +0.106 ns | at least -0.15 ns | +0.129 ns | yes |
+| core_clk spread over the registers, slow corner | 0.361 ns | at most 0.40 ns | 0.368 ns (sign-off 0.368 ns; fast corner 0.165 ns) | yes |
+| core_clk mean insertion, slow corner | 2.168 ns | at most 2.0 ns | 1.934 ns (sign-off 1.935 ns) | yes |
+| Early SRAM clock (review R9), after routing | 0.714 to 0.864 ns ahead | 0.8 ns ahead, within 0.1 ns | 0.747 to 0.846 ns ahead | yes |
+| Setup at sign-off | +0.327 ns | at least +0.063 ns | +0.345 ns | yes |
+| Hold at sign-off, every mode and corner | +0.063 ns | at least 0 | +0.058 ns | yes |
+| Before the ECO, WNS on the sign-off extraction | +0.106 ns | at least -0.15 ns | +0.079 ns | yes |
 | Before the ECO, pins over a slew or capacitance limit | 19 pins on the scan enable's nets at 1.028 ns (R3) | none at any corner | none at any corner | yes |
-| Global-route WNS against the pre-ECO sign-off WNS | 0.137 ns apart | within 0.1 ns | 0.142 ns apart (-0.013 against +0.129 ns) | no |
+| Global-route WNS against the pre-ECO sign-off WNS | 0.137 ns apart | within 0.1 ns | 0.082 ns apart (-0.003 against +0.079 ns; R15 0.142 ns) | yes, with the open item on the estimate below |
 | ECO rounds | 1 | 1 | 1 | yes |
 | Throughput, sustained workload, share of open cycles (specification section 11) | 100% | 100% | 100% | yes |
 | Resume after a descriptor stall | up to 4 edges | 2 edges | 2 edges in all 42 stalls of the bench | yes |
-| Clock nets above the leaves on Metal4 and Metal5 | not measured | beyond 10 um of their pins, none | 29 wires of 17 nets, 374 um | no |
+| Clock nets above the leaves on Metal4 and Metal5 | not measured | beyond 10 um of their pins, none | 31 wires of 19 nets, 414 um | no |
 | Every other check of the sign-off | passed | unchanged | passed (DRC, LVS, antenna, IR, electrical, bench, coverage, mutants, equivalence, crossings, views rebuilt) | yes |
 
 Closed in release 1.2:
@@ -105,12 +111,12 @@ Closed in release 1.2:
   `bound,descriptor_stall`, and the reset-domain crossing check
   (`make reset-crossings`, with its bad case).
 - Detailed routing and the finish stage on the clock layer range.
-- Mean insertion of core_clk, 1.930 ns against the 2.0 ns goal (R11
+- Mean insertion of core_clk, 1.934 ns against the 2.0 ns goal (R11
   2.230 ns, release 1.1 2.168 ns, pending since release 1.1), with the
-  spread at 0.364 ns. Sized leaf and branch buffers, one entry buffer and
+  spread at 0.368 ns. Sized leaf and branch buffers, one entry buffer and
   the latest branches moved to earlier trunk nodes lowered the target that
   the tree stage balances to, and the ECO's balance set the rest.
-- SRAM clock pins 0.759 to 0.842 ns ahead of the register mean (R11 0.584
+- SRAM clock pins 0.747 to 0.846 ns ahead of the register mean (R11 0.584
   ns for the line macro). Each SRAM clock buffer now hangs from the SRAM
   root with delay buffers in front of it, which the ECO takes out one at
   a time at its own delay.
@@ -122,30 +128,41 @@ Closed in release 1.2:
 - Placement buffers every pin of a net on a macro once one pin is far, and
   hold repair may delay an SRAM pin buffer's input (the two faults that
   stopped R7 and R8).
-- The views of R15, rebuilt equal by its sign-off, and every table of the
-  integration datasheet taken from R15.
-- R15 reproduced from an empty build folder: `make build/flow/final.odb
-  THREADS=8` at commit 4dfe3cb in a fresh clone wrote a global-route,
-  detailed-route, finished and final database, final DEF and netlist each
-  byte for byte equal to R15's, so R15's sign-off stands for that commit.
+- Correlation: global route reads the worst slack 0.082 ns below the
+  extraction's before the ECO, inside the 0.1 ns goal (R15 0.142 ns,
+  release 1.1 0.137 ns). The global-route stage now repairs setup a second
+  time after its hold repair's legalization and rerouting, which had cost
+  R15 0.018 ns, and ends at -0.003 ns. That pass gave 0.010 ns of the
+  change; the rest came from detailed routing (open item below).
+- The views of R16, rebuilt equal by its sign-off, and every table of the
+  integration datasheet taken from R16.
+- R16 reproduced from an empty build folder: `make build/flow/final.odb
+  THREADS=8` at commit 3543134 in a fresh clone wrote a synthesis netlist,
+  global-route, detailed-route, finished and final database, final DEF and
+  netlist each byte for byte equal to R16's, so R16's sign-off stands for
+  that commit.
 
 Open in release 1.2:
 
-- Correlation: global route reads the worst slack 0.142 ns below the
-  extraction's before the ECO (goal 0.1 ns; release 1.1 0.137 ns; R12
-  0.179 ns). Global routes are longer than the detailed routes by a
-  roughly fixed amount a connection (4.95 against 3.85 m of wire in all),
-  so the estimate reads short nets up to three times their capacitance and
-  the critical paths' data delay about 0.3 ns long (0.31 ns on run R12's
-  300 worst endpoints). A uniform scale of the layer
-  values (run R13) read the long nets short instead and was taken out.
-- Clock layers: 29 wires of 17 clock nets above the leaves, 28 on Metal3
-  and one on Metal2, lie more than 10 um from their pins (374 um), and the
+- Global-route estimate: it still reads the 1,200 worst endpoints 0.347 ns
+  slow on average (R16; R15 0.330 ns). Its extra wire lies on Metal2 (a
+  fit over 66,542 nets of R15 gives Metal2 at 0.674 of its value, the
+  other layers at 0.92 to 1.0), which fits each pin's connection to the
+  centre of its routing cell being counted there. The
+  correlation goal is met on R16 because the extraction's worst endpoint,
+  `u_labeling.u_table.waiting_label[0]`, came out 0.197 ns slower than in
+  R15 from two nets that detailed routing made 4 and 10 fF heavier, with
+  the same estimate in both runs; another run of the same flow may read
+  above 0.1 ns again. Neither a uniform scale (run R13) nor a Metal2 scale
+  to the fit (it read the label table's and configuration paths up to
+  0.34 ns fast) was put into the flow.
+- Clock layers: 31 wires of 19 clock nets above the leaves, 30 on Metal3
+  and one on Metal2, lie more than 10 um from their pins (414 um), and the
   leaf clock nets run on Metal2 and Metal3 (about 145 mm), because global
   routing gives the clock layers only to clock nets with no register or
   macro pin. Block specification 15.2 states this. `make clock-layers`
   fails and stands as a listed miss.
-- Before the ECO, hold misses by up to 0.038 ns at three SRAM data inputs
+- Before the ECO, hold misses by up to 0.029 ns at three SRAM data inputs
   at the fast corner, which the ECO mends.
 - A ring reset while `core_clk` is stopped is not seen by the core side,
   which then takes the ring's cleared write pointer as new entries. The
@@ -380,7 +397,7 @@ and the IHP SG13G2 PDK in `$PDK_ROOT`.
 | `make views-check` | The LEF and Liberty in a wrapper, timed against the routed block at both corners |
 | `make pre-eco-checks` | Sign-off's electrical and slack checks on the finished block before the ECO, in build/signoff-pre-eco |
 | `make clock-report` | Clock insertion, spread and SRAM clock advance of the final block on sign-off's extraction |
-| `make correlation` | Global-route estimate against sign-off's extraction of the finished block, endpoint by endpoint |
+| `make correlation` | Global-route estimate against sign-off's extraction of the finished block, endpoint by endpoint, with the verdict on the 0.1 ns goal |
 | `make clock-layers` | Routed clock nets by layer, and every wire of a net above the leaves off Metal4 and Metal5 |
 | `make vectors` | Regenerates tests/cases from the model |
 
