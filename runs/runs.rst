@@ -131,6 +131,8 @@ route is the router's own count.
    R16    b39a698    ECO, before        +0.079 ns    --          -0.029 ns   --        0       --            Release runs 1.2
                      (sign-off)         (sign-off)               (sign-off)
    R16    b39a698    ECO, after         0 ns         0 ns        +0.051 ns   --        0       --            Release runs 1.2
+   R16    b39a698    sign-off           +0.345 ns    --          +0.058 ns   0         0       1,124,445     Release runs 1.2
+                                        (sign-off)                                             um2
    =====  =========  =================  ===========  ==========  ==========  ========  ======  ============  ===================
 
 R2 and R3 are the full runs of release 1.1 (release runs record of release
@@ -159,7 +161,7 @@ every stage in a folder of its own; R14 went on in R12's folder from the
 clock tree stage, R15 from the ECO and R16 from global routing. The setup column of their "ECO,
 before" rows is OpenROAD's worst slack on sign-off's extraction (``make
 correlation``), and the hold column sign-off's own slack check before the
-ECO. R15's sign-off row is ``make signoff`` at commit 3f52f12 over R15's build, which gave SIGNOFF PASS. P1 reports hold with ideal clocks. F1, F2, C1, C2 and C3 were made from an empty build
+ECO. R15's sign-off row is ``make signoff`` at commit 3f52f12 over R15's build, and R16's ``make signoff`` at commit b39a698 over R16's build; both gave SIGNOFF PASS. P1 reports hold with ideal clocks. F1, F2, C1, C2 and C3 were made from an empty build
 folder, and C3 is the only one made by one ``make signoff`` with no step by hand. C1a stopped in the clock tree stage, and C1 went on from there with
 the stage's fix; its ECO stopped at once (trial run C1). C2's ECO stage
 stopped three times and was started again on the same database after each
