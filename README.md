@@ -414,7 +414,7 @@ stage is redone when the content of its inputs changes.
 | model/ | Bit-exact Python reference model and its unit tests |
 | tests/cases/ | Test cases written by tests/cases/generate.py |
 | constraints/ | SDC for modes `func` and `shift` |
-| flow/ | Yosys and OpenROAD scripts, one per stage; flow/retired/ holds parts that no stage runs any more |
+| flow/ | Yosys and OpenROAD scripts, one per stage; flow/retired/ holds parts that no stage runs any more (eco_clock_reroute.tcl, the ECO's clock re-route, ran at commit 782e3d0) |
 | scripts/ | The project's own checks |
 | signoff/ | Sign-off configuration and locked limits, and the pending list while a check is open |
 | views/ | Committed abstract and timing models of the block, written by `make views` |
